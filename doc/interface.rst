@@ -1,0 +1,417 @@
+Interface of the PCIe tunnel scheduler
+======================================
+
+The block ``pts`` takes PCIe flits from the PCIe adapter, display packets
+from the display source and events from the receive transport, and sends
+128-bit words to the PHY. This document gives everything that is seen at
+the ports, and the control-packet register map. The specification gives the
+reasons behind the figures.
+
+Ports
+-----
+
+Every port is registered next to its pin. Sizes are in bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - size
+     - clock
+     - meaning
+   * - clk_core
+     - in
+     - 1
+     - \-
+     - 937.5 MHz core clock from the transmit PLL
+   * - clk_tx
+     - in
+     - 1
+     - \-
+     - 312.5 MHz, clk_core divided by three in the PHY; its rising edge
+       coincides with every third rising edge of clk_core
+   * - clk_pcie
+     - in
+     - 1
+     - \-
+     - 500 MHz from the PCIe adapter, asynchronous to clk_core
+   * - clk_rx
+     - in
+     - 1
+     - \-
+     - 468.75 MHz recovered by the receive transport, asynchronous
+   * - rst_core_n, rst_tx_n, rst_pcie_n, rst_rx_n
+     - in
+     - 1
+     - async
+     - active-low resets, one per clock domain
+   * - phy_tx_data
+     - out
+     - 128
+     - clk_tx
+     - link word
+   * - phy_tx_header
+     - out
+     - 32
+     - clk_tx
+     - tunnel header, valid with phy_tx_first, zero otherwise
+   * - phy_tx_first
+     - out
+     - 1
+     - clk_tx
+     - first word of a packet
+   * - phy_tx_valid
+     - out
+     - 1
+     - clk_tx
+     - the word carries a packet; an idle word has every PHY output at 0
+   * - rxt_event_data
+     - in
+     - 64
+     - clk_rx
+     - event from the receive transport
+   * - rxt_event_valid, rxt_event_ready
+     - in, out
+     - 1, 1
+     - clk_rx
+     - event handshake
+   * - disp_pkt_data
+     - in
+     - 64
+     - clk_core
+     - display packet
+   * - disp_pkt_valid, disp_pkt_ready
+     - in, out
+     - 1, 1
+     - clk_core
+     - display handshake
+   * - pcie_beat_data
+     - in
+     - 256
+     - clk_pcie
+     - one beat of a 256-byte flit
+   * - pcie_beat_queue
+     - in
+     - 4
+     - clk_pcie
+     - tunnel queue of the flit
+   * - pcie_beat_first
+     - in
+     - 1
+     - clk_pcie
+     - first beat of a flit
+   * - pcie_beat_valid, pcie_beat_ready
+     - in, out
+     - 1, 1
+     - clk_pcie
+     - beat handshake
+   * - scan_en, test_mode
+     - in
+     - 1, 1
+     - \-
+     - scan shift enable and test mode, both 0 in functional mode
+   * - scan_in, scan_out
+     - in, out
+     - 16, 16
+     - \-
+     - scan chain ends; scan_out is 0 in functional mode until the chains
+       are stitched
+
+A transfer on a valid/ready port happens at a rising clock edge where both
+valid and ready are 1. The sender holds its data stable while valid is 1 and
+ready is 0. Ready may change in any cycle and does not depend on valid in the
+same cycle.
+
+PCIe ingress
+------------
+
+A flit is 8 beats. Beat 0 has pcie_beat_first = 1 and beats 1 to 7 have it
+at 0. pcie_beat_queue is taken from beat 0 and must be repeated on beats 1
+to 7. Bytes 32b to 32b+31 of the flit are beat b, byte 0 in bits 7:0.
+
+A flit is malformed, and is dropped whole, when
+
+* a beat with pcie_beat_first = 0 arrives with no flit open (the beat is
+  dropped),
+* a beat with pcie_beat_first = 1 arrives while a flit is open (the open flit
+  is dropped and the new beat starts a flit), or
+* beats 1 to 7 carry a queue other than beat 0's.
+
+Each dropped flit or lone beat adds one to FLIT_DROP_COUNT. A flit that is
+not dropped is queued on its tunnel queue and sent exactly once on the link,
+then resent only by replay. Flits of one queue leave in the order in which
+they arrived.
+
+pcie_beat_ready is a register in clk_pcie. It is 1 at full rate while the
+buffer has room: a burst of up to 64 flits into an empty buffer is taken at
+one beat per clk_pcie cycle.
+
+Receive-transport events
+------------------------
+
+Each event is one 64-bit word. Bits 63:60 give its kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - bits 63:60
+     - fields
+   * - far-end ack
+     - 0x1
+     - seq in 11:0
+   * - owed ack
+     - 0x2
+     - hop in 47:40, seq in 15:0
+   * - configuration write
+     - 0x3
+     - address in 47:32, data in 31:0
+   * - configuration read
+     - 0x4
+     - address in 47:32, tag in 23:16
+   * - malformed
+     - any other
+     - dropped, EVENT_DROP_COUNT + 1
+
+Unused bits are ignored.
+
+A far-end ack is cumulative. ``seq = a`` acknowledges every flit in flight
+from the oldest unacknowledged one through sequence number a (modulo 4096).
+An ack whose seq is not among the flits in flight, or that arrives while
+CTRL.link_enable is 0, is ignored and adds one to STALE_ACK_COUNT.
+
+An owed ack says that the far end sent a forward flit with sequence number
+seq on hop ``hop``, and that the block owes it an acknowledgment. Owed acks
+of one hop are coalesced: within each sweep window the block sends at most
+one coalesced ack for the hop, carrying the seq of the last owed ack that it
+took for that hop and the number of owed acks that it covers. Every owed ack
+is covered by exactly one coalesced ack. Two owed acks on one hop in
+back-to-back cycles are both counted, in order.
+
+rxt_event_ready is a register in clk_rx. Events are taken at full clk_rx rate
+while the event FIFO has room; the decoder never waits on a configuration
+read, so the event FIFO always drains.
+
+Display packets
+---------------
+
+Each display packet is one 64-bit word, sent on the link as one packet word.
+Packets leave in the order in which they arrived. disp_pkt_ready is a
+register in clk_core.
+
+PHY words
+---------
+
+The block sends one word in every clk_tx cycle. A word with
+phy_tx_valid = 0 is idle, and its data, header and first are 0. A packet
+starts with a word that has phy_tx_first = 1 and the tunnel header on
+phy_tx_header.
+
+.. list-table:: Tunnel header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - type: 0x1 PCIe flit, 0x2 display, 0x3 coalesced ack,
+       0x4 configuration response
+   * - 27:24
+     - tunnel queue (PCIe flit), else 0
+   * - 23:12
+     - sequence number (PCIe flit), else 0
+   * - 11
+     - 1 for a replayed PCIe flit, else 0
+   * - 10:5
+     - 0
+   * - 4:0
+     - packet length in words less one (15 for a PCIe flit, else 0)
+
+.. list-table:: Packet words
+   :header-rows: 1
+
+   * - type
+     - words
+     - data
+   * - PCIe flit
+     - 16
+     - word w carries flit bytes 16w to 16w+15, byte 16w in bits 7:0
+   * - display
+     - 1
+     - the display packet in bits 63:0, 0 above
+   * - coalesced ack
+     - 1
+     - hop in 7:0, count in 23:8 (saturating at 0xFFFF), seq in 47:32
+   * - configuration response
+     - 1
+     - data in 31:0, address in 47:32, tag in 55:48
+
+Sequence numbers are 12 bits. The first flit after the link is enabled takes
+SEQ_NEXT, and each new flit takes the next number modulo 4096. At most 128
+flits are in flight (sent and not acknowledged).
+
+Scheduling
+----------
+
+Packets are chosen one at a time. The 64-entry calendar (CALENDAR_LO and
+CALENDAR_HI, entry e in bit e mod 32) advances one entry per link word; each
+entry whose bit is 1 grants a display credit, up to 16 credits. At each
+decision a waiting display packet with a credit is sent first. A decision
+that finds credits but no display packet waiting drops all credits.
+
+Otherwise deficit round robin chooses among the 16 PCIe queues that hold a
+complete flit and the ack requester, which holds the coalesced acks and the
+configuration response. Each requester's quantum is in link words
+(QUEUE_QUANTUM, ACK_QUANTUM); a PCIe flit costs 16 and every other packet 1.
+Within the ack requester a configuration response goes first. A PCIe queue is
+eligible only while CTRL.link_enable is 1 and fewer than 128 flits are in
+flight or granted.
+
+A flit is resent by go-back-N. When the oldest flit in flight has waited
+REPLAY_TIMEOUT core cycles since it was last sent, the block resends every
+flit in flight in sequence order, with the replay bit set and the same
+sequence numbers. The PCIe queues are held meanwhile and the ack requester
+keeps its share. A far-end ack that arrives during a replay acknowledges as
+usual, and acknowledged flits are not resent.
+
+From the decision to the first word of a packet at the PHY register is at
+most 12 clk_core cycles.
+
+Configuration registers
+-----------------------
+
+Registers are 32 bits wide and word addressed. A read of an unmapped address
+returns 0, and a write to it or to a read-only register is ignored. A read
+response is sent once per read. Only one read can be outstanding: a read that
+arrives while a response is still waiting to be sent is discarded and adds
+one to READ_DROP_COUNT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x0000
+     - ID
+     - RO
+     - 0x50545301
+     - block identifier
+   * - 0x0001
+     - CTRL
+     - RW
+     - 0
+     - bit 0 link_enable
+   * - 0x0002
+     - SEQ_NEXT
+     - RW
+     - 0
+     - 11:0, sequence number of the next new flit; written only while
+       link_enable is 0, ignored otherwise
+   * - 0x0003
+     - REPLAY_TIMEOUT
+     - RW
+     - 0x1000
+     - 23:0, core cycles
+   * - 0x0004
+     - SWEEP_INTERVAL
+     - RW
+     - 4
+     - 15:0, core cycles between two sweep steps (minimum 1); a window is
+       256 steps
+   * - 0x0005
+     - ACK_QUANTUM
+     - RW
+     - 4
+     - 7:0, words
+   * - 0x0010 to 0x001F
+     - QUEUE_QUANTUM[q]
+     - RW
+     - 16
+     - 7:0, words, for queue q (minimum 16)
+   * - 0x0020
+     - CALENDAR_LO
+     - RW
+     - 0x01010101
+     - calendar entries 0 to 31
+   * - 0x0021
+     - CALENDAR_HI
+     - RW
+     - 0x01010101
+     - calendar entries 32 to 63
+   * - 0x0030
+     - IN_FLIGHT
+     - RO
+     - 0
+     - 7:0, flits in flight
+   * - 0x0031
+     - FLIT_DROP_COUNT
+     - RO
+     - 0
+     - 15:0, malformed flits and beats dropped
+   * - 0x0032
+     - EVENT_DROP_COUNT
+     - RO
+     - 0
+     - 15:0, malformed events dropped
+   * - 0x0033
+     - READ_DROP_COUNT
+     - RO
+     - 0
+     - 15:0, configuration reads discarded
+   * - 0x0034
+     - REPLAY_COUNT
+     - RO
+     - 0
+     - 15:0, go-back-N replays started
+   * - 0x0035
+     - STALE_ACK_COUNT
+     - RO
+     - 0
+     - 15:0, far-end acks ignored
+
+Counters saturate. A write takes effect at the next decision that uses the
+register; a packet already chosen keeps the values it was chosen with.
+
+Link start and restart
+----------------------
+
+After rst_core_n the link is disabled: new PCIe flits are queued but not
+sent, and far-end acks are ignored. The far end restarts its receiver, writes
+SEQ_NEXT with the sequence number it expects, and then sets
+CTRL.link_enable. Display packets and coalesced acks are sent while the link
+is disabled.
+
+Resets
+------
+
+Each reset pin asserts asynchronously and must stay low for at least 64 ns
+with every clock running. No port accepts a transfer while the logic behind
+it is in reset or is clearing its tables: the ready output falls within two
+cycles of its own clock after the reset pin falls, before any logic behind
+it clears, and rises again only when that logic is ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what keeps running
+   * - rst_pcie_n
+     - PCIe port and ingress FIFO; a partial flit is dropped
+     - flits already queued are sent
+   * - rst_rx_n
+     - receive port and event FIFO
+     - everything else; events not yet in the FIFO are lost
+   * - rst_tx_n
+     - PHY registers; the core stops choosing packets, holds
+       disp_pkt_ready at 0, drops the rest of a packet that was cut, and
+       starts again at a packet boundary
+     - queues keep filling; a cut PCIe flit stays in flight and is replayed
+       on timeout
+   * - rst_core_n
+     - everything in clk_core, with the link disabled as above; all three
+       ready outputs fall
+     - nothing in clk_core
