@@ -54,7 +54,7 @@ Hierarchy
      - tx_stage
      - PHY port registers and phase toggle (clk_tx)
    * - u_config
-     - config
+     - config_regs
      - registers, read responses
    * - u_core_reset, u_tx_reset, ...
      - reset_sync
@@ -118,6 +118,13 @@ Queue manager, queue buffer and framer
      - ack_unit
      - the slot returns to the free list
 
+READ_LATENCY is 4. A request presented in cycle t is registered by the bank
+arbiter at the end of t, the column address register loads at the end of
+t+1, the SRAM takes the address at the end of t+2, the column read capture
+register loads at the end of t+3, and rd_data is valid throughout cycle t+4.
+A write waits while its bank is being read. buf_wr_ready depends only on
+registers.
+
 Receive events
 --------------
 
@@ -159,7 +166,7 @@ Deferred acks, display and configuration
      - display_in, scheduler
      - display FIFO head, popped on its grant
    * - cfg_sweep_interval[15:0]
-     - config
+     - config_regs
      - to deferred_ack
    * - tx_reset_active
      - pts
