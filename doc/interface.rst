@@ -187,7 +187,9 @@ of one hop are coalesced: within each sweep window the block sends at most
 one coalesced ack for the hop, carrying the seq of the last owed ack that it
 took for that hop and the number of owed acks that it covers. Every owed ack
 is covered by exactly one coalesced ack. Two owed acks on one hop in
-back-to-back cycles are both counted, in order.
+back-to-back cycles are both counted, in order. The count saturates at
+0xFFFF. Owed acks are taken at most once every two core cycles, so the count
+is exact while SWEEP_INTERVAL is at most 511.
 
 rxt_event_ready is a register in clk_rx. Events are taken at full clk_rx rate
 while the event FIFO has room; the decoder never waits on a configuration
@@ -372,7 +374,8 @@ one to READ_DROP_COUNT.
      - 0
      - 15:0, far-end acks ignored
 
-Counters saturate. A write takes effect at the next decision that uses the
+Counters saturate. A value written below a register's minimum acts as the
+minimum. A write takes effect at the next decision that uses the
 register; a packet already chosen keeps the values it was chosen with.
 
 Link start and restart
@@ -381,15 +384,15 @@ Link start and restart
 After rst_core_n the link is disabled: new PCIe flits are queued but not
 sent, and far-end acks are ignored. The far end restarts its receiver, writes
 SEQ_NEXT with the sequence number it expects, and then sets
-CTRL.link_enable. Display packets and coalesced acks are sent while the link
-is disabled.
+CTRL.link_enable. Display packets, coalesced acks and configuration responses
+are sent while the link is disabled.
 
 Resets
 ------
 
 Each reset pin asserts asynchronously and must stay low for at least 64 ns
 with every clock running. No port accepts a transfer while the logic behind
-it is in reset or is clearing its tables: the ready output falls within two
+it is in reset or is clearing its tables: the ready output falls within three
 cycles of its own clock after the reset pin falls, before any logic behind
 it clears, and rises again only when that logic is ready.
 
@@ -400,18 +403,24 @@ it clears, and rises again only when that logic is ready.
      - what it clears
      - what keeps running
    * - rst_pcie_n
-     - PCIe port and ingress FIFO; a partial flit is dropped
+     - PCIe port and ingress FIFO; beats in the FIFO and a partial flit are
+       lost, and are not counted in FLIT_DROP_COUNT
      - flits already queued are sent
    * - rst_rx_n
-     - receive port and event FIFO
-     - everything else; events not yet in the FIFO are lost
+     - receive port and event FIFO; events in the FIFO are lost
+     - everything else
    * - rst_tx_n
-     - PHY registers; the core stops choosing packets, holds
-       disp_pkt_ready at 0, drops the rest of a packet that was cut, and
-       starts again at a packet boundary
-     - queues keep filling; a cut PCIe flit stays in flight and is replayed
-       on timeout
+     - PHY registers; the core stops choosing packets and holds
+       disp_pkt_ready at 0; packets already chosen and not fully sent are
+       dropped, and sending starts again at a packet boundary
+     - queues keep filling; a dropped PCIe flit stays in flight and is
+       replayed on timeout; a dropped display packet, coalesced ack or
+       configuration response is lost
    * - rst_core_n
      - everything in clk_core, with the link disabled as above; all three
-       ready outputs fall
+       ready outputs fall; a packet cut on the PHY is left short and idle
+       words follow
      - nothing in clk_core
+
+A coalesced ack or configuration response lost to a reset is the only case in
+which an owed ack is not covered or a read gets no response.

@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed before design work began by working concrete cases
+through it. R1 to R14 come from that review and S1 to S5 from a second review
+of the plan, which looked at resets and the event path. Every case below
+failed on the plan as first written, and the fix is part of this design as
+given in :doc:`spec` and :doc:`interface`. No requirement was eased.
+
+Testbench runs are named by their +test argument. A cover stays planned
+until it has run, and the status column is updated when it has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - R1
+     - rst_pcie_n falls between clk_pcie edges at full rate. pcie_beat_ready
+       is still 1 at the next edge, and the adapter counts a beat that the
+       clearing FIFO loses.
+     - serious
+     - Each port synchronizes its resets into its own clock, and its ready
+       register falls before the logic behind it clears.
+     - reset_each and reset_min, with the assertion that no transfer is
+       taken while the logic behind the port is in reset
+     - planned
+   * - R2
+     - With both pointers at 6 (Gray 0101), rst_pcie_n alone clears the
+       write pointer to 0000. Two bits change at once, and the core can read
+       a stale entry or see eleven entries in an 8-entry FIFO.
+     - serious
+     - An asynchronous FIFO is reset as a whole, both pointers and both
+       synchronizers, from the combined reset of its two domains.
+     - reset_fifo
+     - planned
+   * - R3
+     - At BANK_COUNT 5 there are 160 slots for a 128-entry replay table.
+       With acks held back, a queue is granted with 128 flits in flight and
+       a live replay entry is overwritten.
+     - serious
+     - A PCIe queue is eligible only while flits in flight plus grants in
+       the pipeline are fewer than 128.
+     - inflight, the in-flight assertion, and a simulation at BANK_COUNT 5
+       outside the sign-off bench
+     - planned
+   * - R4
+     - An owed ack for hop 5 and a sweep step on record 5 overlap in the
+       table pipeline. The sweep reads the old record and its clear
+       overwrites the new ack, or the same ack is sent twice.
+     - serious
+     - The sweep is an operation of the same read-merge-write pipeline,
+       and the forwarding compare covers any two operations on one record.
+     - owed, and the deferred-ack pipeline model
+     - planned
+   * - R5
+     - A configuration read has no requester to carry its response. Once
+       the response store is full the decoder stalls, far-end acks wait
+       behind it and ingress stops for good.
+     - serious
+     - Responses go through the ack requester from their own register, and
+       the decoder never waits on a read (see S5).
+     - config
+     - planned
+   * - R6
+     - Flits 40 (queue 3), 41 (queue 7) and 42 (queue 3) are sent and 40 is
+       lost. They have left their queues, so nothing requests the replay,
+       and relinking them would let round robin send 41 first.
+     - serious
+     - During a replay the PCIe queues are masked and their share goes to
+       a replay stream in sequence order. The ack requester keeps its share,
+       the round-robin state holds, and entries are read ahead of the grant.
+     - replay, the link model, and the 12-cycle assertion
+     - planned
+   * - R7
+     - A display that is idle for 0.5 ms collects about 39,000 credits and
+       then holds the link for 125 us, long enough for the far end's replay
+       timers to expire.
+     - serious
+     - Credits are capped at 16, and a decision that finds credits but no
+       display packet drops them.
+     - calendar
+     - planned
+   * - R8
+     - A clk_core period rounded to 1.0667 ns makes three core periods
+       0.1 ps longer than a tx period, so a tx-to-core path is timed against
+       0.1 ps.
+     - serious
+     - The SDC writes the clk_core period as exactly 3.2/3 ns.
+     - sign-off timing of the clk_tx and clk_core paths, with no
+       common-period warning in the logs
+     - planned
+   * - R9
+     - At BANK_COUNT 3 the core is about 205.5 um wide, and the row of four
+       columns plus the deferred-ack column is 220.5 um.
+     - serious
+     - At three banks the deferred-ack pair and the replay macro take the
+       columns' empty positions, and the row is checked against the outline
+       after the first synthesis.
+     - CI floorplan check at the bank count in use
+     - planned
+   * - R10
+     - A late offset of 90 ps on an LVT tree of about 300 ps gives 390 ps,
+       over the 350 ps insertion cap before the 20 ps tolerance.
+     - serious
+     - A late offset is at most 350 ps less 20 ps less the latest
+       unscheduled latency of its clock. The rest of the skew comes from
+       early groups near the root.
+     - sign-off timing and the project's insertion and schedule scripts at
+       SS and FF
+     - planned
+   * - R11
+     - Grant and deficit registers with one late offset gain nothing on the
+       deficit-to-grant path, which can't close on balanced clocks.
+     - serious
+     - Only the grant register is late. The deficit registers are at zero
+       or early, and the grant-to-deficit path is checked with it.
+     - sign-off timing of both paths and the schedule script
+     - planned
+   * - R12
+     - An SRAM offset of 60 ps at SS shrinks to about 34 ps at FF, where the
+       macros' 50 ps hold does not shrink. Slack is about -3 ps at the 20 ps
+       tolerance.
+     - minor
+     - The SRAM offset is about 75 ps at SS, so its FF value covers the
+       hold.
+     - FF hold at the SRAM inputs in sign-off, and the hold-buffer area
+       script
+     - planned
+   * - R13
+     - A replay reads beat 7 about 42 core cycles after beat 0. An ack at
+       +10 frees the slot, ingress refills it, and the replay sends beats of
+       the new flit.
+     - minor
+     - A slot returns to the free list only after its ack has arrived and
+       no read of it is under way.
+     - replay with an ack mid-replay, and the assertion that a slot being
+       read is never free
+     - planned
+   * - R14
+     - At BANK_COUNT 5 a column holds five macros, but two rows hold only
+       four.
+     - minor
+     - Each column has ceil(BANK_COUNT/2) rows.
+     - CI floorplan check, and the floorplan script at the bank count in use
+     - planned
+   * - S1
+     - rst_core_n alone drops pcie_beat_ready 300 ps before a clk_pcie
+       edge, and the ready falls asynchronously into an adapter that is
+       still running.
+     - serious
+     - Both reset edges are synchronized into each port's clock, ready
+       falls from a register, and the logic clears only after ready is low.
+       The minimum reset length includes these steps.
+     - reset_each and reset_min, with the ready assertion
+     - planned
+   * - S2
+     - When one side of a FIFO is reset, its pointer bits can clear in
+       different cycles as seen by the other side, so the running core reads
+       a stale event.
+     - serious
+     - The running side synchronizes the reset assertion too, blocks reads
+       and writes, clears both pointers and synchronizers, and unblocks only
+       after both sides are released.
+     - reset_fifo
+     - planned
+   * - S3
+     - After rst_core_n alone, our sequence numbers no longer match the far
+       end, and an old ack still on the link frees flits that were never
+       accepted.
+     - serious
+     - The link starts disabled after rst_core_n, and far-end acks are
+       ignored until the far end writes SEQ_NEXT and sets
+       CTRL.link_enable.
+     - reset_each (link restart)
+     - planned
+   * - S4
+     - rst_tx_n alone does not stop the core from granting and sending.
+     - serious
+     - rst_tx_n is synchronized into clk_core, stops grants and holds
+       disp_pkt_ready at 0. The rest of a cut packet is dropped, and the PHY
+       restarts at a packet boundary with phy_tx_first.
+     - reset_each
+     - planned
+   * - S5
+     - A configuration read that waits for response room blocks the
+       far-end acks behind it in the event FIFO.
+     - serious
+     - Read responses have their own register. One read is outstanding,
+       and a further read is consumed and discarded (READ_DROP_COUNT), so
+       the event FIFO always advances.
+     - config
+     - planned
+
+The workload, random and banks runs cover no single finding. They check
+throughput, ordering and bank conflicts across the whole block.

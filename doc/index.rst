@@ -1,0 +1,11 @@
+PCIe tunnel scheduler
+=====================
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   microarchitecture
+   protocol_models
+   design_review

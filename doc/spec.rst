@@ -1,0 +1,777 @@
+Specification of the PCIe tunnel scheduler
+==========================================
+
+The PCIe tunnel scheduler (level and top module ``pts``) owns the 40 Gb/s
+return direction of one USB4 v2 port in the 120/40 Gb/s asymmetric mode.
+PCIe flits come in from the PCIe adapter as 256-bit beats, wait in a banked
+queue buffer, and leave as 128-bit words to the PHY, interleaved with display
+packets, coalesced acknowledgments and configuration responses. Every flit
+that we send stays in the buffer until the far end acknowledges it, and is
+sent again by go-back-N replay when its acknowledgment is late.
+
+The block is one flat level in ASAP7 with 19 SRAM macros and about 50,000
+placed instances. Almost everything runs on clk_core at 937.5 MHz. What is
+seen at the ports and in the configuration registers is fixed by
+:doc:`interface`, and the module names and the signals between units by
+:doc:`microarchitecture`. This page gives the reasons behind those figures,
+the sizes and margins, the clocking and the floorplan.
+
+Data flow
+---------
+
+Take one PCIe flit through the block. The adapter sends its 8 beats on
+pcie_beat_data at up to one beat per clk_pcie cycle. The port registers in
+clk_pcie write each beat with its queue number and first flag into the
+ingress FIFO, which hands it to clk_core. The flit checker drops malformed
+flits, and the queue manager takes a free slot on beat 0 and writes beat b
+to line 8 * slot + b of the queue buffer. After beat 7 the slot is linked to
+the tail of its tunnel queue, and only then can the scheduler see it.
+
+The scheduler decides one packet at a time. Display packets with a calendar
+credit go first, and deficit round robin shares the rest between the 16
+PCIe queues and the ack requester. When a PCIe queue is granted, its head
+slot is read beat by beat, the framer splits each beat into two link words
+and puts the tunnel header beside the first one, and the words cross to
+clk_tx through a two-entry holding register. The replay unit records the
+flit's sequence number, slot and send time.
+
+The receive transport sends events on rxt_event_data. A far-end ack frees
+every flit in flight up to its sequence number, and the slots go back to
+the free list once no read of them is under way. An owed ack goes into the
+deferred-ack table, and the window sweep turns each hop's owed acks into one
+coalesced-ack word per window. Configuration reads and writes reach the
+register block, and a read answer is sent as a one-word packet.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - clock
+     - job
+   * - u_pcie_ingress
+     - clk_pcie, clk_core
+     - port registers, 8-entry ingress FIFO, flit checker
+   * - u_rx_events
+     - clk_rx, clk_core
+     - port registers, 8-entry event FIFO, event decoder
+   * - u_display_in
+     - clk_core
+     - port register, 4-entry display FIFO
+   * - u_queue_buffer
+     - clk_core
+     - bank arbiter and four bank columns of fakeram_256x64 macros
+   * - u_queue_manager
+     - clk_core
+     - free list, 16 queues as linked lists, slot allocation
+   * - u_replay
+     - clk_core
+     - replay table (fakeram7_128x64), sequence numbers, timeout, go-back-N
+   * - u_ack_unit
+     - clk_core
+     - far-end acks and slot release
+   * - u_deferred_ack
+     - clk_core
+     - deferred-ack table (two fakeram7_256x32), sweep, coalesced-ack FIFO
+   * - u_scheduler
+     - clk_core
+     - calendar, display credits, deficit round robin over 17 requesters
+   * - u_framer
+     - clk_core
+     - tunnel header, 256-to-128 split, holding register
+   * - u_tx_stage
+     - clk_tx
+     - PHY port registers and phase toggle
+   * - u_config
+     - clk_core
+     - configuration registers and the read-response register
+
+The replay table holds, for each flit in flight, its slot, queue, sequence
+number and send time. Send times come from a free-running core-cycle counter
+that is at least one bit wider than REPLAY_TIMEOUT, so the age of the oldest
+flit is one subtraction with no wrap ambiguity.
+
+Grant to lane
+-------------
+
+A packet reaches the PHY register at most 12 core cycles after the cycle in
+which it was granted. The PCIe flit sets the bound because its first beat
+comes out of an SRAM. Counting the grant as cycle 0, each stage loads its
+register at the end of the cycle shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - register
+   * - 0
+     - grant
+     - scheduler grant register
+   * - 1
+     - descriptor lookup
+     - head slot of the queue, or the replay entry read ahead
+   * - 2
+     - read request
+     - bank arbiter request register
+   * - 3
+     - column address
+     - address register in the bank column
+   * - 4
+     - SRAM access
+     - macro takes the address
+   * - 5
+     - column read capture
+     - read capture register in the bank column
+   * - 6
+     - framer word
+     - framer word register with the header
+   * - 7
+     - holding register
+     - the entry that clk_tx takes next
+   * - 8 or 9
+     - PHY port register
+     - clk_tx register at the next clk_tx edge
+
+The grant is made in a core cycle whose phase puts the holding register load
+one or two core cycles ahead of a clk_tx edge, never on it. The first word
+is then in the PHY register 9 or 10 cycles after the start of the grant
+cycle, two cycles inside the bound. One-word packets (display, coalesced ack,
+configuration response) take their word at the grant and carry it through
+the same number of stages, so every packet reaches the framer word register
+in cycle 6 and words leave in grant order. The scheduler makes each
+decision just early enough for the new packet's first word to follow the
+last word of the packet before it, so the lane stays full and a granted
+packet never waits in the framer.
+
+Bank conflicts can't stretch this. Reads are always accepted by the bank
+arbiter and return exactly READ_LATENCY (4) cycles after the request. When an
+ingress write and a read want the same bank in one cycle, the read goes
+first and the write waits a cycle in the queue manager, where the ingress
+FIFO absorbs it. A replayed flit meets the same bound because the replay
+unit reads its entry before the grant.
+
+Sizes and margins
+-----------------
+
+Queue buffer and flight limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank is four fakeram_256x64 macros side by side, so one bank address holds
+one 256-bit beat and the buffer holds BANK_COUNT x 256 beats. A 256-byte
+flit is 8 beats, so there are BANK_COUNT x 32 slots. Beat b of slot s is line
+i = 8s + b, placed in bank i mod BANK_COUNT at address i div BANK_COUNT. A
+flit therefore streams across all banks, and a write meets a read on one
+bank for one cycle at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BANK_COUNT
+     - queue macros
+     - slots
+     - capacity
+   * - 3
+     - 12
+     - 96
+     - 24 KB
+   * - 4 (planned)
+     - 16
+     - 128
+     - 32 KB
+   * - 5
+     - 20
+     - 160
+     - 40 KB
+
+At most 128 flits are in flight at every bank count. The replay table has 128
+entries, and 128 is well under half of the 4096 sequence numbers, so a
+cumulative ack can never be mistaken for one from the previous lap. A PCIe
+queue is eligible only while flits in flight plus grants still in the
+pipeline number fewer than 128. At three banks the 96 slots run out first,
+and at five banks the 32 extra slots hold flits that are queued but not yet
+sent. At the link rate one flit takes 16 words (51.2 ns), so 128 flits cover
+6.5 us of acknowledgment round trip before the flight limit slows the link.
+
+Bandwidth and bank occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingress takes one 256-bit beat per clk_pcie cycle, which is 128 Gb/s and
+about 0.53 beats per core cycle. The link takes one 128-bit word per clk_tx
+cycle (40 Gb/s), which is one 256-bit beat every six core cycles. Ingress is
+faster than the link, so a burst fills the buffer while the link drains it.
+A burst of 64 flits (512 beats) arrives in 1,024 ns, while the link sends 20.
+Sent flits keep their slots until they are acknowledged, so the burst needs
+64 free slots, which an empty buffer has at every bank count.
+
+.. list-table:: Bank accesses per core cycle at peak
+   :header-rows: 1
+
+   * - BANK_COUNT
+     - writes per bank
+     - reads per bank
+     - bank busy
+   * - 3
+     - 0.178
+     - 0.056
+     - 23%
+   * - 4
+     - 0.133
+     - 0.042
+     - 18%
+   * - 5
+     - 0.107
+     - 0.033
+     - 14%
+
+Even if every read met a write on its bank, writes would still get five of
+every six cycles, against the 0.53 that ingress needs.
+
+FIFO depths
+~~~~~~~~~~~
+
+The ingress FIFO is 8 entries of 261 bits (beat, queue, first). It must keep
+pcie_beat_ready high at full rate, so 8 entries must cover the time from a
+beat being written until the writer sees its entry free again. We count the
+worst case in clk_pcie edges, allowing one lost edge at each synchronizer and
+one core cycle of bank-conflict stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - worst time
+   * - beat written at clk_pcie edge 0
+     - 0
+   * - write pointer through the two-stage synchronizer in clk_core
+     - 3.2 ns (3 core cycles)
+   * - read pointer register after the pop
+     - 4.3 ns
+   * - one cycle of bank-conflict stall
+     - 5.3 ns
+   * - read pointer through the synchronizer in clk_pcie (edges 4 and 5)
+     - 10 ns
+   * - pcie_beat_ready register (edge 6)
+     - 12 ns
+   * - the entry is written again (edge 7)
+     - 14 ns
+
+The round trip is 7 clk_pcie cycles, so 8 entries keep ready high with one to
+spare. The event FIFO (8 x 64 bits, clk_rx into clk_core) has the same round
+trip in clk_rx cycles, and its reader is slower anyway because owed acks wait
+for the deferred-ack table. It needs depth only to absorb bursts, since
+rxt_event_ready holds the transport off.
+
+The display FIFO is 4 deep. With the reset calendar (0x01010101 in both
+halves, one display entry in eight words), two display packets can arrive
+while a 16-word flit is on the lane. Two more are in the port register and in
+the ready loop when disp_pkt_ready falls. A calendar with more display entries
+lets the FIFO fill during a flit and briefly holds disp_pkt_ready low, which
+the handshake allows.
+
+Deferred-ack table
+~~~~~~~~~~~~~~~~~~
+
+The table is one single-port memory of 256 records of 64 bits. u_table_lo
+holds bits 31:0 and u_table_hi bits 63:32, with one record per hop.
+
+.. list-table:: Record
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - seq, of the last owed ack taken
+   * - 31:16
+     - count of owed acks, saturating at 0xFFFF
+   * - 32
+     - owed
+   * - 63:33
+     - 0
+
+Two kinds of operation use it. EV is an owed-ack event for its hop. SW is a
+sweep step on the record at the sweep pointer. A sweep step becomes pending
+every SWEEP_INTERVAL core cycles, at most one is pending (a step that falls
+due while one waits is not kept), and the pointer advances when a step
+enters. A window is 256 steps.
+
+Each operation passes three stages, R (read), M (merge) and W (write). The
+single SRAM port serves one access per cycle, and the operation in W writes.
+A new operation may enter R only in a cycle in which no operation is in W,
+so at most two operations are in flight and the port pattern is R R W W. In
+M, if the operation in W in the same cycle has the same hop, its merged value
+replaces the SRAM data. This forwarding compare is the only bypass needed.
+An operation that enters after the W of another has already written reads
+the new value from the SRAM.
+
+.. list-table:: Two events on hop 5 in back-to-back cycles
+   :header-rows: 1
+
+   * - cycle
+     - t
+     - t+1
+     - t+2
+     - t+3
+     - t+4
+   * - SRAM port
+     - read A
+     - read B
+     - write A
+     - write B
+     - free
+   * - A (EV hop 5)
+     - R
+     - M
+     - W
+     -
+     -
+   * - B (EV hop 5)
+     -
+     - R
+     - M, takes A
+     - W
+     -
+
+The merges are:
+
+* EV sets owed to 1, seq to the event seq, and count to count + 1 with
+  saturation.
+* SW with owed set puts a coalesced-ack word (hop, count, seq) into the
+  coalesced-ack FIFO and writes the record to zero. SW with owed clear
+  writes the record back unchanged.
+
+A SW enters R only if the coalesced-ack FIFO has room reserved for it, which
+counts the SWs already in flight, so its word is never refused. When an EV
+and a SW both wait, they alternate. The coalesced-ack FIFO is 4 entries.
+
+The port serves two operations in four cycles. Forward flits arrive at most
+once every 16 core cycles at 120 Gb/s (2,048 bits in 17.07 ns), so EVs need
+one slot in 16 on average. With the reset SWEEP_INTERVAL of 4, sweeps need 4
+in 16, and 3 are left for bursts. Even at SWEEP_INTERVAL 1 the alternation
+gives EVs one operation every four cycles. Bursts wait in the event FIFO
+behind ev_owed_ready.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered next to its pin, and every output comes straight
+from a register. Sign-off counts port budgets from the mean clock arrival at
+the port registers, so what is left inside covers the input wire and setup,
+or the clock-to-output and the output wire. Port registers stay on the
+unscheduled tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside
+     - left inside after 3% uncertainty
+   * - pcie_beat_* in, pcie_beat_ready out
+     - clk_pcie (2.0 ns)
+     - 800 ps
+     - 1,140 ps
+   * - rxt_event_* in, rxt_event_ready out
+     - clk_rx (2.133 ns)
+     - 960 ps
+     - 1,109 ps
+   * - disp_pkt_* in, disp_pkt_ready out
+     - clk_core (1.067 ns)
+     - 530 ps
+     - 505 ps
+   * - phy_tx_* out
+     - clk_tx (3.2 ns)
+     - 1,760 ps
+     - 1,344 ps
+
+The display port is the tight one, with about 500 ps inside, so its input
+register must sit at the pin with no logic in front of it.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - registers
+   * - clk_core
+     - transmit PLL
+     - 3.2/3 ns (937.5 MHz)
+     - all but the three below
+   * - clk_tx
+     - PHY, clk_core divided by three
+     - 3.2 ns
+     - PHY port registers, phase toggle
+   * - clk_pcie
+     - PCIe adapter, asynchronous
+     - 2.0 ns
+     - PCIe port and FIFO write side
+   * - clk_rx
+     - receive transport, asynchronous
+     - 2.1333 ns
+     - receive port and FIFO write side
+
+clk_tx is synchronous to clk_core. Its rising edge coincides with every
+third clk_core edge at the pins, and both clocks are declared from time zero.
+The clk_core period is written in the SDC as exactly 3.2/3 ns. A rounded
+1.0667 ns would make three core periods 0.1 ps longer than one tx period,
+the timer would find no common period, and a tx-to-core path would be timed
+against 0.1 ps. With the exact figure, every path between the two is timed
+against one core period and needs no exception.
+
+The phase toggle is a clk_tx register that flips on every tx edge. The core
+samples it each cycle and so knows which core cycle ends on the next tx edge.
+The framer writes the two-entry holding register only into the entry that
+the tx registers will not take at the end of that cycle. The clk_core and
+clk_tx registers on this boundary must be within 80 ps of each other.
+
+clk_pcie and clk_rx cross into clk_core only through the two asynchronous
+FIFOs (Gray pointers, two-stage synchronizers) and through the reset
+handshake flags. Each crossing is bounded by set_max_delay of one clk_core
+period with set_false_path -hold beside it. No clock groups are used.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+Three kinds of path can't close on balanced clocks: the SRAM read through
+the bank mux, the deferred-ack read and merge, and the 17-way grant, which
+updates its own pointer. We build the trees to a schedule of register groups,
+each with an offset and its reason. The offsets are set from placed timing,
+so the numbers live in the committed schedule file and only the rules are
+given here.
+
+* All 19 SRAM clock pins are early, about 75 ps at SS. Clock buffers at FF
+  are about 0.55 times as slow, so the offset falls to about 41 ps there.
+  With roughly 35 ps of launch path, the macros' 50 ps hold and 10 ps of
+  uncertainty leave about +16 ps, and +5 ps with the 20 ps tolerance against
+  us. The read paths gain the same 75 ps.
+* The deferred-ack merge stage is late. Its read-merge path is long and its
+  write-back into the macros is short.
+* The scheduler grant register is late. Its request and deficit paths are
+  long.
+* The deficit registers are at zero or early, never at the grant's offset.
+  A path between two registers of one group gains nothing, and the
+  grant-to-deficit path loses what the deficit-to-grant path gains, so the
+  two are checked together. The round-robin pointer's own loop closes at
+  zero offset.
+* A late offset may not exceed 350 ps less 20 ps less the latest unscheduled
+  latency of its clock. With an LVT tree near 300 ps that leaves about
+  30 ps, so most of the skew comes from pulling launching groups early on a
+  branch near the root.
+
+Offsets are set at SS and their FF values are checked for hold. The SRAM
+timing rests on the typical-only fakeram views, so every figure that
+involves a macro is an estimate.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized for 53% utilization of standard cells plus macros, with a
+1.4:1 outline and the long edge south. For a cell area C and macro area M,
+the core area is (C + M) / 0.53, its width is sqrt(1.4 x area) and its
+height is the width divided by 1.4.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count at 4 banks
+     - area (um2)
+   * - fakeram_256x64
+     - 16.72 x 42
+     - 16
+     - 11,236
+   * - fakeram7_256x32
+     - 8.36 x 42
+     - 2
+     - 702
+   * - fakeram7_128x64
+     - 16.72 x 21.6
+     - 1
+     - 361
+
+The macro row is four queue columns of two macros and a 14 um channel each
+(47.44 um), plus the deferred-ack column of two fakeram7_256x32 and a 14 um
+channel (30.72 um). The table uses the first cell-area estimate of
+6,500 um2.
+
+.. list-table:: First estimate, before synthesis
+   :header-rows: 1
+
+   * - BANK_COUNT
+     - macro area (um2)
+     - core (um)
+     - macro row width (um)
+     - row height (um)
+   * - 3
+     - 9,490
+     - 205.5 x 146.8
+     - 189.76
+     - 84
+   * - 4
+     - 12,299
+     - 222.8 x 159.2
+     - 220.48
+     - 84
+   * - 5
+     - 15,108
+     - 238.9 x 170.7
+     - 220.48
+     - 126
+
+At four banks the row fits with only 2.4 um to spare, and it fits at all
+only while the cell area is at least 6,100 um2 (from 220.48 squared divided
+by 1.4, times 0.53, less the macro area). The first synthesis replaces the
+estimate.
+
+.. list-table:: Measured outline
+   :header-rows: 1
+
+   * - run
+     - BANK_COUNT
+     - cell area (um2)
+     - core (um)
+     - row fits
+   * - first synthesis
+     - not yet run
+     -
+     -
+     -
+
+Area figures from synthesis use the typical-only SRAM views for the macros
+and count as estimates until they are confirmed by a placed run.
+
+Macros
+~~~~~~
+
+The macros fill the north half. The queue buffer is cut into four bit-sliced
+columns, and column k holds bits 64k to 64k+63 of every bank. Each column has
+ceil(BANK_COUNT/2) rows of up to two macros facing a channel. The left macro
+is mirrored (MY) and the right one is R0, so the M4 pins of both face the
+channel. Banks fill the rows from the north, left before right. The column's
+read mux, read capture register, write-data register and address registers
+are one instance (``gen_column[k].u_column``) fenced into its channel, so the
+1,024-bit bank mux never leaves the macros and only 256 selected bits travel
+south. The backs of neighbouring columns sit close under a hard placement
+blockage. A channel must be at least 14 um wide, because shorter row
+segments get no tap cells from the flow.
+
+The deferred-ack pair faces its own channel at the west end of the row, with
+the replay macro below the pair and its pins on the same channel, above the
+PHY and receive-transport pins that they serve. At three banks the east position of
+each column's south row is empty. u_table_lo takes that of column 0,
+u_table_hi that of column 1, and the replay macro that of column 2, each R0
+with its pins on the column's channel, and the row narrows to the four
+columns. At five banks each column has three rows, 126 um of a 171 um core,
+which leaves a 45 um band for the logic.
+
+Logic band and pins
+~~~~~~~~~~~~~~~~~~~
+
+The south band holds the logic under its pins, from west to east: tx_stage
+and framer, rx_events and ack_unit, scheduler, config and display_in,
+queue_manager, and pcie_ingress. All four wide interfaces share the south
+edge in the frozen order of floorplan/pin_order.txt (PHY, receive transport,
+display, PCIe, west to east, bit 0 westmost), 557 pins on M5 at about
+0.4 um each. clk_core, clk_tx, rst_core_n, rst_tx_n and the test pins are on
+the north edge near its centre, clk_rx and rst_rx_n on the west edge near its
+south end, and clk_pcie and rst_pcie_n on the east edge near its south end.
+Macro, pin and region placement is scripted by query from the instance
+names, and a CI check holds the placed design to it.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and a mesh on M8
+and M9, whose M9 straps are the block's supply pins. Macros join it through
+M5 straps over their M4 pins. Strap widths and pitches come from static IR
+analysis at SS against 3% per rail, with each fakeram_256x64 at 3 mW and
+each of the other three macros at 1.5 mW (52.5 mW of macros at four banks).
+
+Resets
+------
+
+Each reset pin is active low, may fall at any time and must stay low for at
+least 64 ns with every clock running. Only the reset synchronizers have an
+asynchronous clear, and every other flop has a synchronous reset.
+
+For each port the sequence is the same. Both edges of the reset are
+synchronized into the port's own clock by a two-stage synchronizer whose
+last stage is the ready register, so ready falls at the second edge after
+the pin falls (the third if the first edge samples it too late). The logic
+behind the port clears only on a later edge, never on the edge where ready
+falls, so a transfer taken at that edge still lands in running logic.
+
+An asynchronous FIFO is reset as a whole from the combined reset of its two domains (the AND of the pins in
+front of each side's synchronizer). The running side first blocks its reads
+or writes, and each side sends a blocked flag to the other through a
+two-stage synchronizer. A side clears its pointers and both pointer
+synchronizers once it is blocked and sees the other side blocked. After the
+pins rise, a side unblocks only when it is released and sees the other side
+released, so neither pointer moves while the other side's synchronizer is
+still held. Beats or events taken before ready fell are lost with the FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - ready outputs that fall
+     - what clears
+     - what keeps running
+   * - rst_pcie_n
+     - pcie_beat_ready
+     - PCIe port registers and the ingress FIFO. An open flit is cancelled
+       with ing_abort and its slot freed, without counting in
+       FLIT_DROP_COUNT.
+     - every flit already linked to a queue is sent and acknowledged
+   * - rst_rx_n
+     - rxt_event_ready
+     - receive port registers and the event FIFO, with the events in them
+     - everything else. A lost far-end ack is covered by the next
+       cumulative ack. A lost owed ack is never coalesced, and the far end's
+       own replay covers it.
+   * - rst_tx_n
+     - disp_pkt_ready (held at 0 while tx_reset_active is 1)
+     - PHY port registers and the phase toggle, so the PHY sees idle words.
+       In clk_core the scheduler stops granting and the framer drops every
+       packet already granted.
+     - queues keep filling. A cut or dropped PCIe flit stays in flight and
+       is replayed on timeout.
+   * - rst_core_n
+     - all three
+     - everything in clk_core, the buffer contents and both FIFOs. The
+       holding register clears, so the PHY sends idle words from the next
+       tx edge.
+     - clk_tx registers, the PCIe adapter and the transport side
+
+After rst_tx_n the core waits for tx_reset_active to fall, relearns the
+phase from the toggle, and starts again with a new packet (phy_tx_first).
+Display packets, coalesced acks and read responses that were granted when
+rst_tx_n arrived are lost.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+The pin must stay low until every clear that it starts has happened, because
+the release runs through the same synchronizers and would otherwise overtake
+the assertion. A port synchronizer takes up to three edges to lower ready
+(two stages and an edge lost to sampling), the blocked flag three edges of
+the other clock, and the clear one more. The longest chain of each reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - longest chain
+     - time
+   * - rst_core_n
+     - 3 clk_rx cycles to ready low, 4 clk_core cycles to the core clear
+     - 10.7 ns
+   * - rst_pcie_n
+     - 3 clk_pcie cycles to ready low, 4 clk_core cycles to the FIFO clear
+     - 10.3 ns
+   * - rst_rx_n
+     - 3 clk_rx cycles to ready low, 4 clk_core cycles to the FIFO clear
+     - 10.7 ns
+   * - rst_tx_n
+     - 3 clk_tx cycles through the synchronizer, one more to clear the PHY
+       registers
+     - 12.8 ns
+
+64 ns is 20 clk_tx cycles, 30 clk_rx cycles, 32 clk_pcie cycles and 60
+clk_core cycles, five times the longest chain.
+
+Tables that take longer to clear don't lengthen the reset. After rst_core_n
+the deferred-ack table writes zero to its 256 records, one per core cycle,
+and the queue manager fills the free list with every slot. rxt_event_ready
+stays low until the table is clear, and pcie_beat_ready until the free list
+is full. The replay table needs no clear, because only entries in flight are
+ever read.
+
+Link start and restart
+~~~~~~~~~~~~~~~~~~~~~~
+
+After rst_core_n every flit in flight is gone, and the far end's sequence
+numbers no longer match ours. The link therefore starts disabled, as
+described in :doc:`interface`, section Link start and restart. New flits are
+queued but not sent, and far-end acks are ignored and counted in
+STALE_ACK_COUNT, so an old ack still on the link can't free a slot. The far
+end restarts its receiver, writes SEQ_NEXT and sets CTRL.link_enable, and
+the next new flit takes SEQ_NEXT.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ingress write and transmit or replay read on one bank in one cycle
+     - the read goes first and the write waits one cycle. A slot is never
+       read before its flit is complete, because it is linked to its queue
+       only after beat 7 is written.
+   * - far-end ack for a slot that is still being read
+     - the flit leaves flight at once, but its slot returns to the free list
+       only after the last read of it
+   * - two owed acks on one record in back-to-back cycles
+     - both are counted in order, the second through the forwarding compare
+   * - owed ack and sweep step on one record
+     - whichever enters R first is merged first, and the other sees its
+       result. No ack is lost or sent twice.
+   * - owed ack and sweep step waiting together
+     - they take turns
+   * - far-end ack and timeout on one replay entry in one cycle
+     - the ack is applied first, and the replay resends only the flits still
+       in flight after it
+   * - far-end ack during a replay
+     - applied as usual, and acknowledged flits are skipped by the rest of
+       the replay
+   * - timeout while a replay runs
+     - not checked until the replay ends, by which time every flit in flight
+       has a new send time
+   * - display credit and a waiting PCIe flit at one decision
+     - the display packet goes first
+   * - configuration write to a register in use
+     - takes effect at the next decision that uses it. A packet already
+       chosen keeps the values it was chosen with.
+   * - SEQ_NEXT write while the link is enabled
+     - ignored
+   * - configuration read while a response waits
+     - the read is discarded and counted in READ_DROP_COUNT. The event FIFO
+       keeps moving.
+   * - configuration response and coalesced ack in the ack requester
+     - the response goes first
+   * - choice between PCIe queues
+     - by deficit round robin. The order between queues is otherwise free,
+       and flits of one queue keep their order.
+   * - reset of one domain while the others carry traffic
+     - as in the reset table above
+
+Protocol models
+---------------
+
+The link protocol (send, far-end ack, timeout, go-back-N replay and slot
+release) and the deferred-ack pipeline are model-checked in Murphi with
+``make model``, outside CI. The pipeline model follows the R, M and W stages
+above cycle by cycle, with the forwarding compare as its only bypass.
+:doc:`protocol_models` gives what each model checks, what it leaves out and
+the sizes it runs at, and each counterexample found there becomes a
+testbench case.
+
+Verification
+------------
+
+The RTL asserts the grant-to-lane bound of 12 core cycles, that flits in
+flight plus grants in the pipeline never exceed 128, and that a slot being
+read is never on the free list. The self-checking testbench and its runs are
+listed against the findings they cover in :doc:`design_review`.
