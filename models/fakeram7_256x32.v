@@ -1,0 +1,31 @@
+// Behavioural model of the fakeram7_256x32 macro, for simulation only.
+// A read registers the addressed word at the clock edge. A write replaces the
+// word and rd_out shows the old word (read before write). With ce_in low,
+// rd_out holds its value.
+module fakeram7_256x32 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [31:0] rd_out;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input      [31:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [31:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
