@@ -382,9 +382,11 @@ Link start and restart
 ----------------------
 
 After rst_core_n the link is disabled: new PCIe flits are queued but not
-sent, and far-end acks are ignored. The far end restarts its receiver, writes
-SEQ_NEXT with the sequence number it expects, and then sets
-CTRL.link_enable. Display packets, coalesced acks and configuration responses
+sent, and far-end acks are ignored. The far end restarts its receiver, waits
+until no flit sent before the reset can still arrive, writes SEQ_NEXT with
+the sequence number it expects, and then sets CTRL.link_enable. Without the
+wait, a late flit from before the reset would be taken under a number that
+the block gives again to a new flit. Display packets, coalesced acks and configuration responses
 are sent while the link is disabled.
 
 Resets

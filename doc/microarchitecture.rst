@@ -173,10 +173,53 @@ Deferred acks, display and configuration
      - rst_tx_n synchronized into clk_core; display_in holds
        disp_pkt_ready at 0 while it is 1
 
+Link control
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - slot_tick
+     - framer, scheduler
+     - the core cycle after a clk_tx edge, from the tx_toggle sample
+   * - sched_grant_{flit,replay,display,cack,response}, sched_grant_queue
+     - scheduler, framer and replay
+     - one-cycle grant pulses
+   * - seq_next, replay_{slot,queue,seq}, replay_ready, replay_entry_valid,
+       replay_active, flit_window_open, replay_start
+     - replay, scheduler, framer, ack_unit, config_regs
+     - sequence numbers, the replay stream and the in-flight window
+   * - seq_oldest, release_seq, release_rebase, in_flight, stale_ack
+     - ack_unit, replay and config_regs
+     - acknowledged range and counts
+   * - release_read_{valid,index,accept,done,slot}
+     - ack_unit, replay
+     - slot lookups on the replay table port, at lowest priority
+   * - read_busy, read_slot
+     - framer, ack_unit
+     - the slot that the framer is reading
+   * - hold_{data,header,first,valid}, tx_toggle
+     - framer, tx_stage
+     - holding register and phase toggle across clk_core and clk_tx
+   * - link_enable, seq_load_{valid,value}, replay_timeout, ack_quantum,
+       queue_quantum, calendar, cfg_resp_{valid,word,pop}
+     - config_regs, other units
+     - register values and the configuration response
+
+The holding register has one entry. Grants are taken only in the core cycle
+that starts at a clk_tx edge and the pipeline has a fixed length, so the
+register is always loaded one core cycle before a clk_tx edge and never in a
+cycle in which the tx registers capture it.
+
 Grant-to-lane pipeline
 ----------------------
 
 Cycle 0 grant, 1 descriptor lookup (head slot or replay entry), 2 read
-request, 3 address register in the bank column, 4 SRAM access, 5 column read
-capture, 6 framer word, 7 holding register, then the clk_tx port register
-within two more cycles. The RTL asserts the 12-cycle bound.
+request, 3 arbiter register, 4 column address register and SRAM access,
+5 column read capture, 6 rd_data, 7 beat register and holding register,
+and the clk_tx port register at the clk_tx edge that starts cycle 9. The
+latency is therefore 9 core cycles for every packet, and the framer asserts
+the 12-cycle bound on every packet.
