@@ -396,7 +396,15 @@ Each reset pin asserts asynchronously and must stay low for at least 64 ns
 with every clock running. No port accepts a transfer while the logic behind
 it is in reset or is clearing its tables: the ready output falls within three
 cycles of its own clock after the reset pin falls, before any logic behind
-it clears, and rises again only when that logic is ready.
+it clears, and rises again only when that logic is ready. Ready falls from
+a register that is clocked in the port's own clock, because a ready that
+fell asynchronously would reach the neighbouring block at any time in its
+clock cycle. A transfer taken in those first cycles is taken before the
+logic clears, and is then lost with whatever else the reset clears (the
+FIFO behind the port, and with rst_core_n the queues and tables). For
+example, after rst_core_n falls at most three PCIe beats and three events
+can still be taken, and the beats that the adapter sends after the reset to
+complete a flit cut this way are lone beats.
 
 .. list-table::
    :header-rows: 1

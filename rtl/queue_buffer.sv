@@ -27,92 +27,86 @@ module queue_buffer #(
   localparam int READ_LATENCY = 4;
   localparam bit BANK_POW2    = (BANK_COUNT & (BANK_COUNT - 1)) == 0;
 
-  // Line i = 8s + b as (s div BANK_COUNT, s mod BANK_COUNT, b). With
-  // j = 8 * residue + beat, the bank is j mod BANK_COUNT and the address is
-  // {block, j div BANK_COUNT}, so no wide division is left after this split.
   typedef struct packed {
-    logic [4:0] block;
-    logic [2:0] residue;
-    logic [2:0] beat;
-  } line_t;
+    logic [BANK_COUNT-1:0] bank;
+    logic [7:0]            addr;
+  } place_t;
 
-  // Constant division of the slot by table, because a divider by 3 or 5
-  // is more than twice as deep.
-  function automatic line_t split_line(logic [SLOT_BITS-1:0] slot, logic [2:0] beat);
-    line_t line;
-    line.beat = beat;
+  // Bank and address of a line. We split the slot as s = BANK_COUNT * block
+  // + residue, by table because a divider by 3 or 5 is twice as deep. With
+  // j = 8 * residue + b, the bank is j mod BANK_COUNT and the address is
+  // {block, j div BANK_COUNT}, and both come from a 6-input table.
+  function automatic place_t line_place(logic [SLOT_BITS-1:0] slot, logic [2:0] beat);
+    logic [4:0]            block;
+    logic [2:0]            residue;
+    logic [BANK_COUNT-1:0] bank;
+    logic [2:0]            low;
+
     if (BANK_POW2) begin
-      line.block = 5'(slot / SLOT_BITS'(BANK_COUNT));
-      line.residue = 3'(slot % SLOT_BITS'(BANK_COUNT));
+      block = 5'(slot / SLOT_BITS'(BANK_COUNT));
+      residue = 3'(slot % SLOT_BITS'(BANK_COUNT));
     end else begin
-      line.block = '0;
-      line.residue = '0;
+      block = '0;
+      residue = '0;
       for (int s = 0; s < SLOT_COUNT; s++) begin
         if (slot == SLOT_BITS'(s)) begin
-          line.block = line.block | 5'(s / BANK_COUNT);
-          line.residue = line.residue | 3'(s % BANK_COUNT);
+          block = block | 5'(s / BANK_COUNT);
+          residue = residue | 3'(s % BANK_COUNT);
         end
       end
     end
-    return line;
-  endfunction
 
-  function automatic logic [BANK_COUNT-1:0] line_bank(logic [2:0] residue, logic [2:0] beat);
-    logic [BANK_COUNT-1:0] bank;
     bank = '0;
+    low = '0;
     for (int j = 0; j < 8 * BANK_COUNT; j++) begin
       if ({residue, beat} == 6'(j)) begin
         bank[j % BANK_COUNT] = 1'b1;
-      end
-    end
-    return bank;
-  endfunction
-
-  function automatic logic [7:0] line_addr(line_t line);
-    logic [2:0] low;
-    low = '0;
-    for (int j = 0; j < 8 * BANK_COUNT; j++) begin
-      if ({line.residue, line.beat} == 6'(j)) begin
         low = low | 3'(j / BANK_COUNT);
       end
     end
-    return {line.block, low};
+    return {bank, block, low};
   endfunction
 
   // Read request stage
   logic [READ_LATENCY-1:0] read_valid_q;
-  line_t                   read_line_q;
+  logic [BANK_COUNT-1:0]   read_bank_q;
+  logic [7:0]              read_addr_q;
+  place_t                  read_place;
+
+  assign read_place = line_place(rd_req_slot, rd_req_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_q <= '0;
+      read_bank_q <= '0;
     end else begin
       read_valid_q <= {read_valid_q[READ_LATENCY-2:0], rd_req_valid};
+      read_bank_q <= read_place.bank & {BANK_COUNT{rd_req_valid}};
     end
   end
 
   always_ff @(posedge clk) begin
-    read_line_q <= split_line(rd_req_slot, rd_req_beat);
+    read_addr_q <= read_place.addr;
   end
 
   assign rd_data_valid = read_valid_q[READ_LATENCY-1];
 
-  // Write queue. The head entry's line is copied into its own register,
-  // because the arbitration path cannot afford the head pointer's fanout to
-  // the 256-bit data mux.
+  // Write queue. The head entry's bank and address are copied into their
+  // own register, because the arbitration path cannot afford the head
+  // pointer's fanout to the 256-bit data mux.
   logic [1:0]   write_valid_q;
   logic         write_head_q;
   logic         write_tail_q;
-  line_t        write_line_q [2];
+  place_t       write_place_q [2];
   logic [255:0] write_data_q [2];
-  line_t        head_line_q;
-  line_t        push_line;
+  place_t       head_place_q;
+  place_t       push_place;
   logic         write_push;
   logic         write_pop;
 
   assign buf_wr_ready = rst_n & ~(&write_valid_q);
   assign write_push = buf_wr_valid & buf_wr_ready;
-  assign push_line = split_line(buf_wr_slot, buf_wr_beat);
+  assign push_place = line_place(buf_wr_slot, buf_wr_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,35 +125,31 @@ module queue_buffer #(
     end
   end
 
+  // An empty entry loads the write port in every cycle, so the 256-bit
+  // enable comes from the valid flag alone and not from buf_wr_valid.
   always_ff @(posedge clk) begin
-    if (write_push) begin
-      write_line_q[write_tail_q] <= push_line;
-      write_data_q[write_tail_q] <= buf_wr_data;
+    for (int e = 0; e < 2; e++) begin
+      if (!write_valid_q[e]) begin
+        write_place_q[e] <= push_place;
+        write_data_q[e] <= buf_wr_data;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_pop && write_valid_q[~write_head_q]) begin
-      head_line_q <= write_line_q[~write_head_q];
+      head_place_q <= write_place_q[~write_head_q];
     end else if (write_pop || !write_valid_q[write_head_q]) begin
-      head_line_q <= push_line;
+      head_place_q <= push_place;
     end
   end
 
   // Bank arbitration, reads first
-  logic [BANK_COUNT-1:0] read_bank;
-  logic [7:0]            read_addr;
-  logic [BANK_COUNT-1:0] write_target;
   logic [BANK_COUNT-1:0] write_bank;
-  logic [7:0]            write_addr;
   logic [255:0]          write_data;
 
-  assign read_bank = line_bank(read_line_q.residue, read_line_q.beat) & {BANK_COUNT{read_valid_q[0]}};
-  assign read_addr = line_addr(read_line_q);
-  assign write_target = line_bank(head_line_q.residue, head_line_q.beat);
-  assign write_pop = write_valid_q[write_head_q] & ((read_bank & write_target) == '0);
-  assign write_bank = write_target & {BANK_COUNT{write_pop}};
-  assign write_addr = line_addr(head_line_q);
+  assign write_pop = write_valid_q[write_head_q] & ((read_bank_q & head_place_q.bank) == '0);
+  assign write_bank = head_place_q.bank & {BANK_COUNT{write_pop}};
   assign write_data = write_data_q[write_head_q];
 
   // Bank columns
@@ -168,10 +158,10 @@ module queue_buffer #(
       .BANK_COUNT (BANK_COUNT)
     ) u_column (
       .clk        (clk),
-      .read_bank  (read_bank),
-      .read_addr  (read_addr),
+      .read_bank  (read_bank_q),
+      .read_addr  (read_addr_q),
       .write_bank (write_bank),
-      .write_addr (write_addr),
+      .write_addr (head_place_q.addr),
       .write_data (write_data[64*k +: 64]),
       .read_data  (rd_data[64*k +: 64])
     );
@@ -183,10 +173,9 @@ module queue_buffer #(
     if (rst_n) begin
       read_slot_range: assert (!rd_req_valid || rd_req_slot < SLOT_BITS'(SLOT_COUNT));
       write_slot_range: assert (!buf_wr_valid || buf_wr_slot < SLOT_BITS'(SLOT_COUNT));
-      for (int e = 0; e < 2; e++) begin
-        assert (!(read_valid_q[0] && write_valid_q[e] && write_line_q[e] == read_line_q));
-      end
-      head_copy: assert (!write_valid_q[write_head_q] || head_line_q == write_line_q[write_head_q]);
+      read_after_write: assert (!(write_valid_q[0] && write_place_q[0] == {read_bank_q, read_addr_q})
+                                && !(write_valid_q[1] && write_place_q[1] == {read_bank_q, read_addr_q}));
+      head_copy: assert (!write_valid_q[write_head_q] || head_place_q == write_place_q[write_head_q]);
     end
   end
 

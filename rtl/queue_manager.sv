@@ -63,9 +63,9 @@ module queue_manager #(
     super_seen = 1'b0;
     for (int c = 0; c < SUPER_COUNT; c++) begin
       group_seen = super_seen;
-      for (int g = 4 * c; g < 4 * c + 4; g++) begin
-        group_first[g] = group_any[g] & ~group_seen;
-        group_seen = group_seen | group_any[g];
+      for (int i = 0; i < 4; i++) begin
+        group_first[4*c+i] = group_any[4*c+i] & ~group_seen;
+        group_seen = group_seen | group_any[4*c+i];
       end
       super_seen = super_seen | super_any[c];
     end
@@ -82,7 +82,9 @@ module queue_manager #(
 
   always_ff @(posedge clk) begin
     group_first_q <= group_first;
-    group_low_q <= group_low;
+    for (int g = 0; g < GROUP_COUNT; g++) begin
+      group_low_q[g] <= group_low[g];
+    end
   end
 
   logic                  candidate_valid;
@@ -105,7 +107,6 @@ module queue_manager #(
   logic [SLOT_BITS-1:0] slot_q;
   logic                 last_beat;
   logic                 take_slot;
-  logic                 took_q;
 
   assign ing_ready = rst_n & slot_valid_q & buf_wr_ready;
   assign buf_wr_valid = rst_n & slot_valid_q & ing_valid & ~ing_abort;
@@ -117,20 +118,17 @@ module queue_manager #(
   // overwrites every beat of it. That returns the slot without a map update.
   assign last_beat = ing_valid & ing_ready & ~ing_abort & (ing_beat == 3'd7);
 
-  // The search result in the cycle after a take was computed before the
-  // taken slot left the map, so it must not be used. Takes are at least
-  // eight cycles apart in a flit stream, so this costs nothing there.
-  assign take_slot = (~slot_valid_q | last_beat) & candidate_valid & ~took_q;
+  // The search result lags the map by a cycle, so in the cycle after a take
+  // it still names the slot just taken. That is safe because a take needs an
+  // empty reserve or a flit's last beat, and neither can follow a take in the
+  // next cycle.
+  assign take_slot = (~slot_valid_q | last_beat) & candidate_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid_q <= 1'b0;
-      took_q <= 1'b0;
-    end else begin
-      if (~slot_valid_q | last_beat) begin
-        slot_valid_q <= take_slot;
-      end
-      took_q <= take_slot;
+    end else if (~slot_valid_q | last_beat) begin
+      slot_valid_q <= take_slot;
     end
   end
 
@@ -164,8 +162,8 @@ module queue_manager #(
   end
 
   // A link takes two cycles after the last beat, the first to fetch the
-  // queue's tail. A pop takes three: the request is registered, then the
-  // queue's head is fetched, then the head advances to its next pointer.
+  // queue's tail. A pop takes four: the request is registered, the queue's
+  // head is fetched, its next pointer is read, and the head advances.
   // Flits arrive at least 8 cycles apart and flit grants at least 48, so we
   // spend the cycles to keep each wide mux in a stage of its own.
   logic                 link_valid_q;
@@ -178,9 +176,13 @@ module queue_manager #(
   logic                 append_filled_q;
   logic                 pop_valid_q;
   logic [3:0]           pop_queue_q;
+  logic                 fetch_valid_q;
+  logic [3:0]           fetch_queue_q;
+  logic [SLOT_BITS-1:0] fetch_head_q;
   logic                 advance_valid_q;
   logic [3:0]           advance_queue_q;
-  logic [SLOT_BITS-1:0] advance_head_q;
+  logic [SLOT_BITS-1:0] advance_next_q;
+  logic                 advance_single_q;
 
   // Queue lists
   logic [SLOT_BITS-1:0] next_q [SLOT_COUNT];
@@ -189,17 +191,25 @@ module queue_manager #(
   logic [15:0]          filled_q;
   logic [15:0]          flit_ready_q;
 
+  logic [SLOT_BITS-1:0] fetch_next;
+  logic [15:0]          single;
+  logic [15:0]          advance_this;
+  logic [15:0]          link_this;
+  logic [15:0]          filled_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_valid_q <= 1'b0;
       append_valid_q <= 1'b0;
       pop_valid_q <= 1'b0;
+      fetch_valid_q <= 1'b0;
       advance_valid_q <= 1'b0;
     end else begin
       link_valid_q <= last_beat;
       append_valid_q <= link_valid_q;
       pop_valid_q <= sched_pop_valid;
-      advance_valid_q <= pop_valid_q;
+      fetch_valid_q <= pop_valid_q;
+      advance_valid_q <= fetch_valid_q;
     end
   end
 
@@ -211,20 +221,17 @@ module queue_manager #(
     append_tail_q <= tail_q[link_queue_q];
     append_filled_q <= filled_q[link_queue_q];
     pop_queue_q <= sched_pop_queue;
-    advance_queue_q <= pop_queue_q;
-    advance_head_q <= head_q[pop_queue_q];
+    fetch_queue_q <= pop_queue_q;
+    fetch_head_q <= head_q[pop_queue_q];
+    advance_queue_q <= fetch_queue_q;
+    advance_next_q <= fetch_next;
+    advance_single_q <= single[fetch_queue_q];
   end
 
-  logic [SLOT_BITS-1:0] advance_next;
-  logic [15:0]          single;
-  logic [15:0]          advance_this;
-  logic [15:0]          link_this;
-  logic [15:0]          filled_next;
-
   always_comb begin
-    advance_next = '0;
+    fetch_next = '0;
     for (int n = 0; n < SLOT_COUNT; n++) begin
-      advance_next = advance_next | (next_q[n] & {SLOT_BITS{advance_head_q == SLOT_BITS'(n)}});
+      fetch_next = fetch_next | (next_q[n] & {SLOT_BITS{fetch_head_q == SLOT_BITS'(n)}});
     end
 
     for (int q = 0; q < 16; q++) begin
@@ -235,10 +242,12 @@ module queue_manager #(
     end
   end
 
+  // A queue that held one flit when its next pointer was read may have had
+  // a flit appended since. That flit is then the tail and becomes the head.
   always_ff @(posedge clk) begin
     for (int q = 0; q < 16; q++) begin
       if (advance_this[q] && !single[q]) begin
-        head_q[q] <= advance_next;
+        head_q[q] <= advance_single_q ? tail_q[q] : advance_next_q;
       end else if (link_this[q] && (!filled_q[q] || advance_this[q])) begin
         head_q[q] <= append_slot_q;
       end
@@ -270,7 +279,8 @@ module queue_manager #(
       for (int q = 0; q < 16; q++) begin
         flit_ready_q[q] <= filled_next[q]
                            & ~(sched_pop_valid && sched_pop_queue == 4'(q))
-                           & ~(pop_valid_q && pop_queue_q == 4'(q));
+                           & ~(pop_valid_q && pop_queue_q == 4'(q))
+                           & ~(fetch_valid_q && fetch_queue_q == 4'(q));
       end
     end
   end
@@ -282,14 +292,15 @@ module queue_manager #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       pop_of_ready_queue: assert (!sched_pop_valid || flit_ready_q[sched_pop_queue]);
+      take_from_map: assert (!take_slot || (candidate_select & free_map_q) != '0);
       free_in_range: assert (!free_valid || free_slot < SLOT_BITS'(SLOT_COUNT));
       free_not_free: assert ((free_select & free_map_q) == '0);
       free_not_reserved: assert (!(free_valid && slot_valid_q && free_slot == slot_q));
       free_not_linking: assert (!(free_valid && link_valid_q && free_slot == link_slot_q));
       free_not_appending: assert (!(free_valid && append_valid_q && free_slot == append_slot_q));
       append_tail: assert (!append_valid_q || !filled_q[append_queue_q] || append_tail_q == tail_q[append_queue_q]);
-      advance_head: assert (!advance_valid_q || advance_head_q == head_q[advance_queue_q]);
-      beat_in_reserve: assert (!(ing_valid && !ing_abort && !slot_valid_q && ing_beat != 3'd0));
+      fetch_head: assert (!fetch_valid_q || fetch_head_q == head_q[fetch_queue_q]);
+      beat_without_slot: assert (!(ing_valid && !ing_abort && !slot_valid_q && ing_beat != 3'd0));
     end
   end
 
