@@ -1,0 +1,68 @@
+# Bench builds and runs for pts_tb (include from the top Makefile or use make -f tb/bench.mk)
+
+TB_DIR      ?= build/tb
+TB_THREADS  ?= 4
+TB_PERIOD   ?= 1.0666667
+TB_SEED     ?= 1
+TB_STDCELL  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+TB_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TB_SOURCES  := tb/pts_ref.sv tb/pts_tb.sv
+TB_MODELS   := $(wildcard models/*.v)
+TB_TESTS    := workload random replay inflight owed config calendar banks reset_each reset_fifo reset_min
+
+# The kit's sequential cell file is read as a library, so only the cells
+# that the RTL instantiates (the clock gate) are taken from it.
+TB_VERILATOR = verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps \
+               -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module pts_tb \
+               -v $(TB_STDCELL)
+
+TB_BINARY   := $(TB_DIR)/obj/Vpts_tb
+
+.PHONY: tb-build tb-run tb-all tb-clean
+
+tb-build: $(TB_BINARY)
+
+$(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_MODELS)
+	mkdir -p $(TB_DIR)
+	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_DIR)/obj \
+	  $(TB_MODELS) $(TB_RTL) $(TB_SOURCES) > $(TB_DIR)/build.log 2>&1 || (tail -40 $(TB_DIR)/build.log; false)
+
+# One run: make -f tb/bench.mk tb-run TEST=replay TB_SEED=3
+tb-run: $(TB_BINARY)
+	$(TB_BINARY) +test=$(TEST) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) | tee $(TB_DIR)/$(TEST)_$(TB_SEED).log | tail -25
+	tail -1 $(TB_DIR)/$(TEST)_$(TB_SEED).log | grep -qx 'BENCH PASS'
+
+tb-all: $(TB_BINARY)
+	@status=0; for test in $(TB_TESTS); do \
+	  start=$$(date +%s.%N); \
+	  $(TB_BINARY) +test=$$test +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_DIR)/$${test}_$(TB_SEED).log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)" $(TB_DIR)/$${test}_$(TB_SEED).log | tail -1); \
+	  printf '%-12s %6.2f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# Other bank counts need a parameter override, which the sign-off bench may
+# not make, so these builds take a copy of pts.sv with the default changed.
+# make -f tb/bench.mk tb-bank5 (or tb-bank3)
+tb-bank%: $(TB_DIR)/bank%/obj/Vpts_tb
+	@status=0; for test in inflight banks random; do \
+	  $< +test=$$test +seed=$(TB_SEED) +buffer_slots=$$(($* * 32)) +period_ns=$(TB_PERIOD) > $(TB_DIR)/bank$*/$${test}_$(TB_SEED).log 2>&1; \
+	  result=$$(grep -E "^BENCH (PASS|FAIL)" $(TB_DIR)/bank$*/$${test}_$(TB_SEED).log | tail -1); \
+	  printf 'BANK_COUNT %s %-10s %s\n' $* $$test "$$result"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+$(TB_DIR)/bank%/obj/Vpts_tb: $(TB_RTL) $(TB_SOURCES) $(TB_MODELS)
+	mkdir -p $(TB_DIR)/bank$*
+	sed 's/parameter int BANK_COUNT = 4/parameter int BANK_COUNT = $*/' rtl/pts.sv > $(TB_DIR)/bank$*/pts.sv
+	grep -q 'parameter int BANK_COUNT = $*' $(TB_DIR)/bank$*/pts.sv
+	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_DIR)/bank$*/obj \
+	  $(TB_MODELS) $(filter-out rtl/pts.sv,$(TB_RTL)) $(TB_DIR)/bank$*/pts.sv $(TB_SOURCES) \
+	  > $(TB_DIR)/bank$*/build.log 2>&1 || (tail -40 $(TB_DIR)/bank$*/build.log; false)
+
+.PRECIOUS: $(TB_DIR)/bank%/obj/Vpts_tb
+
+tb-clean:
+	rm -rf $(TB_DIR)/obj $(TB_DIR)/bank3 $(TB_DIR)/bank5

@@ -1,0 +1,1696 @@
+// Self-checking top-level testbench of pts
+module pts_tb;
+  import pts_ref_pkg::*;
+
+  logic clk_core = 0;
+  logic clk_tx = 0;
+  logic clk_pcie = 0;
+  logic clk_rx = 0;
+  logic rst_core_n = 0;
+  logic rst_tx_n = 0;
+  logic rst_pcie_n = 0;
+  logic rst_rx_n = 0;
+
+  logic [127:0] phy_tx_data;
+  logic [31:0]  phy_tx_header;
+  logic         phy_tx_first;
+  logic         phy_tx_valid;
+  logic [63:0]  rxt_event_data = 0;
+  logic         rxt_event_valid = 0;
+  logic         rxt_event_ready;
+  logic [63:0]  disp_pkt_data = 0;
+  logic         disp_pkt_valid = 0;
+  logic         disp_pkt_ready;
+  logic [255:0] pcie_beat_data = 0;
+  logic [3:0]   pcie_beat_queue = 0;
+  logic         pcie_beat_first = 0;
+  logic         pcie_beat_valid = 0;
+  logic         pcie_beat_ready;
+  logic [15:0]  scan_out;
+
+  pts dut (
+    .clk_core        (clk_core),
+    .clk_tx          (clk_tx),
+    .clk_pcie        (clk_pcie),
+    .clk_rx          (clk_rx),
+    .rst_core_n      (rst_core_n),
+    .rst_tx_n        (rst_tx_n),
+    .rst_pcie_n      (rst_pcie_n),
+    .rst_rx_n        (rst_rx_n),
+    .phy_tx_data     (phy_tx_data),
+    .phy_tx_header   (phy_tx_header),
+    .phy_tx_first    (phy_tx_first),
+    .phy_tx_valid    (phy_tx_valid),
+    .rxt_event_data  (rxt_event_data),
+    .rxt_event_valid (rxt_event_valid),
+    .rxt_event_ready (rxt_event_ready),
+    .disp_pkt_data   (disp_pkt_data),
+    .disp_pkt_valid  (disp_pkt_valid),
+    .disp_pkt_ready  (disp_pkt_ready),
+    .pcie_beat_data  (pcie_beat_data),
+    .pcie_beat_queue (pcie_beat_queue),
+    .pcie_beat_first (pcie_beat_first),
+    .pcie_beat_valid (pcie_beat_valid),
+    .pcie_beat_ready (pcie_beat_ready),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (16'h0),
+    .scan_out        (scan_out)
+  );
+
+  pts_ref model = new();
+
+  string   test_name = "random";
+  bit      trace = 0;
+  int      seed = 1;
+  real     core_period = 3.2 / 3.0;
+  longint  core_cycle = 0;
+  longint  tx_cycle = 0;
+  longint  pcie_cycle = 0;
+  int      queue_sent[16];
+
+  //----------------------------------------------------------------
+  // Random numbers and packet contents
+  //----------------------------------------------------------------
+
+  // Own generator, so that runs repeat whatever the simulator does with $urandom
+  longint unsigned rng_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic int unsigned random32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random32() % 100) < percent;
+  endfunction
+
+  function automatic logic [31:0] mix32(logic [31:0] a, logic [31:0] b);
+    logic [31:0] x;
+    x = (a * 32'h9e37_79b1) ^ (b + 32'h7f4a_7c15);
+    x = x ^ (x >> 16);
+    x = x * 32'h85eb_ca6b;
+    x = x ^ (x >> 13);
+    x = x * 32'hc2b2_ae35;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  // Bits 31:0 of every beat carry the flit key, 39:32 the beat and 43:40
+  // the queue, so a beat from another flit is seen at once
+  function automatic logic [255:0] beat_data(logic [31:0] key, int beat, logic [3:0] queue);
+    logic [255:0] data;
+    for (int k = 0; k < 8; k++)
+      data[32*k +: 32] = mix32(key, 32'(beat * 8 + k));
+    data[31:0] = key;
+    data[39:32] = 8'(beat);
+    data[43:40] = queue;
+    return data;
+  endfunction
+
+  //----------------------------------------------------------------
+  // Clocks
+  //----------------------------------------------------------------
+
+  // clk_core and clk_tx come from one time base: every edge is placed from
+  // the start of its clk_tx period, so rounding never accumulates
+  task automatic run_core_clocks();
+    realtime tx_period;
+    realtime base;
+    realtime target;
+    tx_period = 3.0 * core_period;
+    base = 0;
+    forever begin
+      for (int k = 0; k < 6; k++) begin
+        target = base + k * tx_period / 6.0;
+        if (target > $realtime)
+          #(target - $realtime);
+        clk_core = (k % 2 == 0);
+        if (k == 0)
+          clk_tx = 1;
+        if (k == 3)
+          clk_tx = 0;
+      end
+      base = base + tx_period;
+      #(base - $realtime);
+    end
+  endtask
+
+  bit      clocks_on = 0;
+  realtime pcie_phase = 0;
+  realtime rx_phase = 0;
+
+  initial begin
+    realtime base;
+    wait (clocks_on);
+    #(pcie_phase);
+    base = $realtime;
+    forever begin
+      clk_pcie = 1;
+      #(base + 1.0 - $realtime);
+      clk_pcie = 0;
+      base = base + 2.0;
+      #(base - $realtime);
+    end
+  end
+
+  // 2.1333 ns, placed from a running base for the same reason
+  initial begin
+    realtime base;
+    wait (clocks_on);
+    #(rx_phase);
+    base = $realtime;
+    forever begin
+      clk_rx = 1;
+      #(base + 3.2 / 3.0 - $realtime);
+      clk_rx = 0;
+      base = base + 6.4 / 3.0;
+      #(base - $realtime);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle = core_cycle + 1;
+    model.now = core_cycle;
+  end
+
+  //----------------------------------------------------------------
+  // Reset checks on the ready outputs
+  //----------------------------------------------------------------
+
+  // Ready may still be 1 on the first three edges of its own clock after a
+  // reset pin falls. What is taken then is lost with the FIFO, so the model
+  // treats it as optional; a transfer on a later edge is a fault.
+  localparam int READY_FALL_EDGES = 3;
+
+  int pcie_reset_edges = 0;
+  int rx_reset_edges = 0;
+  int display_reset_edges = 0;
+  int display_tx_reset_edges = 0;
+
+  //----------------------------------------------------------------
+  // PCIe adapter
+  //----------------------------------------------------------------
+
+  typedef struct {
+    logic [255:0] data;
+    logic [3:0]   queue;
+    logic         first;
+  } beat_t;
+
+  beat_t       pcie_pending[$];
+  bit          pcie_presented = 0;
+  bit          pcie_abandon = 0;
+  int          pcie_gap_percent = 0;
+  bit          pcie_auto = 0;
+  int          pcie_auto_backlog = 24;
+  int          pcie_malformed_percent = 0;
+  int          pcie_queue_mode = 0;
+  logic [15:0] pcie_queue_mask = 16'hffff;
+  int          pcie_fixed_queue = 0;
+  longint      pcie_beats_taken = 0;
+  longint      pcie_first_take = -1;
+  longint      pcie_last_take = -1;
+  int unsigned flit_key = 0;
+  int          queue_pushed[16];
+  int          pcie_ready_low = 0;
+  int          pcie_ready_low_limit = 0;
+
+  function automatic void push_flit(logic [3:0] queue);
+    beat_t beat;
+    flit_key++;
+    for (int b = 0; b < 8; b++) begin
+      beat.data = beat_data(flit_key, b, queue);
+      beat.queue = queue;
+      beat.first = (b == 0);
+      pcie_pending.push_back(beat);
+    end
+    queue_pushed[queue]++;
+  endfunction
+
+  function automatic void push_malformed_flit(logic [3:0] queue);
+    beat_t beat;
+    int    kind;
+    int    length;
+    int    bad_beat;
+    logic [3:0] other;
+    flit_key++;
+    kind = random_range(0, 2);
+    length = random_range(1, 7);
+    bad_beat = random_range(1, 7);
+    other = queue ^ 4'(random_range(1, 15));
+    case (kind)
+      // lone beat, or a run of them
+      0:
+        for (int b = 0; b < random_range(1, 3); b++) begin
+          beat.data = beat_data(flit_key, random_range(1, 7), queue);
+          beat.queue = queue;
+          beat.first = 0;
+          pcie_pending.push_back(beat);
+        end
+      // cut short by the next flit
+      1:
+        for (int b = 0; b < length; b++) begin
+          beat.data = beat_data(flit_key, b, queue);
+          beat.queue = queue;
+          beat.first = (b == 0);
+          pcie_pending.push_back(beat);
+        end
+      // queue changes within the flit
+      default:
+        for (int b = 0; b < 8; b++) begin
+          beat.data = beat_data(flit_key, b, queue);
+          beat.queue = (b >= bad_beat && (b == bad_beat || chance(50))) ? other : queue;
+          beat.first = (b == 0);
+          pcie_pending.push_back(beat);
+        end
+    endcase
+  endfunction
+
+  function automatic logic [3:0] pick_queue();
+    int best;
+    int backlog;
+    int lowest;
+    case (pcie_queue_mode)
+      // the enabled queue with the least waiting
+      1: begin
+        lowest = 1 << 30;
+        best = 0;
+        for (int q = 0; q < 16; q++)
+          if (pcie_queue_mask[q]) begin
+            backlog = queue_pushed[q] - queue_sent[q];
+            if (backlog < lowest || (backlog == lowest && chance(30))) begin
+              lowest = backlog;
+              best = q;
+            end
+          end
+        return 4'(best);
+      end
+      2: return 4'(pcie_fixed_queue);
+      default: begin
+        for (int tries = 0; tries < 64; tries++) begin
+          best = random_range(0, 15);
+          if (pcie_queue_mask[best])
+            return 4'(best);
+        end
+        return 4'(pcie_fixed_queue);
+      end
+    endcase
+  endfunction
+
+  function automatic int queued_flits();
+    return model.unsent_flits();
+  endfunction
+
+  function automatic int pcie_backlog();
+    return model.unsent_flits() + pcie_pending.size() / 8;
+  endfunction
+
+  always @(posedge clk_pcie) begin
+    pcie_cycle = pcie_cycle + 1;
+
+    if (!rst_pcie_n || !rst_core_n) begin
+      pcie_reset_edges++;
+      if (pcie_beat_ready && pcie_reset_edges > READY_FALL_EDGES)
+        model.fail("pcie_beat_ready still 1 three cycles into a reset");
+    end else
+      pcie_reset_edges = 0;
+
+    if (pcie_beat_valid && pcie_beat_ready) begin
+      if ((!rst_pcie_n || !rst_core_n) && pcie_reset_edges > READY_FALL_EDGES)
+        model.fail($sformatf("PCIe beat taken at clk_pcie edge %0d of rst_pcie_n=%0d rst_core_n=%0d",
+                             pcie_reset_edges, rst_pcie_n, rst_core_n));
+      if (trace)
+        $display("TRACE %0t pcie beat key %08x beat %0d queue %0d first %0d", $time, pcie_beat_data[31:0],
+                 pcie_beat_data[39:32], pcie_beat_queue, pcie_beat_first);
+      model.take_beat(pcie_beat_data, pcie_beat_queue, pcie_beat_first, !rst_pcie_n || !rst_core_n);
+      pcie_beats_taken++;
+      if (pcie_first_take < 0)
+        pcie_first_take = pcie_cycle;
+      pcie_last_take = pcie_cycle;
+      void'(pcie_pending.pop_front());
+      pcie_presented = 0;
+    end
+
+    if (pcie_ready_low_limit > 0 && rst_pcie_n && rst_core_n) begin
+      pcie_ready_low = pcie_beat_ready ? 0 : pcie_ready_low + 1;
+      if (pcie_ready_low == pcie_ready_low_limit)
+        model.fail($sformatf("pcie_beat_ready low for %0d cycles", pcie_ready_low_limit));
+    end else
+      pcie_ready_low = 0;
+
+    // the adapter shares rst_pcie_n and starts again with a whole flit
+    if (pcie_abandon) begin
+      while (pcie_pending.size() > 0 && !pcie_pending[0].first)
+        void'(pcie_pending.pop_front());
+      pcie_abandon = 0;
+      pcie_presented = 0;
+    end
+
+    if (pcie_auto && pcie_backlog() < pcie_auto_backlog && pcie_pending.size() < 16) begin
+      if (chance(pcie_malformed_percent))
+        push_malformed_flit(pick_queue());
+      else
+        push_flit(pick_queue());
+    end
+
+    if (!pcie_presented && pcie_pending.size() > 0 && !chance(pcie_gap_percent))
+      pcie_presented = 1;
+    pcie_beat_valid <= pcie_presented;
+    if (pcie_presented) begin
+      pcie_beat_data <= pcie_pending[0].data;
+      pcie_beat_queue <= pcie_pending[0].queue;
+      pcie_beat_first <= pcie_pending[0].first;
+    end
+  end
+
+  //----------------------------------------------------------------
+  // Display source
+  //----------------------------------------------------------------
+
+  logic [63:0] display_pending[$];
+  bit          display_presented = 0;
+  int          display_gap_percent = 0;
+  bit          display_auto = 0;
+  int          display_auto_percent = 0;
+  int unsigned display_count = 0;
+
+  function automatic void push_display();
+    display_count++;
+    display_pending.push_back({mix32(display_count, 32'hd15), display_count});
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      display_reset_edges++;
+      if (disp_pkt_ready && display_reset_edges > READY_FALL_EDGES)
+        model.fail("disp_pkt_ready still 1 three cycles into rst_core_n");
+    end else
+      display_reset_edges = 0;
+    if (!rst_tx_n) begin
+      display_tx_reset_edges++;
+      if (disp_pkt_ready && display_tx_reset_edges > READY_FALL_EDGES)
+        model.fail("disp_pkt_ready still 1 three cycles into rst_tx_n");
+    end else
+      display_tx_reset_edges = 0;
+
+    if (disp_pkt_valid && disp_pkt_ready) begin
+      if (!rst_core_n && display_reset_edges > READY_FALL_EDGES)
+        model.fail($sformatf("display packet taken at clk_core edge %0d of rst_core_n", display_reset_edges));
+      if (!rst_tx_n && display_tx_reset_edges > READY_FALL_EDGES)
+        model.fail("display packet taken three cycles into rst_tx_n");
+      model.take_display(disp_pkt_data, !rst_core_n);
+      void'(display_pending.pop_front());
+      display_presented = 0;
+    end
+
+    if (display_auto && display_pending.size() < 4 && chance(display_auto_percent))
+      push_display();
+
+    if (!display_presented && display_pending.size() > 0 && !chance(display_gap_percent))
+      display_presented = 1;
+    disp_pkt_valid <= display_presented;
+    if (display_presented)
+      disp_pkt_data <= display_pending[0];
+  end
+
+  //----------------------------------------------------------------
+  // Receive transport: far-end acks first, then other events
+  //----------------------------------------------------------------
+
+  typedef struct {
+    logic [63:0] data;
+    byte         mode;
+    logic [31:0] expected;
+  } event_t;
+
+  typedef struct {
+    longint due;
+    int     seq;
+  } ack_t;
+
+  event_t      event_pending[$];
+  ack_t        ack_pending[$];
+  event_t      event_shown;
+  bit          event_presented = 0;
+  int          event_gap_percent = 0;
+  bit          owed_auto = 0;
+  int          owed_auto_percent = 0;
+  int          owed_hop_low = 0;
+  int          owed_hop_high = 255;
+  int          stale_ack_percent = 0;
+  bit          config_auto = 0;
+  bit          config_reads_only = 0;
+  int          config_auto_percent = 0;
+  int          bad_event_percent = 0;
+  logic [15:0] owed_seq[256];
+  logic [7:0]  read_tag = 0;
+  longint      events_sent = 0;
+  int          rx_ready_low = 0;
+  int          rx_ready_low_limit = 0;
+
+  function automatic logic [63:0] filler64();
+    return {random32(), random32()};
+  endfunction
+
+  function automatic void push_event(logic [63:0] data, byte mode = READ_SHADOW, logic [31:0] expected = 0);
+    event_t entry;
+    entry.data = data;
+    entry.mode = mode;
+    entry.expected = expected;
+    event_pending.push_back(entry);
+  endfunction
+
+  function automatic void push_owed(int hop);
+    logic [63:0] data;
+    owed_seq[hop]++;
+    data = filler64();
+    data[63:60] = 4'h2;
+    data[47:40] = 8'(hop);
+    data[15:0] = owed_seq[hop];
+    push_event(data);
+  endfunction
+
+  function automatic void cfg_write(logic [15:0] addr, logic [31:0] value);
+    logic [63:0] data;
+    data = filler64();
+    data[63:60] = 4'h3;
+    data[47:32] = addr;
+    data[31:0] = value;
+    push_event(data);
+  endfunction
+
+  function automatic logic [7:0] cfg_read(logic [15:0] addr, byte mode = READ_SHADOW, logic [31:0] expected = 0);
+    logic [63:0] data;
+    read_tag++;
+    data = filler64();
+    data[63:60] = 4'h4;
+    data[47:32] = addr;
+    data[23:16] = read_tag;
+    push_event(data, mode, expected);
+    return read_tag;
+  endfunction
+
+  function automatic void push_bad_event();
+    logic [63:0] data;
+    logic [3:0] kind;
+    data = filler64();
+    kind = 4'(random_range(5, 16));
+    data[63:60] = kind;
+    push_event(data);
+  endfunction
+
+  function automatic void push_far_ack(int seq, longint delay);
+    ack_t entry;
+    entry.due = core_cycle + delay;
+    entry.seq = seq;
+    ack_pending.push_back(entry);
+  endfunction
+
+  // writes and reads that are safe while traffic runs
+  logic [15:0] spare_addresses[6] = '{16'h0006, 16'h000f, 16'h0022, 16'h0036, 16'h1234, 16'hffff};
+
+  function automatic void push_random_config();
+    case (random_range(config_reads_only ? 7 : 0, 11))
+      0: cfg_write(ADDR_QUEUE_QUANTUM + 16'(random_range(0, 15)), 32'(random_range(16, 64)));
+      1: cfg_write(ADDR_ACK_QUANTUM, 32'(random_range(1, 16)));
+      2: cfg_write(random_range(0, 1) ? ADDR_CALENDAR_LO : ADDR_CALENDAR_HI, random32() | 32'h0101_0101);
+      3: cfg_write(ADDR_SWEEP_INTERVAL, 32'(random_range(1, 8)));
+      4: cfg_write(ADDR_SEQ_NEXT, 32'(random_range(0, 4095)));
+      5: cfg_write(ADDR_ID, random32());
+      6: cfg_write(spare_addresses[random_range(0, 5)], random32());
+      7: void'(cfg_read(spare_addresses[random_range(0, 5)]));
+      8: void'(cfg_read(16'(random_range(0, 5))));
+      9: void'(cfg_read(ADDR_QUEUE_QUANTUM + 16'(random_range(0, 15))));
+      10: void'(cfg_read(16'(random_range(16'h30, 16'h35))));
+      default: void'(cfg_read(random_range(0, 1) ? ADDR_CALENDAR_LO : ADDR_CALENDAR_HI));
+    endcase
+  endfunction
+
+  always @(posedge clk_rx) begin
+    if (!rst_rx_n || !rst_core_n) begin
+      rx_reset_edges++;
+      if (rxt_event_ready && rx_reset_edges > READY_FALL_EDGES)
+        model.fail("rxt_event_ready still 1 three cycles into a reset");
+    end else
+      rx_reset_edges = 0;
+
+    if (rxt_event_valid && rxt_event_ready) begin
+      if ((!rst_rx_n || !rst_core_n) && rx_reset_edges > READY_FALL_EDGES)
+        model.fail($sformatf("event taken at clk_rx edge %0d of rst_rx_n=%0d rst_core_n=%0d",
+                             rx_reset_edges, rst_rx_n, rst_core_n));
+      if (trace)
+        $display("TRACE %0t rx event %016x", $time, event_shown.data);
+      model.take_event(event_shown.data, event_shown.mode, event_shown.expected, !rst_rx_n || !rst_core_n);
+      if (event_shown.data[63:60] == 4'h4)
+        acks_at_read[event_shown.data[23:16]] = ack_words;
+      events_sent++;
+      event_presented = 0;
+    end
+
+    if (rx_ready_low_limit > 0 && rst_rx_n && rst_core_n) begin
+      rx_ready_low = rxt_event_ready ? 0 : rx_ready_low + 1;
+      if (rx_ready_low == rx_ready_low_limit)
+        model.fail($sformatf("rxt_event_ready low for %0d cycles", rx_ready_low_limit));
+    end else
+      rx_ready_low = 0;
+
+    if (owed_auto && event_pending.size() < 8 && chance(owed_auto_percent))
+      push_owed(random_range(owed_hop_low, owed_hop_high));
+    if (config_auto && event_pending.size() < 8 && chance(config_auto_percent))
+      push_random_config();
+    if (bad_event_percent > 0 && event_pending.size() < 8 && chance(bad_event_percent))
+      push_bad_event();
+
+    // an ack behind the oldest flit in flight, which must count as stale
+    if (stale_ack_percent > 0 && model.link_enabled && chance(stale_ack_percent))
+      push_far_ack((model.last_acked - random_range(1, 1000)) & 12'hfff, 0);
+
+    if (!event_presented && !chance(event_gap_percent)) begin
+      if (ack_pending.size() > 0 && ack_pending[0].due <= core_cycle) begin
+        event_shown.data = filler64();
+        event_shown.data[63:60] = 4'h1;
+        event_shown.data[11:0] = 12'(ack_pending[0].seq);
+        event_shown.mode = READ_SHADOW;
+        event_shown.expected = 0;
+        void'(ack_pending.pop_front());
+        event_presented = 1;
+      end else if (event_pending.size() > 0) begin
+        event_shown = event_pending.pop_front();
+        event_presented = 1;
+      end
+    end
+    rxt_event_valid <= event_presented;
+    if (event_presented)
+      rxt_event_data <= event_shown.data;
+  end
+
+  //----------------------------------------------------------------
+  // Far end: go-back-N receiver and its acks
+  //----------------------------------------------------------------
+
+  bit     far_active = 0;
+  int     far_expected = 0;
+  bit     far_accepted_any = 0;
+  int     far_drop_seq = -1;
+  int     far_drop_percent = 0;
+  int     far_ack_delay_low = 20;
+  int     far_ack_delay_high = 40;
+  int     far_ack_loss_percent = 0;
+  bit     far_hold_acks = 0;
+  int     far_held_ack = -1;
+  longint far_accepted = 0;
+  longint far_discarded = 0;
+
+  function automatic void far_ack(int seq);
+    if (far_hold_acks) begin
+      far_held_ack = seq;
+      return;
+    end
+    if (chance(far_ack_loss_percent))
+      return;
+    push_far_ack(seq, random_range(far_ack_delay_low, far_ack_delay_high));
+  endfunction
+
+  function automatic void far_start(int seq);
+    far_active = 1;
+    far_expected = seq;
+    far_accepted_any = 0;
+    far_held_ack = -1;
+    ack_pending.delete();
+  endfunction
+
+  function automatic void far_receive(int seq, logic [2047:0] data);
+    if (!far_active)
+      return;
+    if (seq == far_expected) begin
+      if (seq == far_drop_seq) begin
+        far_drop_seq = -1;
+        far_discarded++;
+        return;
+      end
+      if (chance(far_drop_percent)) begin
+        far_discarded++;
+        return;
+      end
+      model.far_end_accept(data);
+      far_accepted++;
+      far_expected = (far_expected + 1) & 12'hfff;
+      far_accepted_any = 1;
+      far_ack(seq);
+    end else begin
+      far_discarded++;
+      if (far_accepted_any && seq_distance(seq, far_expected) <= MAX_IN_FLIGHT)
+        far_ack((far_expected - 1) & 12'hfff);
+    end
+  endfunction
+
+  //----------------------------------------------------------------
+  // PHY monitor
+  //----------------------------------------------------------------
+
+  bit            in_packet = 0;
+  bit            packet_cut = 0;
+  logic [31:0]   packet_header;
+  int            packet_words;
+  logic [2047:0] packet_data;
+  longint        packet_start;
+  longint        words_sent = 0;
+  longint        display_words = 0;
+  longint        ack_words = 0;
+  longint        response_words = 0;
+  logic [31:0]   response_data[256];
+  longint        acks_at_read[256];
+  bit            check_response_order = 1;
+  bit            response_seen[256];
+  int            last_replay_seqs[$];
+  int            last_replay_queues[$];
+
+  function automatic void check_header(logic [31:0] header);
+    logic [3:0] kind;
+    kind = header[31:28];
+    if (kind < 1 || kind > 4)
+      model.fail($sformatf("header %08x has an unknown type", header));
+    if (header[10:5] != 0)
+      model.fail($sformatf("header %08x has bits 10:5 set", header));
+    if (kind == 1) begin
+      if (header[4:0] != 15)
+        model.fail($sformatf("PCIe flit header %08x length is not 15", header));
+    end else begin
+      if (header[27:11] != 0 || header[4:0] != 0)
+        model.fail($sformatf("one-word packet header %08x has queue, seq, replay or length set", header));
+    end
+  endfunction
+
+  function automatic void end_packet();
+    logic [3:0]   kind;
+    logic [127:0] word;
+    int           seq;
+    kind = packet_header[31:28];
+    word = packet_data[127:0];
+    in_packet = 0;
+    if (trace)
+      $display("TRACE %0t phy packet header %08x word0 %032x%s", $time, packet_header, word, packet_cut ? " cut" : "");
+    if (packet_cut)
+      return;
+    model.now = packet_start;
+    case (kind)
+      4'h1: begin
+        seq = int'(packet_header[23:12]);
+        if (packet_header[11]) begin
+          model.link_replay_flit(seq, packet_header[27:24], packet_data);
+          last_replay_seqs.push_back(seq);
+          last_replay_queues.push_back(int'(packet_header[27:24]));
+        end else begin
+          model.link_new_flit(seq, packet_header[27:24], packet_data);
+          queue_sent[packet_header[27:24]]++;
+        end
+        far_receive(seq, packet_data);
+      end
+      4'h2: begin
+        display_words++;
+        share_displays++;
+        if (word[127:64] != 0)
+          model.fail($sformatf("display word has bits above 63 set: %032x", word));
+        model.check_display(word[63:0]);
+      end
+      4'h3: begin
+        ack_words++;
+        model.check_cack(word[7:0], int'(word[23:8]), word[47:32]);
+      end
+      4'h4: begin
+        response_words++;
+        if (check_response_order && ack_words - acks_at_read[word[55:48]] > model.regs[ADDR_ACK_QUANTUM] + 6)
+          model.fail($sformatf("%0d coalesced acks went ahead of the response to read tag %02x",
+                               ack_words - acks_at_read[word[55:48]], word[55:48]));
+        model.check_response(word);
+        response_data[word[55:48]] = word[31:0];
+        response_seen[word[55:48]] = 1;
+      end
+      default: ;
+    endcase
+    model.now = core_cycle;
+  endfunction
+
+  // A flit cut by a PHY reset stays in flight; only its first word is known
+  function automatic void cut_packet();
+    if (!packet_cut && rst_core_n && packet_header[31:28] == 4'h1 && !packet_header[11]) begin
+      model.now = packet_start;
+      model.link_cut_flit(int'(packet_header[23:12]), packet_header[27:24], packet_data[31:0]);
+      queue_sent[packet_header[27:24]]++;
+      model.now = core_cycle;
+    end
+    packet_cut = 1;
+  endfunction
+
+  // Display words may not exceed the calendar's credits: over 512 clk_tx
+  // cycles at most eight turns of the calendar, plus 16 saved credits
+  int     share_cycles = 0;
+  int     share_displays = 0;
+  int     share_marks = 0;
+  int     share_marks_before = 0;
+
+  always @(posedge clk_tx) begin
+    int marks;
+    marks = $countones(model.regs[ADDR_CALENDAR_LO]) + $countones(model.regs[ADDR_CALENDAR_HI]);
+    if (marks > share_marks)
+      share_marks = marks;
+    share_cycles++;
+    if (share_cycles == 512) begin
+      if (share_displays > 8 * (share_marks > share_marks_before ? share_marks : share_marks_before) + 16 + 4)
+        model.fail($sformatf("%0d display packets in 512 clk_tx cycles with %0d calendar entries marked",
+                             share_displays, share_marks));
+      share_marks_before = share_marks;
+      share_marks = marks;
+      share_cycles = 0;
+      share_displays = 0;
+    end
+  end
+
+  int tx_reset_edges = 0;
+
+  // The oldest flit in flight must be resent once it has waited
+  // REPLAY_TIMEOUT, give or take the packet on the lane and the grant latency.
+  // A replay under way resends it in its turn, so the check rests meanwhile.
+  longint liveness_from = 0;
+  localparam longint REPLAY_LATE_MARGIN = 150;
+
+  always @(posedge clk_tx) begin
+    int oldest;
+    if (!rst_tx_n || !rst_core_n || !rst_rx_n || far_hold_acks)
+      liveness_from = core_cycle + 64;
+    oldest = (model.last_acked + 1) & 12'hfff;
+    if (model.in_stream && model.stream_prev_seq != model.stream_newest)
+      liveness_from = core_cycle;
+    if (model.link_enabled && model.in_flight() > 0 && core_cycle > liveness_from
+        && model.sent_time[oldest] > liveness_from
+        && core_cycle - model.sent_time[oldest] > longint'(model.regs[ADDR_REPLAY_TIMEOUT]) + REPLAY_LATE_MARGIN) begin
+      model.fail($sformatf("seq %0d waited %0d core cycles without a replay, REPLAY_TIMEOUT is %0d",
+                           oldest, core_cycle - model.sent_time[oldest], model.regs[ADDR_REPLAY_TIMEOUT]));
+      liveness_from = core_cycle;
+    end
+  end
+
+  always @(posedge clk_tx) begin
+    tx_cycle = tx_cycle + 1;
+    if (!rst_tx_n)
+      tx_reset_edges++;
+    if (!phy_tx_valid) begin
+      if (phy_tx_data != 0 || phy_tx_header != 0 || phy_tx_first)
+        model.fail("idle PHY word is not all zero");
+      if (in_packet) begin
+        if (!packet_cut)
+          model.fail($sformatf("idle word inside a packet (header %08x, word %0d)", packet_header, packet_words));
+        in_packet = 0;
+      end
+    end else begin
+      words_sent++;
+      if (!rst_tx_n && tx_reset_edges >= 2)
+        model.fail($sformatf("PHY word valid at clk_tx edge %0d of rst_tx_n", tx_reset_edges));
+      if (phy_tx_first) begin
+        if (in_packet && !packet_cut)
+          model.fail($sformatf("packet %08x cut after %0d words", packet_header, packet_words));
+        check_header(phy_tx_header);
+        in_packet = 1;
+        packet_cut = 0;
+        packet_header = phy_tx_header;
+        packet_words = 1;
+        packet_data = '0;
+        packet_data[127:0] = phy_tx_data;
+        packet_start = core_cycle;
+        // words still leaving while rst_core_n is low belong to state that the model has dropped
+        if (!rst_core_n)
+          packet_cut = 1;
+        if (phy_tx_header[4:0] == 0)
+          end_packet();
+      end else if (!in_packet) begin
+        model.fail("PHY word outside a packet (no phy_tx_first)");
+      end else begin
+        if (phy_tx_header != 0)
+          model.fail($sformatf("phy_tx_header %08x on a word other than the first", phy_tx_header));
+        packet_data[128*packet_words +: 128] = phy_tx_data;
+        packet_words++;
+        if (packet_words == 16)
+          end_packet();
+      end
+    end
+
+    // a packet started on the edge after a reset fell will not be finished
+    if (in_packet && !packet_cut) begin
+      if (!rst_core_n)
+        packet_cut = 1;
+      else if (!rst_tx_n)
+        cut_packet();
+    end
+  end
+
+  //----------------------------------------------------------------
+  // Resets
+  //----------------------------------------------------------------
+
+  localparam int RESET_CORE = 1;
+  localparam int RESET_TX = 2;
+  localparam int RESET_PCIE = 4;
+  localparam int RESET_RX = 8;
+
+  function automatic void reset_fall(int which);
+    if (trace)
+      $display("TRACE %0t reset fall %0d", $time, which);
+    if (which & RESET_CORE) begin
+      rst_core_n = 0;
+      model.ingress_reset();
+      model.core_reset();
+      ack_pending.delete();
+      packet_cut = in_packet;
+    end
+    if (which & RESET_TX) begin
+      rst_tx_n = 0;
+      tx_reset_edges = 0;
+      model.tx_cut();
+      if (in_packet)
+        cut_packet();
+    end
+    if (which & RESET_PCIE) begin
+      rst_pcie_n = 0;
+      model.ingress_reset();
+      model.counters_exact = 0;
+      pcie_abandon = 1;
+    end
+    if (which & RESET_RX) begin
+      rst_rx_n = 0;
+      model.rx_reset();
+      model.counters_exact = 0;
+    end
+  endfunction
+
+  function automatic void reset_rise(int which);
+    if (trace)
+      $display("TRACE %0t reset rise %0d", $time, which);
+    if (which & RESET_CORE) begin
+      rst_core_n = 1;
+      model.core_reset_release();
+    end
+    if (which & RESET_TX)
+      rst_tx_n = 1;
+    if (which & RESET_PCIE)
+      rst_pcie_n = 1;
+    if (which & RESET_RX)
+      rst_rx_n = 1;
+  endfunction
+
+  // Keep something waiting on every port, so that each port is used in the
+  // first cycle after the reset ends
+  function automatic void load_every_port();
+    if (pcie_pending.size() < 8)
+      push_flit(pick_queue());
+    if (display_pending.size() == 0)
+      push_display();
+    if (event_pending.size() == 0)
+      push_owed(random_range(0, 255));
+  endfunction
+
+  task automatic pulse_reset(int which, realtime length);
+    load_every_port();
+    reset_fall(which);
+    #(length);
+    load_every_port();
+    reset_rise(which);
+    if (which & RESET_CORE)
+      restart_link();
+  endtask
+
+  //----------------------------------------------------------------
+  // Configuration and link control
+  //----------------------------------------------------------------
+
+  int replay_timeout = 4096;
+  int sweep_interval = 4;
+  int start_seq = 0;
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_tx(int cycles);
+    repeat (cycles) @(posedge clk_tx);
+  endtask
+
+  task automatic wait_sent(int count);
+    int waited;
+    waited = 0;
+    while (model.new_flits_sent < count && waited < 4000) begin
+      @(posedge clk_tx);
+      waited++;
+    end
+    if (model.new_flits_sent < count)
+      model.fail($sformatf("only %0d of %0d flits sent", model.new_flits_sent, count));
+  endtask
+
+  task automatic wait_events_sent(int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((event_pending.size() > 0 || event_presented) && waited < limit) begin
+      @(posedge clk_rx);
+      waited++;
+    end
+    if (waited >= limit)
+      model.fail("events not taken by rxt_event_ready");
+  endtask
+
+  // The far end restarts its receiver, writes SEQ_NEXT and enables the link
+  task automatic restart_link();
+    start_seq = random_range(0, 4095);
+    if (chance(30))
+      start_seq = random_range(4070, 4095);
+    far_start(start_seq);
+    cfg_write(ADDR_REPLAY_TIMEOUT, 32'(replay_timeout));
+    cfg_write(ADDR_SWEEP_INTERVAL, 32'(sweep_interval));
+    cfg_write(ADDR_SEQ_NEXT, 32'(start_seq));
+    void'(cfg_read(ADDR_SEQ_NEXT));
+    cfg_write(ADDR_CTRL, 1);
+  endtask
+
+  task automatic power_on();
+    #(20.0 + random_range(0, 3000) / 1000.0);
+    wait_core(64);
+    fork
+      begin #(random_range(0, 5000) / 1000.0); rst_core_n = 1; end
+      begin #(random_range(0, 5000) / 1000.0); rst_tx_n = 1; end
+      begin #(random_range(0, 5000) / 1000.0); rst_pcie_n = 1; end
+      begin #(random_range(0, 5000) / 1000.0); rst_rx_n = 1; end
+    join
+    wait_core(16);
+  endtask
+
+  task automatic read_register(logic [15:0] addr, output logic [31:0] value);
+    logic [7:0] tag;
+    int waited;
+    tag = read_tag + 1;
+    response_seen[tag] = 0;
+    void'(cfg_read(addr, READ_UNCHECKED));
+    waited = 0;
+    while (!response_seen[tag] && waited < 4000) begin
+      @(posedge clk_tx);
+      waited++;
+    end
+    if (!response_seen[tag]) begin
+      model.fail($sformatf("no response to a read of %04x", addr));
+      value = 32'hxxxx_xxxx;
+    end else
+      value = response_data[tag];
+  endtask
+
+  task automatic expect_register(logic [15:0] addr, logic [31:0] expected, string name);
+    logic [31:0] value;
+    read_register(addr, value);
+    if (value !== expected)
+      model.fail($sformatf("%s reads %08x, expected %08x", name, value, expected));
+  endtask
+
+  //----------------------------------------------------------------
+  // Draining and counters
+  //----------------------------------------------------------------
+
+  task automatic stop_traffic();
+    pcie_auto = 0;
+    display_auto = 0;
+    owed_auto = 0;
+    config_auto = 0;
+    bad_event_percent = 0;
+    stale_ack_percent = 0;
+  endtask
+
+  task automatic drain(int limit_tx);
+    int waited;
+    stop_traffic();
+    far_hold_acks = 0;
+    far_drop_percent = 0;
+    far_ack_loss_percent = 0;
+    waited = 0;
+    while (waited < limit_tx) begin
+      if (pcie_pending.size() == 0 && display_pending.size() == 0 && event_pending.size() == 0
+          && !event_presented && ack_pending.size() == 0 && model.missing_flits() == 0
+          && model.missing_displays() == 0 && model.missing_owed() == 0 && model.in_flight() == 0
+          && !in_packet)
+        break;
+      @(posedge clk_tx);
+      waited++;
+    end
+    if (waited >= limit_tx) begin
+      model.report_missing();
+      model.fail($sformatf("traffic did not drain in %0d clk_tx cycles (in flight %0d, pending beats %0d, events %0d)",
+                           limit_tx, model.in_flight(), pcie_pending.size(), event_pending.size()));
+    end
+    wait_core(200);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    if (!model.counters_exact) begin
+      $display("NOTE counters not compared: a reset lost beats or events since rst_core_n");
+      expect_register(ADDR_IN_FLIGHT, 0, "IN_FLIGHT");
+      return;
+    end
+    model.resolve_reads(model.reads.size(), 1);
+    expect_register(ADDR_IN_FLIGHT, 0, "IN_FLIGHT");
+    read_register(ADDR_FLIT_DROP_COUNT, value);
+    if (model.drops_whole != model.drops_split)
+      $display("NOTE FLIT_DROP_COUNT %0d: a flit with a wrong queue counts as %s", value,
+               value == model.drops_whole ? "one drop" : value == model.drops_split ? "one drop plus its later beats" : "neither");
+    if (!model.flit_drops_match(value))
+      model.fail($sformatf("FLIT_DROP_COUNT reads %0d, expected %0d (or %0d)", value, model.drops_whole, model.drops_split));
+    expect_register(ADDR_EVENT_DROP_COUNT, model.event_drops, "EVENT_DROP_COUNT");
+    expect_register(ADDR_READ_DROP_COUNT, model.reads_dropped, "READ_DROP_COUNT");
+    expect_register(ADDR_REPLAY_COUNT, model.replay_streams, "REPLAY_COUNT");
+    expect_register(ADDR_STALE_ACK_COUNT, model.stale_acks, "STALE_ACK_COUNT");
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+  endtask
+
+  task automatic finish_run();
+    $display("SUMMARY test=%s seed=%0d flits_taken=%0d new_flits_sent=%0d replayed=%0d delivered=%0d displays=%0d owed=%0d covered=%0d responses=%0d replays=%0d max_in_flight=%0d",
+             test_name, seed, model.flits.size(), model.new_flits_sent, model.replayed_flits, model.flits_delivered,
+             display_words, model.owed_taken, model.owed_covered, model.responses_seen, model.replay_streams,
+             model.max_in_flight);
+    $display("SUMMARY reads=%0d reads_dropped=%0d stale_acks=%0d event_drops=%0d flit_drops=%0d/%0d far_accepted=%0d far_discarded=%0d words=%0d tx_cycles=%0d",
+             model.reads.size(), model.reads_dropped, model.stale_acks, model.event_drops, model.drops_whole,
+             model.drops_split, far_accepted, far_discarded, words_sent, tx_cycle);
+    $display("FIGURE cycles %0d", tx_cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL %0d errors", model.errors);
+    end
+    $finish;
+  endtask
+
+  //----------------------------------------------------------------
+  // Runs
+  //----------------------------------------------------------------
+
+  task automatic start_traffic(int pcie_gap, int backlog, int display_percent, int owed_percent);
+    pcie_gap_percent = pcie_gap;
+    pcie_auto_backlog = backlog;
+    pcie_auto = 1;
+    display_auto_percent = display_percent;
+    display_auto = display_percent > 0;
+    owed_auto_percent = owed_percent;
+    owed_auto = owed_percent > 0;
+  endtask
+
+  task automatic run_workload();
+    longint words_before;
+    longint cycles_before;
+    int     least_backlog;
+    int     beats;
+
+    power_on();
+
+    // burst of 64 flits into the empty buffer, link still disabled
+    for (int i = 0; i < 64; i++)
+      push_flit(4'(i % 16));
+    pcie_first_take = -1;
+    while (pcie_pending.size() > 0)
+      @(posedge clk_pcie);
+    beats = 512;
+    $display("FIGURE ingress_beats_per_kcycle %0d", beats * 1000 / (pcie_last_take - pcie_first_take + 1));
+    if (pcie_last_take - pcie_first_take + 1 != beats)
+      model.fail($sformatf("64-flit burst took %0d clk_pcie cycles for %0d beats",
+                           pcie_last_take - pcie_first_take + 1, beats));
+
+    far_ack_delay_low = 20;
+    far_ack_delay_high = 60;
+    restart_link();
+    pcie_queue_mode = 1;
+    start_traffic(20, 24, 20, 4);
+    config_auto = 1;
+    config_reads_only = 1;
+    config_auto_percent = 1;
+    wait_tx(300);
+
+    // sustained transmit while traffic waits
+    words_before = words_sent;
+    cycles_before = tx_cycle;
+    least_backlog = 1 << 30;
+    repeat (4096) begin
+      @(posedge clk_tx);
+      if (queued_flits() < least_backlog)
+        least_backlog = queued_flits();
+    end
+    $display("FIGURE tx_words_per_kcycle %0d", (words_sent - words_before) * 1000 / (tx_cycle - cycles_before));
+    if (least_backlog < 2)
+      model.fail("the workload let the PCIe queues run empty during the measurement");
+    if (words_sent - words_before != tx_cycle - cycles_before)
+      model.fail($sformatf("%0d idle PHY words while traffic waited",
+                           (tx_cycle - cycles_before) - (words_sent - words_before)));
+
+    drain(4000);
+    check_counters();
+  endtask
+
+  task automatic run_random();
+    replay_timeout = random_range(2500, 4000);
+    sweep_interval = random_range(1, 6);
+    power_on();
+    cfg_write(ADDR_ACK_QUANTUM, 32'(random_range(1, 8)));
+    for (int q = 0; q < 16; q++)
+      cfg_write(ADDR_QUEUE_QUANTUM + 16'(q), 32'(random_range(16, 48)));
+    cfg_write(ADDR_CALENDAR_LO, random32() | 32'h0000_0101);
+    cfg_write(ADDR_CALENDAR_HI, random32());
+    far_ack_delay_low = random_range(5, 40);
+    far_ack_delay_high = far_ack_delay_low + random_range(0, 80);
+
+    // with the link disabled, acks are stale and display and coalesced acks still go
+    push_far_ack(random_range(0, 4095), 0);
+    push_far_ack(random_range(0, 4095), 0);
+    for (int i = 0; i < 6; i++) begin
+      push_display();
+      push_owed(random_range(0, 255));
+    end
+    begin
+      int waited;
+      waited = 0;
+      while ((model.missing_displays() > 0 || model.missing_owed() > 0 || event_pending.size() > 0) && waited < 1500) begin
+        @(posedge clk_tx);
+        waited++;
+      end
+      if (waited >= 1500)
+        model.fail("display packets or coalesced acks not sent while the link is disabled");
+    end
+    restart_link();
+    pcie_malformed_percent = 6;
+    event_gap_percent = 30;
+    display_gap_percent = 30;
+    start_traffic(40, random_range(8, 40), 6, 8);
+    config_auto = 1;
+    config_auto_percent = 2;
+    bad_event_percent = 1;
+    stale_ack_percent = 1;
+    repeat (6) begin
+      wait_tx(500);
+      pcie_gap_percent = random_range(0, 80);
+      event_gap_percent = random_range(0, 60);
+      display_gap_percent = random_range(0, 60);
+      pcie_queue_mask = 16'(random32()) | 16'h0001;
+      if (chance(30))
+        pcie_queue_mask = 16'hffff;
+    end
+    cfg_write(ADDR_CALENDAR_LO, 32'h0101_0101);
+    drain(6000);
+    check_counters();
+  endtask
+
+  task automatic run_replay();
+    int waited;
+    int resent_before;
+    longint acks_before;
+
+    replay_timeout = 1500;
+    power_on();
+    far_ack_delay_low = 10;
+    far_ack_delay_high = 30;
+
+    // 40 on queue 3, 41 on queue 7, 42 on queue 3, and 40 lost
+    far_start(40);
+    cfg_write(ADDR_REPLAY_TIMEOUT, 32'(replay_timeout));
+    cfg_write(ADDR_SEQ_NEXT, 40);
+    cfg_write(ADDR_CTRL, 1);
+    wait_events_sent();
+    wait_core(100);
+    far_drop_seq = 40;
+    push_flit(3);
+    wait_sent(1);
+    push_flit(7);
+    wait_sent(2);
+    push_flit(3);
+    wait_sent(3);
+    last_replay_seqs.delete();
+    last_replay_queues.delete();
+    waited = 0;
+    while (last_replay_seqs.size() < 3 && waited < 3000) begin
+      @(posedge clk_tx);
+      waited++;
+    end
+    if (last_replay_seqs.size() < 3)
+      model.fail($sformatf("lost seq 40: %0d flits replayed", last_replay_seqs.size()));
+    else if (last_replay_seqs[0] != 40 || last_replay_seqs[1] != 41 || last_replay_seqs[2] != 42
+             || last_replay_queues[0] != 3 || last_replay_queues[1] != 7 || last_replay_queues[2] != 3)
+      model.fail($sformatf("replay after losing 40 sent seq %0d/q%0d, %0d/q%0d, %0d/q%0d",
+                           last_replay_seqs[0], last_replay_queues[0], last_replay_seqs[1], last_replay_queues[1],
+                           last_replay_seqs[2], last_replay_queues[2]));
+    drain(3000);
+
+    // a whole replay of 24 flits, with coalesced acks keeping their share
+    owed_auto_percent = 5;
+    owed_auto = 1;
+    far_hold_acks = 1;
+    for (int i = 0; i < 24; i++)
+      push_flit(4'(random_range(0, 15)));
+    wait_sent(int'(model.new_flits_sent) + 24);
+    resent_before = model.replayed_flits;
+    waited = 0;
+    while (model.replayed_flits == resent_before && waited < 4000) begin
+      @(posedge clk_tx);
+      waited++;
+    end
+    acks_before = ack_words;
+    while (model.replayed_flits < resent_before + 24 && waited < 8000) begin
+      @(posedge clk_tx);
+      waited++;
+    end
+    if (model.replayed_flits < resent_before + 24)
+      model.fail($sformatf("replay with every ack withheld resent %0d of 24 flits", model.replayed_flits - resent_before));
+    else if (ack_words == acks_before)
+      model.fail("no coalesced ack went out during a replay of 24 flits");
+    far_hold_acks = 0;
+    owed_auto = 0;
+    if (far_held_ack >= 0)
+      push_far_ack(far_held_ack, 0);
+    drain(3000);
+
+    // an ack arrives while a long replay runs
+    far_hold_acks = 1;
+    for (int i = 0; i < 24; i++)
+      push_flit(4'(random_range(0, 15)));
+    wait_sent(int'(model.new_flits_sent) + 24);
+    resent_before = model.replayed_flits;
+    waited = 0;
+    while (model.replayed_flits < resent_before + 4 && waited < 4000) begin
+      @(posedge clk_tx);
+      waited++;
+    end
+    if (model.replayed_flits < resent_before + 4)
+      model.fail("no replay while every ack was withheld");
+    far_hold_acks = 0;
+    push_far_ack((far_expected - 8) & 12'hfff, 0);
+    pcie_queue_mode = 0;
+    start_traffic(50, 12, 3, 3);
+    wait_tx(400);
+    push_far_ack((far_expected - 1) & 12'hfff, 0);
+    wait_tx(600);
+
+    // lost acks and lost flits under traffic
+    far_ack_loss_percent = 40;
+    wait_tx(1200);
+    far_ack_loss_percent = 0;
+    far_drop_percent = 4;
+    wait_tx(1200);
+    far_drop_percent = 0;
+    drain(6000);
+    check_counters();
+  endtask
+
+  // A buffer of fewer than 128 slots (BANK_COUNT 3) stops sending when it is full
+  int buffer_slots = 128;
+
+  task automatic run_inflight();
+    int stall_in_flight;
+    int idle;
+    longint sent_before;
+    logic [31:0] value;
+
+    replay_timeout = 24'hff_ffff;
+    stall_in_flight = buffer_slots < MAX_IN_FLIGHT ? buffer_slots : MAX_IN_FLIGHT;
+    power_on();
+    restart_link();
+    wait_events_sent();
+    far_hold_acks = 1;
+    for (int i = 0; i < 160; i++)
+      push_flit(4'(i % 16));
+
+    // wait until sending stops
+    idle = 0;
+    sent_before = model.new_flits_sent;
+    while (idle < 400 && tx_cycle < 20000) begin
+      @(posedge clk_tx);
+      if (model.new_flits_sent != sent_before) begin
+        sent_before = model.new_flits_sent;
+        idle = 0;
+      end else
+        idle++;
+    end
+    if (model.in_flight() != stall_in_flight)
+      model.fail($sformatf("sending stopped with %0d flits in flight, expected %0d", model.in_flight(), stall_in_flight));
+    expect_register(ADDR_IN_FLIGHT, stall_in_flight, "IN_FLIGHT with acks withheld");
+    read_register(ADDR_REPLAY_COUNT, value);
+    if (value != 0)
+      model.fail($sformatf("REPLAY_COUNT %0d although REPLAY_TIMEOUT never expired", value));
+
+    far_hold_acks = 0;
+    if (far_held_ack >= 0)
+      push_far_ack(far_held_ack, 10);
+    drain(6000);
+    check_counters();
+  endtask
+
+  task automatic run_owed();
+    sweep_interval = 1;
+    power_on();
+    restart_link();
+    pcie_queue_mode = 0;
+    start_traffic(85, 6, 3, 0);
+
+    // back-to-back owed acks on neighbouring hops around sweep steps
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase > 0) begin
+        sweep_interval = phase == 1 ? 2 : 3;
+        cfg_write(ADDR_SWEEP_INTERVAL, 32'(sweep_interval));
+      end
+      for (int burst = 0; burst < 50; burst++) begin
+        int hop;
+        hop = random_range(20, 23) + 40 * phase;
+        repeat (random_range(2, 5))
+          push_owed(chance(80) ? hop : hop + 1);
+        wait_events_sent();
+        repeat (random_range(0, 12)) @(posedge clk_rx);
+      end
+    end
+
+    // one hop owed an ack every few cycles for four windows of SWEEP_INTERVAL 2
+    sweep_interval = 2;
+    cfg_write(ADDR_SWEEP_INTERVAL, 2);
+    wait_events_sent();
+    wait_core(600);
+    begin
+      int unsigned cacks_before;
+      longint      start;
+      cacks_before = model.cacks_seen[200];
+      start = core_cycle;
+      while (core_cycle < start + 4 * 512) begin
+        push_owed(200);
+        repeat (random_range(2, 6)) @(posedge clk_rx);
+      end
+      wait_events_sent();
+      if (model.cacks_seen[200] - cacks_before > 4 + 2)
+        model.fail($sformatf("hop 200 got %0d coalesced acks in four sweep windows",
+                             model.cacks_seen[200] - cacks_before));
+    end
+
+    // every hop
+    for (int hop = 0; hop < 256; hop++)
+      repeat (random_range(1, 3))
+        push_owed(hop);
+    wait_events_sent();
+    drain(4000);
+    for (int hop = 0; hop < 256; hop++)
+      if (model.cacks_seen[hop] > core_cycle / (256 * 1) + 2)
+        model.fail($sformatf("hop %0d got %0d coalesced acks in %0d core cycles", hop, model.cacks_seen[hop], core_cycle));
+    check_counters();
+  endtask
+
+  task automatic run_config();
+    logic [15:0] addr;
+    power_on();
+    restart_link();
+    pcie_queue_mode = 0;
+    start_traffic(0, 48, 10, 2);
+    wait_tx(200);
+    rx_ready_low_limit = 24;
+    pcie_ready_low_limit = 400;
+    for (int round = 0; round < 24; round++) begin
+      repeat (random_range(3, 8)) begin
+        case (random_range(0, 4))
+          0: addr = ADDR_ID;
+          1: addr = 16'(random_range(1, 5));
+          2: addr = ADDR_QUEUE_QUANTUM + 16'(random_range(0, 15));
+          3: addr = 16'(random_range(16'h30, 16'h35));
+          default: addr = spare_addresses[random_range(0, 5)];
+        endcase
+        void'(cfg_read(addr));
+      end
+      repeat (random_range(1, 4))
+        push_random_config();
+      if (round % 6 == 5) begin
+        replay_timeout = random_range(3000, 5000);
+        cfg_write(ADDR_REPLAY_TIMEOUT, 32'(replay_timeout));
+      end
+      wait_events_sent();
+      wait_tx(random_range(20, 80));
+    end
+    rx_ready_low_limit = 0;
+    pcie_ready_low_limit = 0;
+    cfg_write(ADDR_CALENDAR_LO, 32'h0101_0101);
+    drain(6000);
+    check_counters();
+    if (model.reads_dropped == 0)
+      model.fail("no configuration read was discarded, so the one-outstanding rule went untested");
+  endtask
+
+  task automatic run_calendar();
+    int     flits_before[16];
+    longint display_before;
+    longint words_before;
+    longint acks_before;
+    int     total;
+    int     share;
+    int     quantum_sum;
+    int     rounds;
+
+    sweep_interval = 1;
+    power_on();
+    cfg_write(ADDR_CALENDAR_LO, 32'h5555_5555);
+    cfg_write(ADDR_CALENDAR_HI, 32'h5555_5555);
+    for (int q = 0; q < 16; q++)
+      cfg_write(ADDR_QUEUE_QUANTUM + 16'(q), q < 8 ? 16 : 32);
+    cfg_write(ADDR_ACK_QUANTUM, 4);
+    restart_link();
+    far_ack_delay_low = 10;
+    far_ack_delay_high = 20;
+    pcie_queue_mode = 1;
+    start_traffic(0, 64, 0, 30);
+    wait_tx(600);
+
+    // display idle: PCIe shares follow the quanta, acks stay within theirs
+    foreach (flits_before[q])
+      flits_before[q] = queue_sent[q];
+    acks_before = ack_words + response_words;
+    wait_tx(2400);
+    total = 0;
+    foreach (flits_before[q])
+      total += queue_sent[q] - flits_before[q];
+    quantum_sum = 8 * 16 + 8 * 32;
+    for (int q = 0; q < 16; q++) begin
+      share = total * (q < 8 ? 16 : 32) / quantum_sum;
+      if (queue_sent[q] - flits_before[q] < share - 3 || queue_sent[q] - flits_before[q] > share + 3)
+        model.fail($sformatf("queue %0d sent %0d flits of %0d, its quantum gives %0d",
+                             q, queue_sent[q] - flits_before[q], total, share));
+    end
+    rounds = total / 24;
+    if (ack_words + response_words - acks_before > 4 * (rounds + 2))
+      model.fail($sformatf("ack requester sent %0d words in about %0d rounds with ACK_QUANTUM 4",
+                           ack_words + response_words - acks_before, rounds));
+
+    // display burst after the long idle
+    display_before = display_words;
+    words_before = words_sent;
+    for (int i = 0; i < 200; i++)
+      push_display();
+    while (display_words == display_before)
+      @(posedge clk_tx);
+    display_before = display_words - 1;
+    words_before = words_sent - 1;
+    while (words_sent < words_before + 256)
+      @(posedge clk_tx);
+    if (display_words - display_before > 128 + 8 + 4)
+      model.fail($sformatf("display took %0d of 256 words after idling, its calendar share is 128",
+                           display_words - display_before));
+    if (display_words - display_before < 96)
+      model.fail($sformatf("display took only %0d of 256 words with packets waiting, its calendar share is 128",
+                           display_words - display_before));
+
+    // calendar cleared: only saved credits may still send display packets
+    cfg_write(ADDR_CALENDAR_LO, 0);
+    cfg_write(ADDR_CALENDAR_HI, 0);
+    wait_events_sent();
+    wait_tx(64);
+    display_before = display_words;
+    for (int i = 0; i < 20; i++)
+      push_display();
+    wait_tx(600);
+    if (display_words - display_before > 16 + 2)
+      model.fail($sformatf("display sent %0d packets with an empty calendar", display_words - display_before));
+
+    cfg_write(ADDR_CALENDAR_LO, 32'h0101_0101);
+    drain(6000);
+    check_counters();
+  endtask
+
+  task automatic run_banks();
+    power_on();
+    far_ack_delay_low = 4;
+    far_ack_delay_high = 12;
+    restart_link();
+    pcie_queue_mode = 2;
+    pcie_fixed_queue = 5;
+    start_traffic(0, 96, 4, 2);
+    wait_tx(900);
+    pcie_queue_mode = 0;
+    wait_tx(900);
+    pcie_queue_mode = 1;
+    pcie_queue_mask = 16'h8421;
+    wait_tx(900);
+    drain(6000);
+    check_counters();
+  endtask
+
+  task automatic run_reset_each();
+    int order[12];
+    int kinds[4] = '{RESET_PCIE, RESET_RX, RESET_TX, RESET_CORE};
+    replay_timeout = 1500;
+    power_on();
+    far_ack_delay_low = 10;
+    far_ack_delay_high = 40;
+    restart_link();
+    pcie_queue_mode = 0;
+    start_traffic(30, 24, 8, 6);
+    wait_tx(300);
+    for (int i = 0; i < 12; i++)
+      order[i] = kinds[i % 4];
+    for (int i = 11; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_range(0, i);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    for (int i = 0; i < 12; i++) begin
+      wait_tx(random_range(120, 300));
+      @(posedge clk_tx);
+      #((i % 3) * core_period + random_range(0, 1000) / 1000.0 * core_period);
+      pulse_reset(order[i], 64.0 + random_range(0, 40));
+    end
+    wait_tx(300);
+    drain(8000);
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+  endtask
+
+  task automatic run_reset_fifo();
+    longint taken;
+    replay_timeout = 1500;
+    power_on();
+    far_ack_delay_low = 10;
+    far_ack_delay_high = 30;
+    restart_link();
+    pcie_queue_mode = 0;
+    start_traffic(0, 16, 5, 60);
+    wait_tx(200);
+
+    // each FIFO reset at each step of a crossing
+    for (int step = 0; step < 12; step++) begin
+      taken = pcie_beats_taken;
+      repeat (2000) if (pcie_beats_taken == taken) @(posedge clk_pcie);
+      #(step * 0.45 + random_range(0, 300) / 1000.0);
+      pulse_reset(RESET_PCIE, 64.0);
+      wait_tx(random_range(40, 90));
+    end
+    for (int step = 0; step < 12; step++) begin
+      taken = events_sent;
+      repeat (2000) if (events_sent == taken) @(posedge clk_rx);
+      #(step * 0.45 + random_range(0, 300) / 1000.0);
+      pulse_reset(RESET_RX, 64.0);
+      wait_tx(random_range(40, 90));
+    end
+    // rst_core_n clears both FIFOs: time it from a beat, then from an event
+    for (int step = 0; step < 8; step++) begin
+      if (step % 2 == 0) begin
+        taken = pcie_beats_taken;
+        repeat (2000) if (pcie_beats_taken == taken) @(posedge clk_pcie);
+      end else begin
+        taken = events_sent;
+        repeat (2000) if (events_sent == taken) @(posedge clk_rx);
+      end
+      #((step / 2) * 1.1 + random_range(0, 300) / 1000.0);
+      pulse_reset(RESET_CORE, 64.0);
+      wait_tx(random_range(150, 250));
+    end
+    drain(8000);
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+  endtask
+
+  task automatic run_reset_min();
+    int sets[7] = '{RESET_PCIE, RESET_RX, RESET_TX, RESET_CORE,
+                    RESET_CORE | RESET_TX | RESET_PCIE | RESET_RX, RESET_PCIE | RESET_RX, RESET_CORE | RESET_TX};
+    replay_timeout = 1500;
+    power_on();
+    restart_link();
+    for (int i = 0; i < 7; i++) begin
+      pcie_malformed_percent = 3;
+      pcie_queue_mode = 0;
+      start_traffic(random_range(0, 60), random_range(4, 40), 8, 10);
+      wait_tx(random_range(100, 400));
+      stop_traffic();
+      #(random_range(0, 3200) / 1000.0);
+      pulse_reset(sets[i], 64.0);
+    end
+    wait_tx(300);
+    drain(8000);
+    check_counters();
+  endtask
+
+  //----------------------------------------------------------------
+  // Main
+  //----------------------------------------------------------------
+
+  realtime watchdog_ns = 150000;
+
+  initial begin
+    real period_argument;
+    foreach (queue_sent[q]) begin
+      queue_sent[q] = 0;
+      queue_pushed[q] = 0;
+    end
+    foreach (owed_seq[h]) owed_seq[h] = 0;
+    foreach (response_seen[t]) begin
+      response_seen[t] = 0;
+      response_data[t] = 0;
+      acks_at_read[t] = 0;
+    end
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("buffer_slots=%d", buffer_slots));
+    if ($value$plusargs("period_ns=%f", period_argument))
+      core_period = period_argument;
+    rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
+    void'(random32());
+    flit_key = random32() & 32'hfff0_0000;
+    display_count = random32();
+    $display("pts_tb test=%s seed=%0d clk_core period %0.7f ns", test_name, seed, core_period);
+
+    pcie_phase = random_range(1, 1999) / 1000.0;
+    rx_phase = random_range(1, 2133) / 1000.0;
+    clocks_on = 1;
+    fork
+      run_core_clocks();
+      begin
+        #(watchdog_ns);
+        model.fail("watchdog expired");
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "replay": run_replay();
+      "inflight": run_inflight();
+      "owed": run_owed();
+      "config": run_config();
+      "calendar": run_calendar();
+      "banks": run_banks();
+      "reset_each": run_reset_each();
+      "reset_fifo": run_reset_fifo();
+      "reset_min": run_reset_min();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
