@@ -1,6 +1,6 @@
 // PCIe tunnel scheduler, one USB4 port's 40 Gb/s return direction
 module pts #(
-  parameter int BANK_COUNT = 4
+  parameter int BANK_COUNT = 5
 ) (
   input  logic         clk_core,
   input  logic         clk_tx,
@@ -101,6 +101,8 @@ module pts #(
   logic                 buf_wr_valid;
   logic                 buf_wr_ready;
   logic [SLOT_BITS-1:0] buf_wr_slot;
+  logic [4:0]           buf_wr_block;
+  logic [2:0]           buf_wr_residue;
   logic [2:0]           buf_wr_beat;
   logic [255:0]         buf_wr_data;
   logic [15:0]          qm_flit_ready;
@@ -150,6 +152,8 @@ module pts #(
     .buf_wr_valid    (buf_wr_valid),
     .buf_wr_ready    (buf_wr_ready),
     .buf_wr_slot     (buf_wr_slot),
+    .buf_wr_block    (buf_wr_block),
+    .buf_wr_residue  (buf_wr_residue),
     .buf_wr_beat     (buf_wr_beat),
     .buf_wr_data     (buf_wr_data),
     .qm_flit_ready   (qm_flit_ready),
@@ -174,6 +178,8 @@ module pts #(
     .buf_wr_valid  (buf_wr_valid),
     .buf_wr_ready  (buf_wr_ready),
     .buf_wr_slot   (buf_wr_slot),
+    .buf_wr_block  (buf_wr_block),
+    .buf_wr_residue(buf_wr_residue),
     .buf_wr_beat   (buf_wr_beat),
     .buf_wr_data   (buf_wr_data)
   );

@@ -19,6 +19,8 @@ module queue_buffer #(
   input  logic                 buf_wr_valid,
   output logic                 buf_wr_ready,
   input  logic [SLOT_BITS-1:0] buf_wr_slot,
+  input  logic [4:0]           buf_wr_block,
+  input  logic [2:0]           buf_wr_residue,
   input  logic [2:0]           buf_wr_beat,
   input  logic [255:0]         buf_wr_data
 );
@@ -35,12 +37,26 @@ module queue_buffer #(
   // Bank and address of a line. We split the slot as s = BANK_COUNT * block
   // + residue, by table because a divider by 3 or 5 is twice as deep. With
   // j = 8 * residue + b, the bank is j mod BANK_COUNT and the address is
-  // {block, j div BANK_COUNT}, and both come from a 6-input table.
-  function automatic place_t line_place(logic [SLOT_BITS-1:0] slot, logic [2:0] beat);
-    logic [4:0]            block;
-    logic [2:0]            residue;
+  // {block, j div BANK_COUNT}, and both come from a 6-input table. Writes
+  // come with the slot already split by the queue manager.
+  function automatic place_t beat_place(logic [4:0] block, logic [2:0] residue, logic [2:0] beat);
     logic [BANK_COUNT-1:0] bank;
     logic [2:0]            low;
+
+    bank = '0;
+    low = '0;
+    for (int j = 0; j < 8 * BANK_COUNT; j++) begin
+      if ({residue, beat} == 6'(j)) begin
+        bank[j % BANK_COUNT] = 1'b1;
+        low = low | 3'(j / BANK_COUNT);
+      end
+    end
+    return {bank, block, low};
+  endfunction
+
+  function automatic place_t line_place(logic [SLOT_BITS-1:0] slot, logic [2:0] beat);
+    logic [4:0] block;
+    logic [2:0] residue;
 
     if (BANK_POW2) begin
       block = 5'(slot / SLOT_BITS'(BANK_COUNT));
@@ -55,16 +71,7 @@ module queue_buffer #(
         end
       end
     end
-
-    bank = '0;
-    low = '0;
-    for (int j = 0; j < 8 * BANK_COUNT; j++) begin
-      if ({residue, beat} == 6'(j)) begin
-        bank[j % BANK_COUNT] = 1'b1;
-        low = low | 3'(j / BANK_COUNT);
-      end
-    end
-    return {bank, block, low};
+    return beat_place(block, residue, beat);
   endfunction
 
   // Read request stage
@@ -106,7 +113,7 @@ module queue_buffer #(
 
   assign buf_wr_ready = rst_n & ~(&write_valid_q);
   assign write_push = buf_wr_valid & buf_wr_ready;
-  assign push_place = line_place(buf_wr_slot, buf_wr_beat);
+  assign push_place = beat_place(buf_wr_block, buf_wr_residue, buf_wr_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,6 +180,7 @@ module queue_buffer #(
     if (rst_n) begin
       read_slot_range: assert (!rd_req_valid || rd_req_slot < SLOT_BITS'(SLOT_COUNT));
       write_slot_range: assert (!buf_wr_valid || buf_wr_slot < SLOT_BITS'(SLOT_COUNT));
+      write_split: assert (!buf_wr_valid || push_place == line_place(buf_wr_slot, buf_wr_beat));
       read_after_write: assert (!(write_valid_q[0] && write_place_q[0] == {read_bank_q, read_addr_q})
                                 && !(write_valid_q[1] && write_place_q[1] == {read_bank_q, read_addr_q}));
       head_copy: assert (!write_valid_q[write_head_q] || head_place_q == write_place_q[write_head_q]);

@@ -21,6 +21,8 @@ module queue_manager #(
   output logic                 buf_wr_valid,
   input  logic                 buf_wr_ready,
   output logic [SLOT_BITS-1:0] buf_wr_slot,
+  output logic [4:0]           buf_wr_block,
+  output logic [2:0]           buf_wr_residue,
   output logic [2:0]           buf_wr_beat,
   output logic [255:0]         buf_wr_data,
 
@@ -105,12 +107,18 @@ module queue_manager #(
   // Reserved slot for the next or open flit
   logic                 slot_valid_q;
   logic [SLOT_BITS-1:0] slot_q;
+  logic [4:0]           slot_block_q;
+  logic [2:0]           slot_residue_q;
+  logic [4:0]           candidate_block;
+  logic [2:0]           candidate_residue;
   logic                 last_beat;
   logic                 take_slot;
 
   assign ing_ready = rst_n & slot_valid_q & buf_wr_ready;
   assign buf_wr_valid = rst_n & slot_valid_q & ing_valid & ~ing_abort;
   assign buf_wr_slot = slot_q;
+  assign buf_wr_block = slot_block_q;
+  assign buf_wr_residue = slot_residue_q;
   assign buf_wr_beat = ing_beat;
   assign buf_wr_data = ing_data;
 
@@ -132,9 +140,25 @@ module queue_manager #(
     end
   end
 
+  // The slot is split as slot = BANK_COUNT * block + residue here, where
+  // it is taken, because the split by table is too deep for the buffer's
+  // write path at three or five banks.
+  always_comb begin
+    candidate_block = '0;
+    candidate_residue = '0;
+    for (int n = 0; n < SLOT_COUNT; n++) begin
+      if (candidate == SLOT_BITS'(n)) begin
+        candidate_block = candidate_block | 5'(n / BANK_COUNT);
+        candidate_residue = candidate_residue | 3'(n % BANK_COUNT);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take_slot) begin
       slot_q <= candidate;
+      slot_block_q <= candidate_block;
+      slot_residue_q <= candidate_residue;
     end
   end
 
