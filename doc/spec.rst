@@ -9,8 +9,8 @@ packets, coalesced acknowledgments and configuration responses. Every flit
 that we send stays in the buffer until the far end acknowledges it, and is
 sent again by go-back-N replay when its acknowledgment is late.
 
-The block is one flat level in ASAP7 with 19 SRAM macros and about 50,000
-placed instances. Almost everything runs on clk_core at 937.5 MHz. What is
+The block is one flat level in ASAP7 with 23 SRAM macros at five banks
+(19 at the planned four) and about 50,000 placed instances. Almost everything runs on clk_core at 937.5 MHz. What is
 seen at the ports and in the configuration registers is fixed by
 :doc:`interface`, and the module names and the signals between units by
 :doc:`microarchitecture`. This page gives the reasons behind those figures,
@@ -32,7 +32,7 @@ credit go first, and deficit round robin shares the rest between the 16
 PCIe queues and the ack requester. When a PCIe queue is granted, its head
 slot is read beat by beat, the framer splits each beat into two link words
 and puts the tunnel header beside the first one, and the words cross to
-clk_tx through a two-entry holding register. The replay unit records the
+clk_tx through a holding register. The replay unit records the
 flit's sequence number, slot and send time.
 
 The receive transport sends events on rxt_event_data. A far-end ack frees
@@ -109,7 +109,7 @@ register at the end of the cycle shown.
      - register
    * - 0
      - grant
-     - scheduler grant register
+     - scheduler grant registers, sources popped
    * - 1
      - descriptor lookup
      - head slot of the queue, or the replay entry read ahead
@@ -121,30 +121,25 @@ register at the end of the cycle shown.
      - address register in the bank column
    * - 4
      - SRAM access
-     - macro takes the address
-   * - 5
-     - column read capture
-     - read capture register in the bank column
-   * - 6
-     - framer word
-     - framer word register with the header
+     - macro output, then read capture register in the bank column
+   * - 5 and 6
+     - read data
+     - rd_data valid in cycle 6
    * - 7
-     - holding register
-     - the entry that clk_tx takes next
-   * - 8 or 9
+     - framer word and holding register
+     - the holding register loads at the end of cycle 7
+   * - 8
      - PHY port register
-     - clk_tx register at the next clk_tx edge
+     - clk_tx register at the clk_tx edge that starts cycle 9
 
-The grant is made in a core cycle whose phase puts the holding register load
-one or two core cycles ahead of a clk_tx edge, never on it. The first word
-is then in the PHY register 9 or 10 cycles after the start of the grant
-cycle, two cycles inside the bound. One-word packets (display, coalesced ack,
-configuration response) take their word at the grant and carry it through
-the same number of stages, so every packet reaches the framer word register
-in cycle 6 and words leave in grant order. The scheduler makes each
-decision just early enough for the new packet's first word to follow the
-last word of the packet before it, so the lane stays full and a granted
-packet never waits in the framer.
+Decisions are taken only in the core cycle that ends at a clk_tx edge, so the
+holding register is always loaded one core cycle before a clk_tx edge and
+never in a cycle in which the tx registers capture it. The first word is in
+the PHY register 9 core cycles after the start of the grant cycle, three
+cycles inside the bound, for flits, replayed flits and one-word packets
+alike. The scheduler makes each decision 3 x (words of the packet before)
+cycles after the last one, so the lane stays full and a granted packet never
+waits in the framer. The framer asserts the bound on every packet.
 
 Bank conflicts can't stretch this. Reads are always accepted by the bank
 arbiter and return exactly READ_LATENCY (4) cycles after the request. When an
@@ -426,8 +421,8 @@ against one core period and needs no exception.
 
 The phase toggle is a clk_tx register that flips on every tx edge. The core
 samples it each cycle and so knows which core cycle ends on the next tx edge.
-The framer writes the two-entry holding register only into the entry that
-the tx registers will not take at the end of that cycle. The clk_core and
+The framer loads the one-entry holding register only in the core cycle
+before a tx edge, never in the cycle in which the tx registers take it. The clk_core and
 clk_tx registers on this boundary must be within 80 ps of each other.
 
 clk_pcie and clk_rx cross into clk_core only through the two asynchronous
@@ -530,8 +525,9 @@ channel (30.72 um). The table uses the first cell-area estimate of
 
 At four banks the row fits with only 2.4 um to spare, and it fits at all
 only while the cell area is at least 6,100 um2 (from 220.48 squared divided
-by 1.4, times 0.53, less the macro area). The first synthesis replaces the
-estimate.
+by 1.4, times 0.53, less the macro area). The first synthesis gave 5,128 um2
+at four banks, so the row does not fit there, and BANK_COUNT is 5, which
+also gives the count nearest 50,000 placed instances.
 
 .. list-table:: Measured outline
    :header-rows: 1
@@ -541,11 +537,16 @@ estimate.
      - cell area (um2)
      - core (um)
      - row fits
-   * - first synthesis
-     - not yet run
-     -
-     -
-     -
+   * - run 1 (runs/r01_bank_count.rst)
+     - 4
+     - 5,128
+     - 214.7 wide
+     - no, the row is 222.41 um
+   * - run 3 (runs/r03_place_met.rst)
+     - 5
+     - 5,541
+     - 233.7 x 168.5
+     - yes, 11.1 um to spare
 
 Area figures from synthesis use the typical-only SRAM views for the macros
 and count as estimates until they are confirmed by a placed run.

@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with 5% OCV and the
+setup uncertainty of the functional SDC. Hold, overflow and DRC count are
+empty until the flow reaches clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - BANK_COUNT
+     - stage reached
+     - clk_core WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - ccfca0b
+     - 3, 4, 5
+     - synthesis; floorplan stops at 4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5,128 at 4
+     - r01_bank_count.rst
+   * - 2
+     - 25650d0
+     - 5
+     - detailed placement
+     - -79.1
+     - -984.9
+     - \-
+     - \-
+     - \-
+     - 6,614
+     - r02_place_trial.rst
+   * - 3
+     - 3c3764b
+     - 5
+     - detailed placement
+     - +65.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - 6,856
+     - r03_place_met.rst
