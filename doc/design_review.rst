@@ -8,7 +8,7 @@ failed on the plan as first written, and the fix is part of this design as
 given in :doc:`spec` and :doc:`interface`. No requirement was eased.
 
 Testbench runs are named by their +test argument. A cover stays planned
-until it has run, and the status column is updated when it has.
+until it has run, and the status column says which run showed it.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ until it has run, and the status column is updated when it has.
        register falls before the logic behind it clears.
      - reset_each and reset_min, with the assertion that no transfer is
        taken while the logic behind the port is in reset
-     - planned
+     - passes in the bench (commit 47930eb)
    * - R2
      - With both pointers at 6 (Gray 0101), rst_pcie_n alone clears the
        write pointer to 0000. Two bits change at once, and the core can read
@@ -38,7 +38,7 @@ until it has run, and the status column is updated when it has.
      - An asynchronous FIFO is reset as a whole, both pointers and both
        synchronizers, from the combined reset of its two domains.
      - reset_fifo
-     - planned
+     - passes in the bench (commit 47930eb)
    * - R3
      - At BANK_COUNT 5 there are 160 slots for a 128-entry replay table.
        With acks held back, a queue is granted with 128 flits in flight and
@@ -48,7 +48,7 @@ until it has run, and the status column is updated when it has.
        the pipeline are fewer than 128.
      - inflight, the in-flight assertion, and a simulation at BANK_COUNT 5
        outside the sign-off bench
-     - planned
+     - passes in the bench at BANK_COUNT 5, now the default; tb-bank3 outside it
    * - R4
      - An owed ack for hop 5 and a sweep step on record 5 overlap in the
        table pipeline. The sweep reads the old record and its clear
@@ -57,7 +57,7 @@ until it has run, and the status column is updated when it has.
      - The sweep is an operation of the same read-merge-write pipeline,
        and the forwarding compare covers any two operations on one record.
      - owed, and the deferred-ack pipeline model
-     - planned
+     - passes in the bench and the pipeline model
    * - R5
      - A configuration read has no requester to carry its response. Once
        the response store is full the decoder stalls, far-end acks wait
@@ -66,7 +66,7 @@ until it has run, and the status column is updated when it has.
      - Responses go through the ack requester from their own register, and
        the decoder never waits on a read (see S5).
      - config
-     - planned
+     - passes in the bench
    * - R6
      - Flits 40 (queue 3), 41 (queue 7) and 42 (queue 3) are sent and 40 is
        lost. They have left their queues, so nothing requests the replay,
@@ -76,7 +76,7 @@ until it has run, and the status column is updated when it has.
        a replay stream in sequence order. The ack requester keeps its share,
        the round-robin state holds, and entries are read ahead of the grant.
      - replay, the link model, and the 12-cycle assertion
-     - planned
+     - passes in the bench and the link model
    * - R7
      - A display that is idle for 0.5 ms collects about 39,000 credits and
        then holds the link for 125 us, long enough for the far end's replay
@@ -85,7 +85,7 @@ until it has run, and the status column is updated when it has.
      - Credits are capped at 16, and a decision that finds credits but no
        display packet drops them.
      - calendar
-     - planned
+     - passes in the bench
    * - R8
      - A clk_core period rounded to 1.0667 ns makes three core periods
        0.1 ps longer than a tx period, so a tx-to-core path is timed against
@@ -94,7 +94,7 @@ until it has run, and the status column is updated when it has.
      - The SDC writes the clk_core period as exactly 3.2/3 ns.
      - sign-off timing of the clk_tx and clk_core paths, with no
        common-period warning in the logs
-     - planned
+     - SDC in place; the sign-off timing run is not run yet
    * - R9
      - At BANK_COUNT 3 the core is about 205.5 um wide, and the row of four
        columns plus the deferred-ack column is 220.5 um.
@@ -103,7 +103,7 @@ until it has run, and the status column is updated when it has.
        columns' empty positions, and the row is checked against the outline
        after the first synthesis.
      - CI floorplan check at the bank count in use
-     - planned
+     - passes at BANK_COUNT 5 (run 3); at 4 the floorplan stops on it (run 1)
    * - R10
      - A late offset of 90 ps on an LVT tree of about 300 ps gives 390 ps,
        over the 350 ps insertion cap before the 20 ps tolerance.
@@ -113,7 +113,7 @@ until it has run, and the status column is updated when it has.
        early groups near the root.
      - sign-off timing and the project's insertion and schedule scripts at
        SS and FF
-     - planned
+     - planned, no clock tree yet
    * - R11
      - Grant and deficit registers with one late offset gain nothing on the
        deficit-to-grant path, which can't close on balanced clocks.
@@ -121,7 +121,7 @@ until it has run, and the status column is updated when it has.
      - Only the grant register is late. The deficit registers are at zero
        or early, and the grant-to-deficit path is checked with it.
      - sign-off timing of both paths and the schedule script
-     - planned
+     - planned, no clock tree yet; grant_ and deficit_ registers are separate
    * - R12
      - An SRAM offset of 60 ps at SS shrinks to about 34 ps at FF, where the
        macros' 50 ps hold does not shrink. Slack is about -3 ps at the 20 ps
@@ -131,7 +131,7 @@ until it has run, and the status column is updated when it has.
        hold.
      - FF hold at the SRAM inputs in sign-off, and the hold-buffer area
        script
-     - planned
+     - planned, no clock tree yet
    * - R13
      - A replay reads beat 7 about 42 core cycles after beat 0. An ack at
        +10 frees the slot, ingress refills it, and the replay sends beats of
@@ -141,14 +141,14 @@ until it has run, and the status column is updated when it has.
        no read of it is under way.
      - replay with an ack mid-replay, and the assertion that a slot being
        read is never free
-     - planned
+     - passes in the bench, the link model and the RTL assertion
    * - R14
      - At BANK_COUNT 5 a column holds five macros, but two rows hold only
        four.
      - minor
      - Each column has ceil(BANK_COUNT/2) rows.
      - CI floorplan check, and the floorplan script at the bank count in use
-     - planned
+     - passes at BANK_COUNT 5 with three rows (run 3)
    * - S1
      - rst_core_n alone drops pcie_beat_ready 300 ps before a clk_pcie
        edge, and the ready falls asynchronously into an adapter that is
@@ -158,7 +158,7 @@ until it has run, and the status column is updated when it has.
        falls from a register, and the logic clears only after ready is low.
        The minimum reset length includes these steps.
      - reset_each and reset_min, with the ready assertion
-     - planned
+     - passes in the bench (commit 47930eb)
    * - S2
      - When one side of a FIFO is reset, its pointer bits can clear in
        different cycles as seen by the other side, so the running core reads
@@ -168,7 +168,7 @@ until it has run, and the status column is updated when it has.
        and writes, clears both pointers and synchronizers, and unblocks only
        after both sides are released.
      - reset_fifo
-     - planned
+     - passes in the bench (commit 47930eb)
    * - S3
      - After rst_core_n alone, our sequence numbers no longer match the far
        end, and an old ack still on the link frees flits that were never
@@ -178,7 +178,7 @@ until it has run, and the status column is updated when it has.
        ignored until the far end writes SEQ_NEXT and sets
        CTRL.link_enable.
      - reset_each (link restart)
-     - planned
+     - passes in the bench; the link model adds the drain rule
    * - S4
      - rst_tx_n alone does not stop the core from granting and sending.
      - serious
@@ -186,7 +186,7 @@ until it has run, and the status column is updated when it has.
        disp_pkt_ready at 0. The rest of a cut packet is dropped, and the PHY
        restarts at a packet boundary with phy_tx_first.
      - reset_each
-     - planned
+     - passes in the bench
    * - S5
      - A configuration read that waits for response room blocks the
        far-end acks behind it in the event FIFO.
@@ -195,7 +195,7 @@ until it has run, and the status column is updated when it has.
        and a further read is consumed and discarded (READ_DROP_COUNT), so
        the event FIFO always advances.
      - config
-     - planned
+     - passes in the bench
 
 The workload, random and banks runs cover no single finding. They check
 throughput, ordering and bank conflicts across the whole block.

@@ -99,6 +99,10 @@ Queue manager, queue buffer and framer
    * - buf_wr_valid, buf_wr_ready, buf_wr_slot, buf_wr_beat, buf_wr_data
      - queue_manager
      - beat write into the buffer
+   * - buf_wr_block[4:0], buf_wr_residue[2:0]
+     - queue_manager
+     - the slot split as BANK_COUNT x block + residue, registered where the
+       slot is taken, so the write path needs no division
    * - qm_flit_ready[15:0]
      - queue_manager
      - queue q holds a complete flit not yet granted

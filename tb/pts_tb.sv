@@ -671,6 +671,7 @@ module pts_tb;
   bit            response_seen[256];
   int            last_replay_seqs[$];
   int            last_replay_queues[$];
+  int            new_flit_queues[$];
 
   function automatic void check_header(logic [31:0] header);
     logic [3:0] kind;
@@ -710,6 +711,7 @@ module pts_tb;
         end else begin
           model.link_new_flit(seq, packet_header[27:24], packet_data);
           queue_sent[packet_header[27:24]]++;
+          new_flit_queues.push_back(int'(packet_header[27:24]));
         end
         far_receive(seq, packet_data);
       end
@@ -1205,6 +1207,12 @@ module pts_tb;
     check_counters();
   endtask
 
+  // A buffer of fewer than 128 slots (BANK_COUNT 3) stops sending when it is full
+  int buffer_slots = 128;
+
+  // 40 flits at one per replayed flit would take 1,920 core cycles
+  localparam longint FREED_ROOM_CYCLES = 1600;
+
   task automatic run_replay();
     int waited;
     int resent_before;
@@ -1302,11 +1310,92 @@ module pts_tb;
     wait_tx(1200);
     far_drop_percent = 0;
     drain(6000);
+
+    // Buffer full while every ack is withheld, then a replay. An ack for the
+    // oldest 64 flits must free their slots while the replay goes on, faster
+    // than the replay sends flits (48 core cycles each), so ingress takes 40
+    // waiting flits well before the replay ends.
+    begin
+      longint ack_cycle;
+      longint taken_before;
+      longint idle;
+      int     stall_in_flight;
+      stall_in_flight = buffer_slots < MAX_IN_FLIGHT ? buffer_slots : MAX_IN_FLIGHT;
+      replay_timeout = 24'hff_ffff;
+      cfg_write(ADDR_REPLAY_TIMEOUT, 32'(replay_timeout));
+      wait_events_sent();
+      far_hold_acks = 1;
+      for (int i = 0; i < 176; i++)
+        push_flit(4'(i % 16));
+      waited = 0;
+      while (model.in_flight() < stall_in_flight && waited < 6000) begin
+        @(posedge clk_tx);
+        waited++;
+      end
+      idle = 0;
+      taken_before = pcie_beats_taken;
+      while (idle < 300 && pcie_cycle < 200000) begin
+        @(posedge clk_pcie);
+        if (pcie_beats_taken != taken_before) begin
+          taken_before = pcie_beats_taken;
+          idle = 0;
+        end else
+          idle++;
+      end
+      if (model.in_flight() != stall_in_flight)
+        model.fail($sformatf("ingress stopped with %0d flits in flight, expected %0d", model.in_flight(), stall_in_flight));
+
+      // more banks leave room for queued flits, so top up what waits
+      while (pcie_pending.size() < 48 * 8)
+        push_flit(4'(random_range(0, 15)));
+      replay_timeout = 1500;
+      cfg_write(ADDR_REPLAY_TIMEOUT, 32'(replay_timeout));
+      resent_before = model.replayed_flits;
+      waited = 0;
+      while (model.replayed_flits < resent_before + 4 && waited < 4000) begin
+        @(posedge clk_tx);
+        waited++;
+      end
+      if (model.replayed_flits < resent_before + 4)
+        model.fail("no replay with a full buffer and every ack withheld");
+      push_far_ack((model.last_acked + 64) & 12'hfff, 0);
+      ack_cycle = core_cycle;
+      taken_before = pcie_beats_taken;
+      while (pcie_beats_taken < taken_before + 40 * 8 && core_cycle < ack_cycle + 4000)
+        @(posedge clk_core);
+      $display("FIGURE freed_room_cycles %0d", core_cycle - ack_cycle);
+      if (core_cycle - ack_cycle > FREED_ROOM_CYCLES)
+        model.fail($sformatf("ingress took %0d beats in %0d core cycles after an ack freed 64 slots during a replay",
+                             pcie_beats_taken - taken_before, core_cycle - ack_cycle));
+      far_hold_acks = 0;
+      if (far_held_ack >= 0)
+        push_far_ack(far_held_ack, 0);
+      drain(8000);
+    end
+
+    // One flit with its ack withheld and a short REPLAY_TIMEOUT, so that
+    // REPLAY_COUNT passes 128
+    replay_timeout = 40;
+    cfg_write(ADDR_REPLAY_TIMEOUT, 32'(replay_timeout));
+    wait_events_sent();
+    far_hold_acks = 1;
+    push_flit(9);
+    wait_sent(int'(model.new_flits_sent) + 1);
+    waited = 0;
+    while (model.replay_streams < 140 && waited < 12000) begin
+      @(posedge clk_tx);
+      waited++;
+    end
+    if (model.replay_streams < 140)
+      model.fail($sformatf("only %0d replays with REPLAY_TIMEOUT 40 and the ack withheld", model.replay_streams));
+    far_hold_acks = 0;
+    if (far_held_ack >= 0)
+      push_far_ack(far_held_ack, 0);
+    replay_timeout = 1500;
+    cfg_write(ADDR_REPLAY_TIMEOUT, 32'(replay_timeout));
+    drain(3000);
     check_counters();
   endtask
-
-  // A buffer of fewer than 128 slots (BANK_COUNT 3) stops sending when it is full
-  int buffer_slots = 128;
 
   task automatic run_inflight();
     int stall_in_flight;
@@ -1347,6 +1436,8 @@ module pts_tb;
     drain(6000);
     check_counters();
   endtask
+
+  localparam longint CACK_JITTER = 1000;
 
   task automatic run_owed();
     sweep_interval = 1;
@@ -1391,6 +1482,47 @@ module pts_tb;
                              model.cacks_seen[200] - cacks_before));
     end
 
+    // SWEEP_INTERVAL 24: hop 201 owed an ack every few cycles for two windows.
+    // Two coalesced acks of one hop are a window of 256 steps apart, less
+    // what the ack FIFO and the ack requester's turn add to the first.
+    sweep_interval = 24;
+    cfg_write(ADDR_SWEEP_INTERVAL, 24);
+    wait_events_sent();
+    wait_core(600);
+    begin
+      longint      window;
+      longint      start;
+      longint      last_cack;
+      int unsigned cacks_before;
+      int unsigned cacks;
+      int          countdown;
+      window = 256 * 24;
+      cacks_before = model.cacks_seen[201];
+      cacks = 0;
+      last_cack = -1;
+      countdown = 0;
+      start = core_cycle;
+      while (core_cycle < start + 2 * window + 1500) begin
+        @(posedge clk_rx);
+        countdown--;
+        if (core_cycle < start + 2 * window && event_pending.size() < 2 && countdown <= 0) begin
+          push_owed(201);
+          countdown = random_range(2, 6);
+        end
+        if (model.cacks_seen[201] != cacks_before + cacks) begin
+          cacks++;
+          if (last_cack >= 0 && core_cycle - last_cack < window - CACK_JITTER)
+            model.fail($sformatf("hop 201 coalesced acks %0d core cycles apart, a window of SWEEP_INTERVAL 24 is %0d",
+                                 core_cycle - last_cack, window));
+          last_cack = core_cycle;
+        end
+      end
+      if (cacks < 1 || cacks > 3)
+        model.fail($sformatf("hop 201 got %0d coalesced acks in two sweep windows", cacks));
+    end
+    sweep_interval = 2;
+    cfg_write(ADDR_SWEEP_INTERVAL, 2);
+
     // every hop
     for (int hop = 0; hop < 256; hop++)
       repeat (random_range(1, 3))
@@ -1434,6 +1566,14 @@ module pts_tb;
     end
     rx_ready_low_limit = 0;
     pcie_ready_low_limit = 0;
+
+    // CALENDAR_LO read back in the event right after each write
+    for (int round = 0; round < 4; round++) begin
+      wait_events_sent();
+      wait_tx(40);
+      cfg_write(ADDR_CALENDAR_LO, random32() | 32'h0101_0101);
+      void'(cfg_read(ADDR_CALENDAR_LO));
+    end
     cfg_write(ADDR_CALENDAR_LO, 32'h0101_0101);
     drain(6000);
     check_counters();
@@ -1517,6 +1657,61 @@ module pts_tb;
 
     cfg_write(ADDR_CALENDAR_LO, 32'h0101_0101);
     drain(6000);
+
+    // A queue that ran empty starts its next visit with no deficit, so with
+    // QUEUE_QUANTUM 60 its first visit sends exactly three flits. Every queue
+    // is emptied once, then loaded with four flits while the link is off.
+    cfg_write(ADDR_QUEUE_QUANTUM, 16);
+    for (int q = 1; q < 16; q++)
+      cfg_write(ADDR_QUEUE_QUANTUM + 16'(q), 60);
+    wait_events_sent();
+    for (int q = 1; q < 16; q++)
+      push_flit(4'(q));
+    wait_sent(int'(model.new_flits_sent) + 15);
+    push_flit(0);
+    wait_sent(int'(model.new_flits_sent) + 1);
+    drain(3000);
+
+    cfg_write(ADDR_CTRL, 0);
+    wait_events_sent();
+    for (int round = 0; round < 4; round++)
+      for (int q = 0; q < 16; q++)
+        push_flit(4'(q));
+    while (pcie_pending.size() > 0)
+      @(posedge clk_pcie);
+    wait_core(200);
+    new_flit_queues.delete();
+    restart_link();
+    wait_sent(int'(model.new_flits_sent) + 64);
+    begin
+      int run_length[16];
+      bit run_done[16];
+      int position;
+      foreach (run_length[q]) begin
+        run_length[q] = 0;
+        run_done[q] = 0;
+      end
+      position = 0;
+      while (position < new_flit_queues.size()) begin
+        int queue;
+        int length;
+        queue = new_flit_queues[position];
+        length = 0;
+        while (position < new_flit_queues.size() && new_flit_queues[position] == queue) begin
+          length++;
+          position++;
+        end
+        if (!run_done[queue]) begin
+          run_length[queue] = length;
+          run_done[queue] = 1;
+        end
+      end
+      for (int q = 1; q < 16; q++)
+        if (run_length[q] != 3)
+          model.fail($sformatf("queue %0d sent %0d flits on its first visit after running empty, QUEUE_QUANTUM 60 allows 3",
+                               q, run_length[q]));
+    end
+    drain(3000);
     check_counters();
   endtask
 
@@ -1596,6 +1791,17 @@ module pts_tb;
       pulse_reset(RESET_RX, 64.0);
       wait_tx(random_range(40, 90));
     end
+    // rst_rx_n at exactly 64 ns in every eighth of a clk_core cycle over one
+    // clk_rx cycle, with owed acks in flight
+    for (int step = 0; step < 16; step++) begin
+      taken = events_sent;
+      repeat (2000) if (events_sent == taken) @(posedge clk_rx);
+      @(posedge clk_core);
+      #(step * core_period / 8.0);
+      pulse_reset(RESET_RX, 64.0);
+      wait_tx(random_range(30, 60));
+    end
+
     // rst_core_n clears both FIFOs: time it from a beat, then from an event
     for (int step = 0; step < 8; step++) begin
       if (step % 2 == 0) begin
