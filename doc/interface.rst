@@ -138,7 +138,9 @@ A flit is malformed, and is dropped whole, when
   is dropped and the new beat starts a flit), or
 * beats 1 to 7 carry a queue other than beat 0's.
 
-Each dropped flit or lone beat adds one to FLIT_DROP_COUNT. A flit that is
+Each dropped flit or lone beat adds one to FLIT_DROP_COUNT. A flit whose
+queue changes at beat k is dropped at that beat, and its beats k+1 to 7 are
+lone beats: a bad queue on beat 3 adds 5 in all. A flit that is
 not dropped is queued on its tunnel queue and sent exactly once on the link,
 then resent only by replay. Flits of one queue leave in the order in which
 they arrived.
@@ -414,7 +416,8 @@ complete a flit cut this way are lone beats.
      - what keeps running
    * - rst_pcie_n
      - PCIe port and ingress FIFO; beats in the FIFO and a partial flit are
-       lost, and are not counted in FLIT_DROP_COUNT
+       lost, and a partial flit already open in clk_core adds one to
+       FLIT_DROP_COUNT
      - flits already queued are sent
    * - rst_rx_n
      - receive port and event FIFO; events in the FIFO are lost

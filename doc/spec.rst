@@ -631,7 +631,7 @@ still held. Beats or events taken before ready fell are lost with the FIFO.
    * - rst_pcie_n
      - pcie_beat_ready
      - PCIe port registers and the ingress FIFO. An open flit is cancelled
-       with ing_abort and its slot freed, without counting in
+       with ing_abort and its slot freed, and counts once in
        FLIT_DROP_COUNT.
      - every flit already linked to a queue is sent and acknowledged
    * - rst_rx_n
