@@ -1207,8 +1207,9 @@ module pts_tb;
     check_counters();
   endtask
 
-  // A buffer of fewer than 128 slots (BANK_COUNT 3) stops sending when it is full
-  int buffer_slots = 128;
+  // BANK_COUNT x 32 slots, 160 at the default BANK_COUNT of 5. A buffer of
+  // fewer than 128 slots (BANK_COUNT 3) stops sending when it is full.
+  int buffer_slots = 160;
 
   // 40 flits at one per replayed flit would take 1,920 core cycles
   localparam longint FREED_ROOM_CYCLES = 1600;
@@ -1397,10 +1398,17 @@ module pts_tb;
     check_counters();
   endtask
 
+  // ingress FIFO of 8 beats plus the port register
+  localparam int INGRESS_HOLD_BEATS = 9;
+
   task automatic run_inflight();
     int stall_in_flight;
     int idle;
+    int waited;
     longint sent_before;
+    longint taken_before;
+    longint beats_before;
+    longint held_beats;
     logic [31:0] value;
 
     replay_timeout = 24'hff_ffff;
@@ -1434,6 +1442,91 @@ module pts_tb;
     if (far_held_ack >= 0)
       push_far_ack(far_held_ack, 10);
     drain(6000);
+
+    // churn the free list: acks late by varying amounts, buffer often full
+    pcie_queue_mode = 0;
+    start_traffic(10, 2 * buffer_slots, 0, 0);
+    for (int round = 0; round < 8; round++) begin
+      far_ack_delay_low = random_range(5, 60);
+      far_ack_delay_high = far_ack_delay_low + random_range(0, 3000);
+      pcie_queue_mask = 16'(random32()) | 16'h0001;
+      wait_tx(random_range(300, 700));
+    end
+    pcie_queue_mask = 16'hffff;
+    far_ack_delay_low = 20;
+    far_ack_delay_high = 40;
+    drain(8000);
+
+    // Fill the buffer with the link disabled, then enable it with every ack
+    // withheld. Ingress must stop only when every slot holds a flit, and
+    // beyond the slots only the ingress FIFO and the port register hold beats.
+    // The free map hands out the lowest free slot, so a fill from empty goes
+    // in slot order. Each round gives queues 0 to 14 a window of 15 flits
+    // below slot 128 and queue 15 the rest below it, so the next pointer
+    // from a different slot into slots 128 and up is followed every round.
+    for (int round = 0; round < 9; round++) begin
+      int extra;
+      int window;
+      cfg_write(ADDR_CTRL, 0);
+      wait_events_sent();
+      wait_core(20);
+      far_hold_acks = 1;
+      taken_before = pcie_beats_taken;
+      extra = round == 0 ? 40 : 16;
+      window = 15 * round;
+      for (int i = 0; i < buffer_slots + extra; i++) begin
+        if (i >= buffer_slots)
+          push_flit(i % 2 ? 4'd6 : 4'd11);
+        else if (i >= MAX_IN_FLIGHT)
+          push_flit(4'((i - MAX_IN_FLIGHT) % 15));
+        else if (i < window)
+          push_flit(4'(i % 16));
+        else if (i < window + 15)
+          push_flit(4'(i - window));
+        else
+          push_flit(15);
+      end
+
+      waited = 0;
+      idle = 0;
+      beats_before = pcie_beats_taken;
+      while (idle < 400 && waited < 12000) begin
+        @(posedge clk_pcie);
+        waited++;
+        if (pcie_beats_taken != beats_before) begin
+          beats_before = pcie_beats_taken;
+          idle = 0;
+        end else
+          idle++;
+      end
+      held_beats = pcie_beats_taken - taken_before;
+      if (round == 0)
+        $display("FIGURE full_buffer_beats %0d", held_beats);
+      if (held_beats != 8 * buffer_slots + INGRESS_HOLD_BEATS)
+        model.fail($sformatf("round %0d: ingress stopped after %0d beats with the link disabled, %0d slots hold %0d",
+                             round, held_beats, buffer_slots, 8 * buffer_slots + INGRESS_HOLD_BEATS));
+
+      restart_link();
+      waited = 0;
+      while (model.in_flight() < stall_in_flight && waited < 8000) begin
+        @(posedge clk_tx);
+        waited++;
+      end
+      wait_tx(200);
+      if (model.in_flight() != stall_in_flight)
+        model.fail($sformatf("round %0d: %0d flits in flight with a full buffer, expected %0d",
+                             round, model.in_flight(), stall_in_flight));
+      if (pcie_beats_taken - taken_before != held_beats)
+        model.fail($sformatf("round %0d: ingress took %0d more beats with no slot freed",
+                             round, pcie_beats_taken - taken_before - held_beats));
+      if (round == 0)
+        expect_register(ADDR_IN_FLIGHT, stall_in_flight, "IN_FLIGHT with a full buffer");
+
+      far_hold_acks = 0;
+      if (far_held_ack >= 0)
+        push_far_ack(far_held_ack, 10);
+      drain(12000);
+    end
     check_counters();
   endtask
 
@@ -1843,7 +1936,7 @@ module pts_tb;
   // Main
   //----------------------------------------------------------------
 
-  realtime watchdog_ns = 150000;
+  realtime watchdog_ns = 300000;
 
   initial begin
     real period_argument;
