@@ -21,11 +21,11 @@ trees, routing, GDS and a whole sign-off run are the next milestone.
 |---|---|---|---|
 | clk_core setup, placed, SS, 5% OCV, ideal clocks | within 5% of the period (-53 ps) | +65.7 ps worst path, no failing endpoint | run 3, 3c3764b |
 | clk_tx, clk_pcie, clk_rx setup, placed | met | no failing endpoint | run 3, 3c3764b |
-| PHY words per 1000 clk_tx cycles | 1000 | 1000 | bench workload, 47930eb |
-| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | bench workload, 47930eb |
-| testbench runs | all pass | 12 of 12 | `signoff --only design,bench`, 47930eb |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, 47930eb |
-| line and branch coverage | 90% | 99.4% and 98.6% | `signoff --only coverage`, 47930eb |
+| PHY words per 1000 clk_tx cycles | 1000 | 1000 | bench workload, de7f8a2 |
+| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | bench workload, de7f8a2 |
+| testbench runs | all pass | 12 of 12 | `make ci` on a clean checkout, de7f8a2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make ci` on a clean checkout, de7f8a2 |
+| line and branch coverage | 90% | 99.4% and 98.6% | `make ci` on a clean checkout, de7f8a2 |
 | placed instances | about 50,000 | 51,149 (6,874 taps) | run 3, 3c3764b |
 | starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1) | run 3, 3c3764b |
 | pins | 557 on the south edge in the frozen order | 557, order checked | run 3, 3c3764b |
@@ -34,7 +34,11 @@ trees, routing, GDS and a whole sign-off run are the next milestone.
 | hold at FF, routing, DRC, LVS, static IR drop (3%) | met | not run yet | open |
 
 SRAM timing and area rest on the kit's typical-only macro views, so those
-figures are estimates. The runs and their records are in
+figures are estimates. Two mutants survive: the read side of the event FIFO
+clearing without waiting for the write side (async_fifo.sv line 123), which
+shows only with reset pulses shorter than the 64 ns minimum, and the clock of
+the CALENDAR_LO clock gate inverted, which moves the load by half a cycle
+and is not visible at the ports in RTL simulation. The runs and their records are in
 [runs/runs.rst](runs/runs.rst).
 
 ## Building and testing
@@ -46,7 +50,7 @@ The test command, which `.ci/run` runs on a clean checkout:
 It runs `signoff run signoff/pts.toml --only lock,design,bench,mutants,coverage`
 beside the flow through detailed placement, then the flow's own bad-input
 checks, `signoff run --early` on the placed database, and
-`scripts/check_floorplan.tcl` with its bad inputs. It takes about 20 minutes.
+`scripts/check_floorplan.tcl` with its bad inputs. It took 10 minutes on a clean checkout of de7f8a2.
 
 Other targets: `make place` (synthesis to detailed placement, one checkpoint
 per stage under `build/pts/`, `THREADS=8`), `make synth`, `make floorplan`,
