@@ -196,3 +196,53 @@ ci:
 	tail -n 25 $(LOG_DIR)/ci_function.log; tail -n 40 $(LOG_DIR)/ci_flow.log; \
 	echo "function: $$function_status, flow: $$flow"; \
 	test $$function_status -eq 0 -a $$flow -eq 0
+
+# Clock tree with the skew schedule, and global routing
+export SKEW_SCHEDULE CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
+export CTS_CLUSTER_DIAMETER CTS_MAX_DELAY_STAGES CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER
+export INSERTION_LIMIT_PS SKEW_LIMIT_PS SCHEDULE_TOLERANCE_PS HOLD_AREA_LIMIT_PCT SLVT_LIMIT_PCT
+
+cts_settings := LIBS_SS DONT_USE SDC_FUNC SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS CTS_ROOT_BUFFER CTS_BUFFERS \
+  CTS_CLUSTER_DIAMETER CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_MAX_DELAY_STAGES CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT
+route_global_settings := LIBS_SS SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER
+cts_inputs := flow/common.tcl flow/cts.tcl flow/skew_schedule.tcl $(SKEW_SCHEDULE) $(SDC_FUNC)
+route_global_inputs := flow/common.tcl flow/route_global.tcl $(SDC_FUNC)
+cts_previous := place_detail
+route_global_previous := cts
+$(foreach stage,cts route_global,$(eval $(call stage_hash,$(stage))))
+
+$(OUT_DIR)/7_cts.odb: $(STAMP_DIR)/cts.hash $(OUT_DIR)/6_place_detail.odb
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(OUT_DIR)/8_route_global.odb: $(STAMP_DIR)/route_global.hash $(OUT_DIR)/7_cts.odb
+	$(call run,route_global,$(OPENROAD) flow/route_global.tcl)
+
+# Clock checks on the built tree. Offsets are set at SS, so the schedule is
+# checked there and FF is judged by its hold slack.
+CLOCK_CHECKS := schedule insertion skew hold_area slvt
+CLOCK_CHECK_ODB ?= $(OUT_DIR)/7_cts.odb
+
+.PHONY: cts route_global check-clocks check-clocks-selftest
+cts: $(OUT_DIR)/7_cts.odb
+route_global: $(OUT_DIR)/8_route_global.odb
+
+check-clocks: $(CLOCK_CHECK_ODB)
+	@status=0; for run in $(foreach check,$(CLOCK_CHECKS),SS:$(check)) FF:insertion FF:skew; do \
+	  CHECK_ODB=$< CHECK_CORNER=$${run%%:*} $(OPENROAD) scripts/check_clock_$${run#*:}.tcl > $(LOG_DIR)/check_clock_$${run/:/_}.log 2>&1 || status=1; \
+	  grep -E '^(ok|FAIL|Error)' $(LOG_DIR)/check_clock_$${run/:/_}.log; \
+	done; exit $$status
+
+# Each clock check must fail on its bad input in tests/cases
+CLOCK_CASES := $(OUT_DIR)/clock_cases
+check-clocks-selftest: $(CLOCK_CHECK_ODB)
+	@mkdir -p $(CLOCK_CASES)
+	! CHECK_ODB=$< CHECK_SCHEDULE=tests/cases/skew_schedule_wrong_offset.txt $(OPENROAD) \
+	  scripts/check_clock_schedule.tcl > $(CLOCK_CASES)/schedule.log 2>&1
+	grep '^FAIL  schedule .*sram' $(CLOCK_CASES)/schedule.log
+	@for check in insertion skew hold_area slvt; do \
+	  env $$(grep -v '^#' tests/cases/clock_limits_tight.env) CHECK_ODB=$< $(OPENROAD) \
+	    scripts/check_clock_$$check.tcl > $(CLOCK_CASES)/$$check.log 2>&1 && \
+	    { echo "FAIL $$check: the check passed its bad input"; exit 1; }; \
+	  grep "^FAIL  $$check" $(CLOCK_CASES)/$$check.log || { echo "FAIL $$check: stopped without its line"; exit 1; }; \
+	done

@@ -70,3 +70,26 @@ OCV_DERATE      := 0.05
 # Routing
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
+
+# Clock tree
+# Clock buffers stay LVT. The root buffer also drives the SRAM trunk, and
+# the delay buffer sets the step in which offsets are built.
+SKEW_SCHEDULE        := floorplan/skew_schedule.txt
+CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_L
+CTS_BUFFERS          := BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CTS_CLUSTER_DIAMETER := 60
+CTS_SRAM_BUFFER      := BUFx12_ASAP7_75t_L
+CTS_DELAY_BUFFER     := BUFx2_ASAP7_75t_L
+CTS_DELAY_STEP_PS    := 16
+CTS_MAX_DELAY_STAGES := 12
+CTS_HOLD_MARGIN_PS   := 10
+CTS_HOLD_BUFFER_PERCENT := 10
+INSERTION_LIMIT_PS   := 350
+SKEW_LIMIT_PS        := 80
+SCHEDULE_TOLERANCE_PS := 20
+HOLD_AREA_LIMIT_PCT  := 10
+SLVT_LIMIT_PCT       := 25
+
+# Global routing
+# Clock nets stay on M5 and up, where the tree was estimated.
+CLOCK_MIN_ROUTING_LAYER := M5

@@ -52,3 +52,14 @@ empty until the flow reaches clock tree and routing.
      - \-
      - 6,856
      - r03_place_met.rst
+   * - 4
+     - 3c3764b + clock stage
+     - 5
+     - clock tree and global route
+     - -31.1 after global route
+     - -183.5
+     - -8.9 at FF
+     - 0
+     - \-
+     - 7,283
+     - r04_clock_tree.rst
