@@ -12,8 +12,10 @@ placed instances and 23 SRAM macros (BANK_COUNT 5).
 
 ![Placed design, run 3](runs/pts_placed.png)
 
-The design is **not signed off**. The flow ends at detailed placement; clock
-trees, routing, GDS and a whole sign-off run are the next milestone.
+The design is **not signed off**. The flow in CI ends at detailed placement.
+A first clock-tree stage with the skew schedule and a global-routing stage
+have run on a copy of the placed database (run 4) and still miss the limits
+listed below; detailed routing, GDS and a whole sign-off run are not done.
 
 ## Targets and results
 
@@ -30,8 +32,12 @@ trees, routing, GDS and a whole sign-off run are the next milestone.
 | starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1) | run 3, 3c3764b |
 | pins | 557 on the south edge in the frozen order | 557, order checked | run 3, 3c3764b |
 | SLVT share | at most 25% of cells | 0% (placed) | run 3, 3c3764b |
-| insertion delay, skew, skew schedule, hold buffers | 350 ps, 80 ps, 20 ps, under 10% | not built yet | open |
-| hold at FF, routing, DRC, LVS, static IR drop (3%) | met | not run yet | open |
+| insertion delay at SS | at most 350 ps | clk_core 384.4 ps, clk_tx 350.3 ps (open); clk_pcie 261.7, clk_rx 181.2 | run 4, f96a28e |
+| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 71.0 ps worst domain, 48.8 ps boundary | run 4, f96a28e |
+| scheduled offsets | within 20 ps | one SRAM pin 23.6 ps off (open); other groups within 13.5 ps | run 4, f96a28e |
+| hold-buffer area | under 10% | 3.01% | run 4, f96a28e |
+| setup and FF hold after global route | met | -31.1 ps setup on 7 endpoints, -8.9 ps FF hold (open) | run 4, f96a28e |
+| detailed routing, DRC, LVS, static IR drop (3%) | met | not run yet | open |
 
 SRAM timing and area rest on the kit's typical-only macro views, so those
 figures are estimates. Two mutants survive: the read side of the event FIFO
@@ -53,7 +59,8 @@ checks, `signoff run --early` on the placed database, and
 `scripts/check_floorplan.tcl` with its bad inputs. It took 10 minutes on a clean checkout of de7f8a2.
 
 Other targets: `make place` (synthesis to detailed placement, one checkpoint
-per stage under `build/pts/`, `THREADS=8`), `make synth`, `make floorplan`,
+per stage under `build/pts/`, `THREADS=8`), `make cts`, `make route_global`,
+`make check-clocks`, `make synth`, `make floorplan`,
 `make check-floorplan`, `make model` (the Murphi protocol models, outside
 CI), and `make -f tb/bench.mk tb-all` for quick bench runs.
 
