@@ -134,6 +134,7 @@ FORCE:
 
 # Testbench builds of our own
 -include tb/bench.mk
+-include tb/sim_checks.mk
 
 # Protocol models, outside CI
 .PHONY: model
@@ -198,19 +199,26 @@ ci:
 	test $$function_status -eq 0 -a $$flow -eq 0
 
 # Clock tree with the skew schedule, and global routing
-export SKEW_SCHEDULE CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
+export SKEW_SCHEDULE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLOCK_GATE CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
 export CTS_CLUSTER_DIAMETER CTS_MAX_DELAY_STAGES CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER FILL_CELLS
 export INSERTION_LIMIT_PS SKEW_LIMIT_PS SCHEDULE_TOLERANCE_PS HOLD_AREA_LIMIT_PCT SLVT_LIMIT_PCT
 
-cts_settings := LIBS_SS DONT_USE SDC_FUNC SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS CTS_ROOT_BUFFER CTS_BUFFERS \
+cts_settings := LIBS_SS DONT_USE SDC_FUNC SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLOCK_GATE \
   CTS_CLUSTER_DIAMETER CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_MAX_DELAY_STAGES CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT
-route_global_settings := LIBS_SS SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER
-cts_inputs := flow/common.tcl flow/cts.tcl flow/skew_schedule.tcl $(SKEW_SCHEDULE) $(SDC_FUNC)
-route_global_inputs := flow/common.tcl flow/route_global.tcl $(SDC_FUNC)
+route_global_settings := LIBS_SS LIBS_FF DONT_USE SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER \
+  SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT
+route_detail_settings := LIBS_SS SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+final_settings := LIBS_SS SDC_FUNC FILL_CELLS
+cts_inputs := flow/common.tcl flow/legalize.tcl flow/cts.tcl flow/skew_schedule.tcl $(SKEW_SCHEDULE) $(SDC_FUNC)
+route_global_inputs := flow/common.tcl flow/legalize.tcl flow/route_global.tcl $(SDC_FUNC)
+route_detail_inputs := flow/common.tcl flow/route_detail.tcl $(SDC_FUNC)
+final_inputs := flow/common.tcl flow/final.tcl $(SDC_FUNC)
 cts_previous := place_detail
 route_global_previous := cts
-$(foreach stage,cts route_global,$(eval $(call stage_hash,$(stage))))
+route_detail_previous := route_global
+final_previous := route_detail
+$(foreach stage,cts route_global route_detail final,$(eval $(call stage_hash,$(stage))))
 
 $(OUT_DIR)/7_cts.odb: $(STAMP_DIR)/cts.hash $(OUT_DIR)/6_place_detail.odb
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
@@ -218,14 +226,24 @@ $(OUT_DIR)/7_cts.odb: $(STAMP_DIR)/cts.hash $(OUT_DIR)/6_place_detail.odb
 $(OUT_DIR)/8_route_global.odb: $(STAMP_DIR)/route_global.hash $(OUT_DIR)/7_cts.odb
 	$(call run,route_global,$(OPENROAD) flow/route_global.tcl)
 
+$(OUT_DIR)/9_route_detail.odb: $(STAMP_DIR)/route_detail.hash $(OUT_DIR)/8_route_global.odb
+	$(call run,route_detail,$(OPENROAD) flow/route_detail.tcl)
+
+$(OUT_DIR)/10_final.odb: $(STAMP_DIR)/final.hash $(OUT_DIR)/9_route_detail.odb
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
 # Clock checks on the built tree. Offsets are set at SS, so the schedule is
 # checked there and FF is judged by its hold slack.
 CLOCK_CHECKS := schedule insertion skew hold_area slvt
 CLOCK_CHECK_ODB ?= $(OUT_DIR)/7_cts.odb
+CLOCK_CHECK_SPEF ?=
+export CHECK_SPEF := $(CLOCK_CHECK_SPEF)
 
-.PHONY: cts route_global check-clocks check-clocks-selftest
+.PHONY: cts route_global route_detail final check-clocks check-clocks-selftest
 cts: $(OUT_DIR)/7_cts.odb
 route_global: $(OUT_DIR)/8_route_global.odb
+route_detail: $(OUT_DIR)/9_route_detail.odb
+final: $(OUT_DIR)/10_final.odb
 
 check-clocks: $(CLOCK_CHECK_ODB)
 	@status=0; for run in $(foreach check,$(CLOCK_CHECKS),SS:$(check)) FF:insertion FF:skew; do \
@@ -246,3 +264,36 @@ check-clocks-selftest: $(CLOCK_CHECK_ODB)
 	    { echo "FAIL $$check: the check passed its bad input"; exit 1; }; \
 	  grep "^FAIL  $$check" $(CLOCK_CASES)/$$check.log || { echo "FAIL $$check: stopped without its line"; exit 1; }; \
 	done
+
+# Full sign-off: every stage from a clean checkout to GDS and the hand-off
+# views, the signoff command in both modes, then our own scripts. A failing
+# part does not stop the others; the last lines give each status.
+SIGNOFF_DIR := build/signoff/pts
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest \
+  scan-shift scan-shift-selftest four-state four-state-selftest
+
+.PHONY: signoff signoff-command signoff-own
+signoff:
+	$(MAKE) final
+	$(MAKE) views
+	-$(MAKE) signoff-command
+	-$(MAKE) signoff-own
+	@cat $(LOG_DIR)/signoff_status.txt $(LOG_DIR)/own_status.txt
+	@! grep -q -v '^ok' $(LOG_DIR)/own_status.txt
+	@grep -q 'SIGNOFF PASS' $(LOG_DIR)/signoff_status.txt
+
+signoff-command:
+	@mkdir -p $(LOG_DIR)
+	signoff run signoff/pts.toml -j 4 --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1; \
+	  status=$$?; tail -n 1 $(LOG_DIR)/signoff.log > $(LOG_DIR)/signoff_status.txt; exit $$status
+
+signoff-own:
+	@mkdir -p $(LOG_DIR); rm -f $(LOG_DIR)/own_status.txt
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check CLOCK_CHECK_ODB=$(OUT_DIR)/10_final.odb CLOCK_CHECK_SPEF=$(OUT_DIR)/views/pts.spef \
+	      > $(LOG_DIR)/own_$$check.log 2>&1; then \
+	    echo "ok    $$check" >> $(LOG_DIR)/own_status.txt; \
+	  else \
+	    echo "FAIL  $$check (see $(LOG_DIR)/own_$$check.log)" >> $(LOG_DIR)/own_status.txt; \
+	  fi; \
+	done; cat $(LOG_DIR)/own_status.txt; ! grep -q '^FAIL' $(LOG_DIR)/own_status.txt

@@ -71,14 +71,20 @@ OCV_DERATE      := 0.05
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
+# Fill
+FILL_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
 # Clock tree
-# Clock buffers stay LVT. The root buffer also drives the SRAM trunk, and
-# the delay buffer sets the step in which offsets are built.
+# Tree buffers and clock gates are SLVT: with LVT, clk_core's latest sink
+# was 384 ps against the 350 ps limit. Delay buffers stay LVT, so each step
+# stays near 18 ps. The root buffer also drives the SRAM trunk.
 SKEW_SCHEDULE        := floorplan/skew_schedule.txt
-CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_L
-CTS_BUFFERS          := BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS          := BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_CLOCK_GATE       := ICGx3_ASAP7_75t_SL
 CTS_CLUSTER_DIAMETER := 60
-CTS_SRAM_BUFFER      := BUFx12_ASAP7_75t_L
+CTS_SRAM_BUFFER      := BUFx12_ASAP7_75t_SL
 CTS_DELAY_BUFFER     := BUFx2_ASAP7_75t_L
 CTS_DELAY_STEP_PS    := 16
 CTS_MAX_DELAY_STAGES := 12

@@ -5,6 +5,7 @@ set libs_ss $::env(LIBS_SS)
 set ::env(LIBS_SS) {}
 source flow/common.tcl
 source flow/skew_schedule.tcl
+source flow/legalize.tcl
 define_corners ss ff
 foreach lib $libs_ss {
   read_liberty -corner ss $lib
@@ -40,11 +41,26 @@ foreach iterm $sram_iterms {
 }
 utl::report "[llength $sram_iterms] SRAM clock pins taken off [$sram_clock_net getName]"
 
+# Clock gates
+# Synthesis maps the gates to RVT ICGx1, which then drives a whole subtree.
+set gate_master [[ord::get_db] findMaster $::env(CTS_CLOCK_GATE)]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gate_count
+  }
+}
+utl::report "$gate_count clock gates swapped to $::env(CTS_CLOCK_GATE)"
+
 # Register trees
+# Levels are balanced, since gated branches otherwise end up to 45 ps later
+# than the free ones.
 estimate_parasitics -placement
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -64,42 +80,70 @@ foreach clock {clk_core clk_tx clk_pcie clk_rx} {
 }
 
 # SRAM branch
-# A root buffer beside the clock port drives a trunk to one buffer at each
-# macro clock pin, so every SRAM sees two stages against the register
-# tree's depth. Delay buffers in front of a macro's own buffer then bring
-# it to the offset in steps of about one BUFx2.
+# A root buffer beside the clock port drives one buffer in each macro
+# column's channel, and that drives a buffer at each macro's clock pin.
+# Delay stages at the root bring the latest macro to the target, and each
+# macro gets its own stages for the rest. A flat trunk to all 23 macro
+# buffers was 60 ps too late at the far rows.
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set port_x [to_microns [$port_box xCenter]]
-set port_y [to_microns [$port_box yCenter]]
 set trunk [odb::dbNet_create $block sram_clock_trunk]
 $trunk setSigType CLOCK
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] sram_clock_root]
-$root setLocation [microns $port_x] [microns $port_y]
+$root setLocation [$port_box xCenter] [expr {[$port_box yCenter] - [microns 2.0]}]
 $root setPlacementStatus PLACED
 [$root findITerm A] connect $sram_clock_net
 [$root findITerm Y] connect $trunk
-set sram_buffers {}
+
+set columns [dict create]
 foreach iterm $sram_iterms {
-  set name [string map {. _ [ _ ] _} [plain_name [$iterm getInst]]]
-  set box [$iterm getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] sram_clock_$name]
-  $buffer setLocation [$box xCenter] [$box yCenter]
+  set column west
+  regexp {gen_column\[(\d+)\]} [plain_name [$iterm getInst]] -> column
+  dict lappend columns $column $iterm
+}
+dict for {column iterms} $columns {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] sram_clock_$column]
+  $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clock_$name]
+  set net [odb::dbNet_create $block sram_clock_$column]
   $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
   [$buffer findITerm A] connect $trunk
-  lappend sram_buffers [list $name $iterm]
+  [$buffer findITerm Y] connect $net
+  # A macro's clock pin loads about 25 fF, so each gets its own buffer
+  foreach iterm $iterms {
+    set name [string map {. _ [ _ ] _} [plain_name [$iterm getInst]]]
+    set box [$iterm getBBox]
+    set macro_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] sram_clock_$name]
+    $macro_buffer setLocation [$box xCenter] [$box yCenter]
+    $macro_buffer setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block sram_clock_$name]
+    $macro_net setSigType CLOCK
+    [$macro_buffer findITerm A] connect $net
+    [$macro_buffer findITerm Y] connect $macro_net
+    $iterm connect $macro_net
+  }
+  utl::report "SRAM column $column: [llength $iterms] macros"
 }
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
 set target [expr {[dict get $reference clk_core] + [dict get $sram_group offset]}]
-foreach entry $sram_buffers {
-  lassign $entry name iterm
+set sram_pins {}
+foreach iterm $sram_iterms {
+  lappend sram_pins [iterm_pin $iterm]
+}
+lassign [build_delay [get_pins sram_clock_root/A] $sram_pins $target sram_delay_root max] stages arrival
+utl::report [format "SRAM root: %d delay buffers, latest macro %.1f ps against %.1f" $stages $arrival $target]
+foreach iterm $sram_iterms {
   set pin [iterm_pin $iterm]
+  set name [string map {. _ [ _ ] _} [plain_name [$iterm getInst]]]
   lassign [build_delay [get_pins sram_clock_$name/A] [list $pin] $target sram_delay_$name] stages arrival
   utl::report [format "%s: %d delay buffers, %.1f ps against %.1f" [get_full_name $pin] $stages $arrival $target]
 }
@@ -149,14 +193,14 @@ report_clock_skew -setup
 # Repair after the tree
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 
-set fences [lift_fences]
-detailed_placement
-set outside [restore_fences $fences]
-if {$outside > 0} {
-  utl::error FLW 82 "$outside fenced cells ended outside their channel after the tree"
-}
+# scan_en is left free for hold repair, so the shift paths from QN to the
+# next SI get their buffers too. Shift hold does not depend on the period.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+set_case_analysis 0 [get_ports scan_en]
+
+legalize_fenced "the tree"
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -11,7 +11,12 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_flow_rc
-estimate_parasitics -placement
+# On the routed database the extracted parasitics stand in for the estimate
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set schedule_file [expr {[info exists ::env(CHECK_SCHEDULE)] ? $::env(CHECK_SCHEDULE) : $::env(SKEW_SCHEDULE)}]
 set schedule [read_schedule $schedule_file]

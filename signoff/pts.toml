@@ -6,13 +6,12 @@ design = "design.json"
 # so the timer checks the paths between them like any other synchronous path.
 related_clocks = [["clk_core", "clk_tx"]]
 
-# Flow checkpoints. Until the flow runs past detailed placement, odb names the
-# placement checkpoint and gds a file that no stage writes yet. Both move to
-# the final stage once it exists.
+# Flow checkpoints: the synthesized netlist, and the routed and filled
+# database with its GDS
 [files]
 synth = "build/pts/1_synth.v"
-odb = "build/pts/6_place_detail.odb"
-gds = "build/pts/6_final.gds"
+odb = "build/pts/10_final.odb"
+gds = "build/pts/10_final.gds"
 
 # Modes, functional first
 [[mode]]
