@@ -108,7 +108,7 @@ dict for {column iterms} $columns {
     lappend xs [$box xCenter]
     lappend ys [$box yCenter]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] sram_clock_$column]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] sram_clock_buffer_$column]
   $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block sram_clock_$column]
@@ -119,7 +119,7 @@ dict for {column iterms} $columns {
   foreach iterm $iterms {
     set name [string map {. _ [ _ ] _} [plain_name [$iterm getInst]]]
     set box [$iterm getBBox]
-    set macro_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] sram_clock_$name]
+    set macro_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] sram_clock_buffer_$name]
     $macro_buffer setLocation [$box xCenter] [$box yCenter]
     $macro_buffer setPlacementStatus PLACED
     set macro_net [odb::dbNet_create $block sram_clock_$name]
@@ -144,7 +144,7 @@ utl::report [format "SRAM root: %d delay buffers, latest macro %.1f ps against %
 foreach iterm $sram_iterms {
   set pin [iterm_pin $iterm]
   set name [string map {. _ [ _ ] _} [plain_name [$iterm getInst]]]
-  lassign [build_delay [get_pins sram_clock_$name/A] [list $pin] $target sram_delay_$name] stages arrival
+  lassign [build_delay [get_pins sram_clock_buffer_$name/A] [list $pin] $target sram_delay_$name] stages arrival
   utl::report [format "%s: %d delay buffers, %.1f ps against %.1f" [get_full_name $pin] $stages $arrival $target]
 }
 
