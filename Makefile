@@ -270,9 +270,11 @@ check-clocks-selftest: $(CLOCK_CHECK_ODB)
 # part does not stop the others; the last lines give each status.
 SIGNOFF_DIR := build/signoff/pts
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest \
-  scan-shift scan-shift-selftest four-state four-state-selftest
+  scan-shift scan-shift-selftest four-state four-state-netlist four-state-selftest
 
-.PHONY: signoff signoff-command signoff-own
+.PHONY: signoff signoff-command signoff-own four-state-netlist
+four-state-netlist:
+	$(MAKE) four-state FOUR_STATE_NETLIST=1
 signoff:
 	$(MAKE) final
 	$(MAKE) views
