@@ -136,6 +136,9 @@ FORCE:
 -include tb/bench.mk
 -include tb/sim_checks.mk
 
+# Hand-off views and the GDS
+include flow/views.mk
+
 # Protocol models, outside CI
 .PHONY: model
 model:
@@ -208,7 +211,7 @@ cts_settings := LIBS_SS DONT_USE SDC_FUNC SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS
   CTS_CLUSTER_DIAMETER CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_MAX_DELAY_STAGES CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT
 route_global_settings := LIBS_SS LIBS_FF DONT_USE SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER \
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT
-route_detail_settings := LIBS_SS SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+route_detail_settings := LIBS_SS SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER
 final_settings := LIBS_SS SDC_FUNC FILL_CELLS
 cts_inputs := flow/common.tcl flow/legalize.tcl flow/cts.tcl flow/skew_schedule.tcl $(SKEW_SCHEDULE) $(SDC_FUNC)
 route_global_inputs := flow/common.tcl flow/legalize.tcl flow/route_global.tcl $(SDC_FUNC)
@@ -269,7 +272,7 @@ check-clocks-selftest: $(CLOCK_CHECK_ODB)
 # views, the signoff command in both modes, then our own scripts. A failing
 # part does not stop the others; the last lines give each status.
 SIGNOFF_DIR := build/signoff/pts
-OWN_CHECKS := check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest \
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest gds-selftest \
   scan-shift scan-shift-selftest four-state four-state-netlist four-state-selftest
 
 .PHONY: signoff signoff-command signoff-own four-state-netlist

@@ -8,4 +8,5 @@ PCIe tunnel scheduler
    interface
    microarchitecture
    protocol_models
+   implementation
    design_review

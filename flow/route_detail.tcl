@@ -7,8 +7,9 @@ read_constraints $::env(SDC_FUNC)
 set_flow_rc
 
 set reports $::env(OUT_DIR)/reports
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/9_route_detail_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed 1 -save_guide_updates -drc_report_iter_step 5 -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this reports nothing;

@@ -1,0 +1,149 @@
+Physical implementation
+=======================
+
+``pts`` is taken from RTL to GDS as one flat block by our own Yosys and
+OpenROAD scripts, one make target a stage. Each stage reads the database of
+the stage before it and writes its own, so a change is rerun from the first
+stage whose inputs changed. A stage reruns when the content of its scripts,
+its settings in ``flow/config.mk`` or the stage before it change, not their
+dates.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - writes
+     - work
+   * - ``synth``
+     - ``flow/synth.tcl``
+     - ``1_synth.v``
+     - Yosys with read_slang, flops mapped to DFFHQN, clock gates as written
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``
+     - outline, macros, channel fences, pins, taps, power grid
+   * - ``scan_swap``
+     - ``flow/scan_swap.tcl``
+     - ``3_scan_swap.odb``
+     - every flop swapped to SDFHx1
+   * - ``place_global``
+     - ``flow/place_global.tcl``
+     - ``4_place_global.odb``
+     - timing-driven global placement
+   * - ``scan_stitch``
+     - ``flow/scan_stitch.tcl``
+     - ``5_scan_stitch.odb``
+     - 16 chains stitched by location, one clock domain each
+   * - ``place_detail``
+     - ``flow/place_detail.tcl``
+     - ``6_place_detail.odb``
+     - electrical and setup repair, legalization
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``7_cts.odb``
+     - clock trees to the skew schedule, repair at SS and FF
+   * - ``route_global``
+     - ``flow/route_global.tcl``
+     - ``8_route_global.odb``
+     - global routing, repair on routed parasitics
+   * - ``route_detail``
+     - ``flow/route_detail.tcl``
+     - ``9_route_detail.odb``
+     - detailed routing on M2 to M7
+   * - ``final``
+     - ``flow/final.tcl``
+     - ``10_final.odb``
+     - decap and filler cells in every free site
+   * - ``views``
+     - ``flow/views.tcl``, ``flow/gds.py``
+     - ``views/``
+     - GDS, LEF, Liberty, netlists, SPEF, SDC
+
+Clock trees
+-----------
+
+The four clocks enter on their own pins, and each gets its own tree. The
+register trees are built by OpenROAD's tree builder from SLVT BUFx12 and
+BUFx16f buffers, with sinks clustered within 60 um and levels balanced
+across the 22 clock gates. Clock wires are estimated and routed on M5 to
+M7. We use SLVT for the tree because an LVT tree put clk_core's latest sink
+at 384 ps, over the 350 ps limit, and the RVT ICGx1 gates that synthesis
+picks are swapped to SLVT ICGx3 for the same reason. Run 5 gives 324 ps.
+
+The skew schedule in ``floorplan/skew_schedule.txt`` names register groups
+by instance pattern, each with its offset against the mean latency of its
+clock's unscheduled registers and the reason for it. The specification
+gives the rules. The tree stage builds the groups as follows:
+
+* The SRAM clock pins are taken off clk_core before the register tree is
+  built. They get their own branch from a root buffer beside the clk_core
+  pin: one buffer in each macro column's channel, then one buffer at each
+  macro's clock pin. Delay stages go first in front of the root until the
+  latest macro reaches the target, then in front of each macro's own
+  buffer. A fakeram clock pin loads about 25 fF, so a delay buffer never
+  drives it directly.
+* A late group gets delay buffers on its own leaf nets, one net at a time,
+  after the tree is built. The tree builder ignores set_clock_latency on
+  pins, so this is the only way to build an offset.
+* clk_tx has about 70 ps less tree than clk_core, and its registers trade
+  data with clk_core every tx cycle. Delay stages at the clk_tx root bring
+  its mean latency to clk_core's.
+
+The delay buffer is an LVT BUFx2, about 18 ps at SS, so an offset is built
+to within half a step. Hold is then repaired at SS and FF with a 10 ps
+margin and scan_en free, so that the shift paths from one flop's QN to the
+next flop's SI are repaired too.
+
+In run 5 the SRAM group's mean is -79.1 ps against -75 ps, with its worst
+pin 10.2 ps off. The merge, grant and deficit groups are at an offset of 0,
+because placed timing needed no late offset for them.
+
+Routing and fill
+----------------
+
+Signals are routed on M2 to M7 and clocks on M5 to M7. M8 and M9 carry only
+the power mesh, whose M9 straps are the block's supply pins. Global routing
+repairs slew, setup and hold on routed parasitics and routes the changed
+nets again. After detailed routing, every free site is filled with decap
+cells, largest first, and then filler cells. ASAP7's technology LEF has no
+antenna rules, so the antenna check after routing reports nothing.
+
+Sign-off and own checks
+-----------------------
+
+``make signoff`` builds every stage from a clean checkout, writes the views,
+runs ``signoff run signoff/pts.toml`` in both modes, and then our own
+checks. These cover what the signoff command does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - checks
+     - bad input
+   * - ``check-floorplan``
+     - utilization, keep-outs, pin sides and order, macro orientation, scan
+       chains, routing layers
+     - ``check-floorplan-selftest``
+   * - ``check-clocks``
+     - schedule within 20 ps, insertion at most 350 ps, skew at most
+       80 ps, hold-buffer area under 10%, SLVT share at most 25%
+     - ``check-clocks-selftest``
+   * - ``scan-shift``
+     - a shift through all 16 chains of the final netlist, each flop in its
+       listed place
+     - ``scan-shift-selftest``
+   * - ``four-state``, ``four-state-netlist``
+     - no control output unknown after reset, on the RTL and on the final
+       netlist
+     - ``four-state-selftest``
+
+The scan shift run has no delays beyond a 10 ps clock-to-output on every
+flop, so it shows connectivity and order, and shift timing is left to the
+shift mode of the signoff command. All four clocks run from one waveform in
+it, so a chain that crossed domains would still pass there; the floorplan
+check catches that instead.

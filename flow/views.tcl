@@ -1,0 +1,145 @@
+# Hand-off views of the final database, one view per session
+set outputs $::env(VIEW_OUTPUTS)
+foreach path $outputs {
+  file delete -force $path
+}
+
+# Extracted parasitics for the timing views. Placement estimates are only for
+# trying the views on an unrouted database, and the Liberty says so.
+proc read_parasitics {} {
+  if {$::env(VIEW_PARASITICS) eq "placement"} {
+    utl::warn FLW 100 "timing views from placement estimates, not from extraction"
+    set_flow_rc
+    estimate_parasitics -placement
+  } else {
+    read_spef $::env(VIEW_PARASITICS)
+  }
+}
+
+switch $::env(VIEW) {
+  def {
+    read_db $::env(FINAL_ODB)
+    write_def [lindex $outputs 0]
+  }
+
+  lef {
+    read_db $::env(FINAL_ODB)
+    write_abstract_lef -bloat_occupied_layers [lindex $outputs 0]
+  }
+
+  netlist {
+    read_db $::env(FINAL_ODB)
+
+    # Taps, fill and decap have only supply pins, so the plain netlist leaves them out
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        set signals 0
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr signals
+          }
+        }
+        if {$signals == 0} {
+          lappend physical [$master getName]
+        }
+      }
+    }
+    lassign $outputs plain supplies
+    write_verilog -remove_cells $physical $plain
+    write_verilog -include_pwr_gnd $supplies
+  }
+
+  spef {
+    read_db $::env(FINAL_ODB)
+
+    # Unrouted nets
+    # The extractor skips an unrouted net with at most a warning, so a partly
+    # routed database would give a SPEF that silently lacks those nets.
+    set unrouted 0
+    set signal_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
+      incr signal_nets
+      if {[$net getWire] eq "NULL"} {
+        incr unrouted
+      }
+    }
+    if {$unrouted > 0} {
+      utl::error FLW 101 "$unrouted of $signal_nets signal nets in $::env(FINAL_ODB) have no detailed routing"
+    }
+
+    # The kit has one set of RC rules, so this SPEF serves every corner
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef [lindex $outputs 0]
+  }
+
+  sdc {
+    source flow/common.tcl
+    read_db $::env(FINAL_ODB)
+    read_parasitics
+    set ::clock_tree_built 1
+    read_constraints sdc/pts_$::env(VIEW_MODE).sdc
+    write_sdc -no_timestamp [lindex $outputs 0]
+  }
+
+  lib {
+    # One corner per session. With several corners loaded, the fast model
+    # takes the slow clock-to-output and hides hold misses at the top.
+    set corner [string toupper $::env(VIEW_CORNER)]
+    set libs $::env(LIBS_$corner)
+    set ::env(LIBS_SS) {}
+    source flow/common.tcl
+    foreach lib $libs {
+      read_liberty $lib
+    }
+    read_db $::env(FINAL_ODB)
+    read_parasitics
+
+    # No driving cells
+    # The model's arcs are indexed by input slew, and the top puts its own
+    # driver in front of each port. A driving cell here would count that
+    # driver twice, on every arc from a clock port too, and make hold at the
+    # top look better than it is. We drop every set_driving_cell while the
+    # SDC is read.
+    set ::dropped_drivers 0
+    rename ::set_driving_cell {}
+    proc ::set_driving_cell {args} {
+      incr ::dropped_drivers
+    }
+    set ::clock_tree_built 1
+    read_constraints sdc/pts_func.sdc
+    utl::info FLW 102 "dropped $::dropped_drivers set_driving_cell commands of sdc/pts_func.sdc"
+    set_propagated_clock [all_clocks]
+
+    set output [lindex $outputs 0]
+    write_timing_model -library_name pts_[string tolower $corner] -cell_name pts $output
+
+    if {$::env(VIEW_PARASITICS) eq "placement" && [file exists $output]} {
+      set file [open $output r]
+      set text [read $file]
+      close $file
+      set file [open $output w]
+      puts $file "/* Estimate: placement parasitics, not extracted. Not for hand-off. */"
+      puts -nonewline $file $text
+      close $file
+    }
+  }
+
+  default {
+    utl::error FLW 103 "unknown view $::env(VIEW)"
+  }
+}
+
+foreach path $outputs {
+  if {![file exists $path] || [file size $path] == 0} {
+    utl::error FLW 104 "$path is missing or empty"
+  }
+  puts "wrote $path ([file size $path] bytes)"
+}
