@@ -71,9 +71,14 @@ OCV_DERATE      := 0.05
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
+# ECO on the routed database
+ECO_PORT_BUFFER := BUFx2_ASAP7_75t_L
+
 # Fill
-FILL_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# The filler placer fills a gap with cells of its neighbours' threshold
+# voltage, so every flavour in use needs its own set.
+FILL_CELLS := $(foreach vt,$(VT_TAGS),DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # Clock tree
 # Tree buffers and clock gates are SLVT: with LVT, clk_core's latest sink

@@ -63,3 +63,14 @@ empty until the flow reaches clock tree and routing.
      - \-
      - 7,283
      - r04_clock_tree.rst
+   * - 5
+     - 640d1b0
+     - 5
+     - clock tree and global route, through the stage chain
+     - +1.1 after global route
+     - 0
+     - +9.9, SS and FF
+     - 0
+     - \-
+     - 7,194 after the tree
+     - r05_clock_met.rst

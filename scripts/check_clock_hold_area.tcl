@@ -1,4 +1,4 @@
-# Area of the hold buffers against the standard-cell area
+# Area of the hold buffers against the area of the logic cells
 source scripts/clock_session.tcl
 set limit $::env(HOLD_AREA_LIMIT_PCT)
 
@@ -7,7 +7,7 @@ set hold_area 0.0
 set hold_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [physical_only $master]} {
     continue
   }
   set area [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]

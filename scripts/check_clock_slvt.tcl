@@ -1,4 +1,4 @@
-# Share of SLVT cells among the standard cells
+# Share of SLVT cells among the logic cells
 source scripts/clock_session.tcl
 set limit $::env(SLVT_LIMIT_PCT)
 
@@ -6,7 +6,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [physical_only $master]} {
     continue
   }
   incr cells

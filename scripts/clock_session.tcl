@@ -47,3 +47,13 @@ proc finish {} {
   global failed
   exit $failed
 }
+
+# Taps, fill and decap have only supply pins, and stay out of cell counts
+proc physical_only {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      return 0
+    }
+  }
+  return 1
+}

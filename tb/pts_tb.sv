@@ -6,10 +6,10 @@ module pts_tb;
   logic clk_tx = 0;
   logic clk_pcie = 0;
   logic clk_rx = 0;
-  logic rst_core_n = 0;
-  logic rst_tx_n = 0;
-  logic rst_pcie_n = 0;
-  logic rst_rx_n = 0;
+  logic rst_core_n = 1;
+  logic rst_tx_n = 1;
+  logic rst_pcie_n = 1;
+  logic rst_rx_n = 1;
 
   logic [127:0] phy_tx_data;
   logic [31:0]  phy_tx_header;
@@ -803,43 +803,47 @@ module pts_tb;
     tx_cycle = tx_cycle + 1;
     if (!rst_tx_n)
       tx_reset_edges++;
-    if (!phy_tx_valid) begin
-      if (phy_tx_data != 0 || phy_tx_header != 0 || phy_tx_first)
-        model.fail("idle PHY word is not all zero");
-      if (in_packet) begin
-        if (!packet_cut)
-          model.fail($sformatf("idle word inside a packet (header %08x, word %0d)", packet_header, packet_words));
-        in_packet = 0;
-      end
-    end else begin
-      words_sent++;
-      if (!rst_tx_n && tx_reset_edges >= 2)
-        model.fail($sformatf("PHY word valid at clk_tx edge %0d of rst_tx_n", tx_reset_edges));
-      if (phy_tx_first) begin
-        if (in_packet && !packet_cut)
-          model.fail($sformatf("packet %08x cut after %0d words", packet_header, packet_words));
-        check_header(phy_tx_header);
-        in_packet = 1;
-        packet_cut = 0;
-        packet_header = phy_tx_header;
-        packet_words = 1;
-        packet_data = '0;
-        packet_data[127:0] = phy_tx_data;
-        packet_start = core_cycle;
-        // words still leaving while rst_core_n is low belong to state that the model has dropped
-        if (!rst_core_n)
-          packet_cut = 1;
-        if (phy_tx_header[4:0] == 0)
-          end_packet();
-      end else if (!in_packet) begin
-        model.fail("PHY word outside a packet (no phy_tx_first)");
+    // The PHY registers clear at the first clk_tx edge in reset, so the word
+    // seen at that edge is still their power-up state and is not checked
+    if (tx_cycle > 1) begin
+      if (!phy_tx_valid) begin
+        if (phy_tx_data != 0 || phy_tx_header != 0 || phy_tx_first)
+          model.fail("idle PHY word is not all zero");
+        if (in_packet) begin
+          if (!packet_cut)
+            model.fail($sformatf("idle word inside a packet (header %08x, word %0d)", packet_header, packet_words));
+          in_packet = 0;
+        end
       end else begin
-        if (phy_tx_header != 0)
-          model.fail($sformatf("phy_tx_header %08x on a word other than the first", phy_tx_header));
-        packet_data[128*packet_words +: 128] = phy_tx_data;
-        packet_words++;
-        if (packet_words == 16)
-          end_packet();
+        words_sent++;
+        if (!rst_tx_n && tx_reset_edges >= 2)
+          model.fail($sformatf("PHY word valid at clk_tx edge %0d of rst_tx_n", tx_reset_edges));
+        if (phy_tx_first) begin
+          if (in_packet && !packet_cut)
+            model.fail($sformatf("packet %08x cut after %0d words", packet_header, packet_words));
+          check_header(phy_tx_header);
+          in_packet = 1;
+          packet_cut = 0;
+          packet_header = phy_tx_header;
+          packet_words = 1;
+          packet_data = '0;
+          packet_data[127:0] = phy_tx_data;
+          packet_start = core_cycle;
+          // words still leaving while rst_core_n is low belong to state that the model has dropped
+          if (!rst_core_n)
+            packet_cut = 1;
+          if (phy_tx_header[4:0] == 0)
+            end_packet();
+        end else if (!in_packet) begin
+          model.fail("PHY word outside a packet (no phy_tx_first)");
+        end else begin
+          if (phy_tx_header != 0)
+            model.fail($sformatf("phy_tx_header %08x on a word other than the first", phy_tx_header));
+          packet_data[128*packet_words +: 128] = phy_tx_data;
+          packet_words++;
+          if (packet_words == 16)
+            end_packet();
+        end
       end
     end
 
@@ -1965,6 +1969,15 @@ module pts_tb;
 
     pcie_phase = random_range(1, 1999) / 1000.0;
     rx_phase = random_range(1, 2133) / 1000.0;
+
+    // Resets fall just after time zero and the clocks start 1 ps later, so
+    // that gate-level flop models see a falling edge and no clock edge meets it
+    #0.001;
+    rst_core_n = 0;
+    rst_tx_n = 0;
+    rst_pcie_n = 0;
+    rst_rx_n = 0;
+    #0.001;
     clocks_on = 1;
     fork
       run_core_clocks();
