@@ -204,29 +204,24 @@ ci:
 # Clock tree with the skew schedule, and global routing
 export SKEW_SCHEDULE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLOCK_GATE CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
 export CTS_CLUSTER_DIAMETER CTS_MAX_DELAY_STAGES CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER FILL_CELLS ECO_PORT_BUFFER
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER FILL_CELLS PORT_BUFFER
 export INSERTION_LIMIT_PS SKEW_LIMIT_PS SCHEDULE_TOLERANCE_PS HOLD_AREA_LIMIT_PCT SLVT_LIMIT_PCT
 
 cts_settings := LIBS_SS DONT_USE SDC_FUNC SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLOCK_GATE \
   CTS_CLUSTER_DIAMETER CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_MAX_DELAY_STAGES CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT
 route_global_settings := LIBS_SS LIBS_FF DONT_USE SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER \
-  SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT
+  SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT CTS_DELAY_BUFFER CTS_DELAY_STEP_PS PORT_BUFFER
 route_detail_settings := LIBS_SS SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER
-eco_settings := LIBS_SS LIBS_FF DONT_USE SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER \
-  SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT CTS_DELAY_BUFFER CTS_DELAY_STEP_PS \
-  ECO_PORT_BUFFER
 final_settings := LIBS_SS SDC_FUNC FILL_CELLS
 cts_inputs := flow/common.tcl flow/legalize.tcl flow/cts.tcl flow/skew_schedule.tcl $(SKEW_SCHEDULE) $(SDC_FUNC)
-route_global_inputs := flow/common.tcl flow/legalize.tcl flow/route_global.tcl $(SDC_FUNC)
+route_global_inputs := flow/common.tcl flow/legalize.tcl flow/skew_schedule.tcl flow/route_global.tcl $(SKEW_SCHEDULE) $(SDC_FUNC)
 route_detail_inputs := flow/common.tcl flow/route_detail.tcl $(SDC_FUNC)
-eco_inputs := flow/common.tcl flow/skew_schedule.tcl flow/eco.tcl $(SKEW_SCHEDULE) $(SDC_FUNC)
 final_inputs := flow/common.tcl flow/final.tcl flow/image_final.tcl $(SDC_FUNC)
 cts_previous := place_detail
 route_global_previous := cts
 route_detail_previous := route_global
-eco_previous := route_detail
-final_previous := eco
-$(foreach stage,cts route_global route_detail eco final,$(eval $(call stage_hash,$(stage))))
+final_previous := route_detail
+$(foreach stage,cts route_global route_detail final,$(eval $(call stage_hash,$(stage))))
 
 $(OUT_DIR)/7_cts.odb: $(STAMP_DIR)/cts.hash $(OUT_DIR)/6_place_detail.odb
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
@@ -237,10 +232,7 @@ $(OUT_DIR)/8_route_global.odb: $(STAMP_DIR)/route_global.hash $(OUT_DIR)/7_cts.o
 $(OUT_DIR)/9_route_detail.odb: $(STAMP_DIR)/route_detail.hash $(OUT_DIR)/8_route_global.odb
 	$(call run,route_detail,$(OPENROAD) flow/route_detail.tcl)
 
-$(OUT_DIR)/9_eco.odb: $(STAMP_DIR)/eco.hash $(OUT_DIR)/9_route_detail.odb
-	$(call run,eco,$(OPENROAD) flow/eco.tcl)
-
-$(OUT_DIR)/10_final.odb: $(STAMP_DIR)/final.hash $(OUT_DIR)/9_eco.odb
+$(OUT_DIR)/10_final.odb: $(STAMP_DIR)/final.hash $(OUT_DIR)/9_route_detail.odb
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 	$(call run,image_final,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image_final.tcl)
 
@@ -251,11 +243,10 @@ CLOCK_CHECK_ODB ?= $(OUT_DIR)/7_cts.odb
 CLOCK_CHECK_SPEF ?=
 export CHECK_SPEF := $(CLOCK_CHECK_SPEF)
 
-.PHONY: cts route_global route_detail eco final check-clocks check-clocks-selftest
+.PHONY: cts route_global route_detail final check-clocks check-clocks-selftest
 cts: $(OUT_DIR)/7_cts.odb
 route_global: $(OUT_DIR)/8_route_global.odb
 route_detail: $(OUT_DIR)/9_route_detail.odb
-eco: $(OUT_DIR)/9_eco.odb
 final: $(OUT_DIR)/10_final.odb
 
 check-clocks: $(CLOCK_CHECK_ODB)

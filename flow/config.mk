@@ -71,9 +71,6 @@ OCV_DERATE      := 0.05
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
-# ECO on the routed database
-ECO_PORT_BUFFER := BUFx2_ASAP7_75t_L
-
 # Fill
 # The filler placer fills a gap with cells of its neighbours' threshold
 # voltage, so every flavour in use needs its own set.
@@ -102,5 +99,7 @@ HOLD_AREA_LIMIT_PCT  := 10
 SLVT_LIMIT_PCT       := 25
 
 # Global routing
+# Input ports that meet logic directly get this buffer before repair.
+PORT_BUFFER := BUFx2_ASAP7_75t_L
 # Clock nets stay on M5 and up, where the tree was estimated.
 CLOCK_MIN_ROUTING_LAYER := M5

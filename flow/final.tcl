@@ -1,7 +1,7 @@
 # Fill, final checks and reports on the routed database
 # Every row is filled, decap first, so the DRC deck sees no empty site.
 source flow/common.tcl
-read_db $::env(OUT_DIR)/9_eco.odb
+read_db $::env(OUT_DIR)/9_route_detail.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
