@@ -1673,6 +1673,36 @@ module pts_tb;
     end
     cfg_write(ADDR_CALENDAR_LO, 32'h0101_0101);
     drain(6000);
+
+    // Quanta against their aliases
+    // Every address that differs from a QUEUE_QUANTUM address in one bit of
+    // 15:4 is read and then written with another byte in 7:0, so a quantum
+    // that decodes only the low four address bits reads back wrong. The
+    // aliases from CTRL to ACK_QUANTUM are live registers and are written
+    // with the values they already hold.
+    for (int q = 0; q < 16; q++)
+      cfg_write(ADDR_QUEUE_QUANTUM + 16'(q), 32'(20 + 3 * q));
+    for (int bit_index = 4; bit_index < 16; bit_index++)
+      for (int q = 0; q < 16; q++) begin
+        logic [15:0] alias_addr;
+        logic [31:0] value;
+        alias_addr = (ADDR_QUEUE_QUANTUM + 16'(q)) ^ (16'h1 << bit_index);
+        value = random32();
+        value[7:0] = 8'(20 + 3 * q) ^ 8'(random_range(1, 255));
+        if (alias_addr >= ADDR_CTRL && alias_addr <= ADDR_ACK_QUANTUM)
+          value = model.read_value(alias_addr);
+        void'(cfg_read(alias_addr));
+        cfg_write(alias_addr, value);
+      end
+    wait_events_sent();
+
+    // The last alias read may still hold the response register, and a
+    // read-back that met it would be discarded
+    wait_tx(100);
+    for (int q = 0; q < 16; q++)
+      expect_register(ADDR_QUEUE_QUANTUM + 16'(q), model.read_value(ADDR_QUEUE_QUANTUM + 16'(q)),
+                      $sformatf("QUEUE_QUANTUM[%0d] after writes to its aliases", q));
+
     check_counters();
     if (model.reads_dropped == 0)
       model.fail("no configuration read was discarded, so the one-outstanding rule went untested");
