@@ -10,42 +10,75 @@ by a calendar and deficit round robin. It is SystemVerilog taken to ASAP7 at
 937.5 MHz by our own Yosys and OpenROAD flow, one flat level of about 51,000
 placed instances and 23 SRAM macros (BANK_COUNT 5).
 
-![Placed design, run 3](runs/pts_placed.png)
+![Routed design, run 6](runs/pts_routed.png)
 
-The design is **not signed off**. The flow in CI ends at detailed placement.
-A first clock-tree stage with the skew schedule and a global-routing stage
-have run on a copy of the placed database (run 4) and still miss the limits
-listed below; detailed routing, GDS and a whole sign-off run are not done.
+The design is **not signed off**. `make signoff` builds it from a clean
+checkout to a routed and filled database, its GDS and hand-off views, and
+runs `signoff run signoff/pts.toml` in the func and shift modes at SS, TT
+and FF, then the project's own checks. The last whole run, run 6, ended
+SIGNOFF FAIL on four checks: one router marker where two macros abut, two
+slew pins, five unbuffered scan inputs and two shift-hold endpoints behind
+them. Every other check passed, among them setup and hold in func mode at
+all three corners, DRC, LVS, IR drop, crossings, equivalence and the
+gate-level bench. Global routing now carries the fixes for all but the
+router marker (run 7). What is still open stands in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen as of commit 3c3764b (BANK_COUNT 5): 22 modules,
+40,556 cells after synthesis. At 53% utilization and 1.4:1 it gives a die of
+242.352 x 177.120 um and a core of 233.712 x 168.480 um (1.387:1), with
+a 222.588 um macro row. An RTL change from here on needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core setup, placed, SS, 5% OCV, ideal clocks | within 5% of the period (-53 ps) | +65.7 ps worst path, no failing endpoint | run 3, 3c3764b |
-| clk_tx, clk_pcie, clk_rx setup, placed | met | no failing endpoint | run 3, 3c3764b |
-| PHY words per 1000 clk_tx cycles | 1000 | 1000 | bench workload, de7f8a2 |
-| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | bench workload, de7f8a2 |
-| testbench runs | all pass | 12 of 12 | `make ci` on a clean checkout, de7f8a2 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make ci` on a clean checkout, de7f8a2 |
-| line and branch coverage | 90% | 99.4% and 98.6% | `make ci` on a clean checkout, de7f8a2 |
-| placed instances | about 50,000 | 51,149 (6,874 taps) | run 3, 3c3764b |
+| clk_core setup, SS, 5% OCV, extracted | met | +12.1 ps | run 6 signoff, d41a324 |
+| setup in func mode, TT and FF | met | +238.3 and +282.7 ps | run 6 signoff, d41a324 |
+| hold in func mode, SS, TT, FF | met | +25.4, +11.7, +2.1 ps | run 6 signoff, d41a324 |
+| hold in shift mode | met | -48.7 ps, 2 endpoints behind scan_in[9] (open) | run 6 signoff, d41a324 |
+| slew, capacitance | Liberty limits | 2 pins over the 320 ps slew limit at SS (open) | run 6 signoff, d41a324 |
+| PHY words per 1000 clk_tx cycles | 1000 | 1000 | run 6 signoff, d41a324 |
+| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | run 6 signoff, d41a324 |
+| testbench runs, RTL and gate level | all pass | 12 of 12 on RTL, 24 of 24 gate level | run 6 signoff, d41a324 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control | `make ci` on a clean checkout, 9414151 |
+| line and branch coverage | 90% | 99.6% and 98.8% | run 6 signoff, d41a324 |
+| placed instances | about 50,000 | 51,149 (6,874 taps) at placement | run 3, 3c3764b |
 | starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1) | run 3, 3c3764b |
 | pins | 557 on the south edge in the frozen order | 557, order checked | run 3, 3c3764b |
-| SLVT share | at most 25% of cells | 0% (placed) | run 3, 3c3764b |
-| insertion delay at SS | at most 350 ps | clk_core 384.4 ps, clk_tx 350.3 ps (open); clk_pcie 261.7, clk_rx 181.2 | run 4, f96a28e |
-| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 71.0 ps worst domain, 48.8 ps boundary | run 4, f96a28e |
-| scheduled offsets | within 20 ps | one SRAM pin 23.6 ps off (open); other groups within 13.5 ps | run 4, f96a28e |
-| hold-buffer area | under 10% | 3.01% | run 4, f96a28e |
-| setup and FF hold after global route | met | -31.1 ps setup on 7 endpoints, -8.9 ps FF hold (open) | run 4, f96a28e |
-| detailed routing, DRC, LVS, static IR drop (3%) | met | not run yet | open |
+| SLVT share | at most 25% of cells | 0.97% | run 5, 640d1b0 |
+| insertion delay at SS | at most 350 ps | clk_core 301.9, clk_tx 258.9, clk_pcie 180.2, clk_rx 137.0 ps | run 6, d41a324 |
+| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 65.2 ps worst domain, 53.2 ps boundary | run 6, d41a324 |
+| scheduled offsets | within 20 ps | SRAM worst pin 21.2 ps off at -75 ps (open); merge, grant, deficit within 12.8 ps | run 6, d41a324 |
+| hold-buffer area | under 10% | 2.39% after the tree | run 5, 640d1b0 |
+| static IR drop at SS | at most 3% per rail | 1.59% (10.0 mV) | run 6 signoff, d41a324 |
+| DRC, LVS | no error beyond a stock block's | pass, pass | run 6 signoff, d41a324 |
+| routing | no marker | 1 M4 spacing marker (open) | run 6 signoff, d41a324 |
+| power at the workload | none set | 140.5 mW at TT, 125.6 mW of it in the macros | run 6 signoff, d41a324 |
 
-SRAM timing and area rest on the kit's typical-only macro views, so those
-figures are estimates. Two mutants survive: the read side of the event FIFO
-clearing without waiting for the write side (async_fifo.sv line 123), which
-shows only with reset pulses shorter than the 64 ns minimum, and the clock of
-the CALENDAR_LO clock gate inverted, which moves the load by half a cycle
-and is not visible at the ports in RTL simulation. The runs and their records are in
-[runs/runs.rst](runs/runs.rst).
+SRAM timing, power and area rest on the kit's typical-only macro views, so
+those figures are estimates. Two mutants survive: the read side of the event
+FIFO clearing without waiting for the write side (async_fifo.sv line 123),
+which shows only with reset pulses shorter than the 64 ns minimum, and the
+clock of the CALENDAR_LO clock gate inverted, which moves the load by half a
+cycle and is not visible at the ports in RTL simulation.
+
+Known weaknesses:
+
+- A QUEUE_QUANTUM of 0 starves its queue, while the interface says that a
+  value below a register's minimum acts as the minimum. A probe on the RTL
+  showed it, and the bench writes no quantum below 16. The RTL is frozen,
+  so this needs a fix with this finding named in its commit.
+- The scan shift simulation has no delays beyond 10 ps at each flop, so it
+  shows chain order and connection only. Shift timing is the signoff
+  command's shift mode.
+- An ECO stage on the routed database failed twice in detailed routing
+  (run 7 record), so the post-route fixes were moved into global routing,
+  and the router marker between the west macros has no fix yet.
+
+The runs and their records are in [runs/runs.rst](runs/runs.rst).
 
 ## Building and testing
 
@@ -56,13 +89,28 @@ The test command, which `.ci/run` runs on a clean checkout:
 It runs `signoff run signoff/pts.toml --only lock,design,bench,mutants,coverage`
 beside the flow through detailed placement, then the flow's own bad-input
 checks, `signoff run --early` on the placed database, and
-`scripts/check_floorplan.tcl` with its bad inputs. It took 10 minutes on a clean checkout of de7f8a2.
+`scripts/check_floorplan.tcl` with its bad inputs. It took 16 minutes on a
+clean checkout of 9414151.
 
-Other targets: `make place` (synthesis to detailed placement, one checkpoint
-per stage under `build/pts/`, `THREADS=8`), `make cts`, `make route_global`,
-`make check-clocks`, `make synth`, `make floorplan`,
-`make check-floorplan`, `make model` (the Murphi protocol models, outside
-CI), and `make -f tb/bench.mk tb-all` for quick bench runs.
+The whole sign-off, outside CI:
+
+    $ make signoff
+
+It builds every stage (`make final`, one database a stage under
+`build/pts/`, `THREADS=8`), the GDS and hand-off views (`make views`:
+GDS, LEF, Liberty at SS, TT and FF, plain and supply netlists, SPEF, and the
+func and shift SDC), runs the signoff command into `build/signoff/pts/`,
+and then the project's own checks: `check-floorplan`, `check-clocks`,
+`scan-shift`, `four-state` and `four-state-netlist`, each with its bad-input
+target. The stages take about 90 minutes on 8 threads, an hour of it in
+detailed routing, and the signoff command about 20 minutes. The last lines
+give the verdict of each part.
+
+Other targets: `make place`, `make cts`, `make route_global`,
+`make route_detail`, `make final`, `make gds`, `make check-clocks`
+(`CLOCK_CHECK_ODB` and `CLOCK_CHECK_SPEF` pick the database),
+`make model` (the Murphi protocol models, outside CI), and
+`make -f tb/bench.mk tb-all` for quick bench runs.
 
 ## Tools
 
@@ -70,8 +118,10 @@ The project needs these installed tools and does not install them:
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS signs the
   design off.
-- Yosys with read_slang, OpenROAD, Verilator, and the ASAP7 platform of
-  OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+- Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with
+  its Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
+  `$FLOW_HOME/platforms/asap7`, whose cell Verilog models the scan shift and
+  four-state simulations use.
 - `rumur` (Debian package) for `make model` only.
 
 ## Layout of the repository
@@ -83,8 +133,8 @@ The project needs these installed tools and does not install them:
 | tb/ | reference model and self-checking testbench |
 | protocol/ | Murphi models of the link protocol and the deferred-ack pipeline |
 | sdc/ | constraints for the func and shift modes |
-| flow/, floorplan/, scripts/ | the flow, one script per stage |
+| flow/, floorplan/, scripts/ | the flow, one script per stage, and the project's own checks |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, units, protocol models, design review |
+| doc/ | specification, interface, units, protocol models, implementation, design review |
 | runs/ | run table and records |
 | tests/cases/ | bad inputs that the project's own checks must reject |
