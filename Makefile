@@ -213,15 +213,18 @@ route_global_settings := LIBS_SS LIBS_FF DONT_USE SDC_FUNC MIN_ROUTING_LAYER MAX
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT CTS_DELAY_BUFFER CTS_DELAY_STEP_PS PORT_BUFFER
 route_detail_settings := LIBS_SS SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER
 final_settings := LIBS_SS SDC_FUNC FILL_CELLS
+eco_settings := LIBS_SS SDC_FUNC
 cts_inputs := flow/common.tcl flow/legalize.tcl flow/cts.tcl flow/skew_schedule.tcl $(SKEW_SCHEDULE) $(SDC_FUNC)
 route_global_inputs := flow/common.tcl flow/legalize.tcl flow/skew_schedule.tcl flow/route_global.tcl $(SKEW_SCHEDULE) $(SDC_FUNC)
 route_detail_inputs := flow/common.tcl flow/route_detail.tcl $(SDC_FUNC)
 final_inputs := flow/common.tcl flow/final.tcl flow/image_final.tcl $(SDC_FUNC)
+eco_inputs := flow/common.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FUNC)
 cts_previous := place_detail
 route_global_previous := cts
 route_detail_previous := route_global
 final_previous := route_detail
-$(foreach stage,cts route_global route_detail final,$(eval $(call stage_hash,$(stage))))
+eco_previous := final
+$(foreach stage,cts route_global route_detail final eco,$(eval $(call stage_hash,$(stage))))
 
 $(OUT_DIR)/7_cts.odb: $(STAMP_DIR)/cts.hash $(OUT_DIR)/6_place_detail.odb
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
@@ -236,6 +239,10 @@ $(OUT_DIR)/10_final.odb: $(STAMP_DIR)/final.hash $(OUT_DIR)/9_route_detail.odb
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 	$(call run,image_final,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image_final.tcl)
 
+$(OUT_DIR)/11_eco.odb: $(STAMP_DIR)/eco.hash $(OUT_DIR)/10_final.odb
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,eco_apply,$(OPENROAD) flow/eco_apply.tcl)
+
 # Clock checks on the built tree. Offsets are set at SS, so the schedule is
 # checked there and FF is judged by its hold slack.
 CLOCK_CHECKS := schedule insertion skew hold_area slvt
@@ -243,11 +250,12 @@ CLOCK_CHECK_ODB ?= $(OUT_DIR)/7_cts.odb
 CLOCK_CHECK_SPEF ?=
 export CHECK_SPEF := $(CLOCK_CHECK_SPEF)
 
-.PHONY: cts route_global route_detail final check-clocks check-clocks-selftest
+.PHONY: cts route_global route_detail final eco check-clocks check-clocks-selftest
 cts: $(OUT_DIR)/7_cts.odb
 route_global: $(OUT_DIR)/8_route_global.odb
 route_detail: $(OUT_DIR)/9_route_detail.odb
 final: $(OUT_DIR)/10_final.odb
+eco: $(OUT_DIR)/11_eco.odb
 
 check-clocks: $(CLOCK_CHECK_ODB)
 	@status=0; for run in $(foreach check,$(CLOCK_CHECKS),SS:$(check)) FF:insertion FF:skew; do \
@@ -280,7 +288,7 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-clocks check-clocks
 four-state-netlist:
 	$(MAKE) four-state FOUR_STATE_NETLIST=1
 signoff:
-	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) views
 	-$(MAKE) signoff-command
 	-$(MAKE) signoff-own
@@ -296,7 +304,7 @@ signoff-command:
 signoff-own:
 	@mkdir -p $(LOG_DIR); rm -f $(LOG_DIR)/own_status.txt
 	@for check in $(OWN_CHECKS); do \
-	  if $(MAKE) $$check CLOCK_CHECK_ODB=$(OUT_DIR)/10_final.odb CLOCK_CHECK_SPEF=$(OUT_DIR)/views/pts.spef \
+	  if $(MAKE) $$check CLOCK_CHECK_ODB=$(OUT_DIR)/11_eco.odb CLOCK_CHECK_SPEF=$(OUT_DIR)/views/pts.spef \
 	      > $(LOG_DIR)/own_$$check.log 2>&1; then \
 	    echo "ok    $$check" >> $(LOG_DIR)/own_status.txt; \
 	  else \

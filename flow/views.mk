@@ -1,6 +1,6 @@
 # Hand-off views of the final database
-FINAL_ODB ?= $(OUT_DIR)/10_final.odb
-FINAL_GDS ?= $(OUT_DIR)/10_final.gds
+FINAL_ODB ?= $(OUT_DIR)/11_eco.odb
+FINAL_GDS ?= $(OUT_DIR)/11_eco.gds
 VIEWS_DIR ?= $(OUT_DIR)/views
 STREAM_DIR ?= $(OUT_DIR)/stream
 

@@ -7,11 +7,11 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_tx"]]
 
 # Flow checkpoints: the synthesized netlist, and the routed and filled
-# database with its GDS
+# database after its ECO, with its GDS
 [files]
 synth = "build/pts/1_synth.v"
-odb = "build/pts/10_final.odb"
-gds = "build/pts/10_final.gds"
+odb = "build/pts/11_eco.odb"
+gds = "build/pts/11_eco.gds"
 
 # Modes, functional first
 [[mode]]
