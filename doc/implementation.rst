@@ -49,7 +49,8 @@ Stages
    * - ``route_global``
      - ``flow/route_global.tcl``
      - ``8_route_global.odb``
-     - global routing, repair on routed parasitics
+     - global routing, SRAM clock trim, port buffers, repair on routed
+       parasitics
    * - ``route_detail``
      - ``flow/route_detail.tcl``
      - ``9_route_detail.odb``
@@ -58,6 +59,10 @@ Stages
      - ``flow/final.tcl``
      - ``10_final.odb``
      - decap and filler cells in every free site
+   * - ``eco``
+     - ``flow/eco.tcl``, ``flow/eco_apply.tcl``
+     - ``11_eco.odb``
+     - slew drivers swapped to their SLVT twins, on extracted parasitics
    * - ``views``
      - ``flow/views.tcl``, ``flow/gds.py``
      - ``views/``
@@ -72,7 +77,7 @@ BUFx16f buffers, with sinks clustered within 60 um and levels balanced
 across the 22 clock gates. Clock wires are estimated and routed on M5 to
 M7. We use SLVT for the tree because an LVT tree put clk_core's latest sink
 at 384 ps, over the 350 ps limit, and the RVT ICGx1 gates that synthesis
-picks are swapped to SLVT ICGx3 for the same reason. Run 5 gives 324 ps.
+picks are swapped to SLVT ICGx3 for the same reason. Run 7 gives 303.5 ps after routing.
 
 The skew schedule in ``floorplan/skew_schedule.txt`` names register groups
 by instance pattern, each with its offset against the mean latency of its
@@ -98,19 +103,36 @@ to within half a step. Hold is then repaired at SS and FF with a 10 ps
 margin and scan_en free, so that the shift paths from one flop's QN to the
 next flop's SI are repaired too.
 
-In run 5 the SRAM group's mean is -79.1 ps against -75 ps, with its worst
-pin 10.2 ps off. The merge, grant and deficit groups are at an offset of 0,
+After routing (run 7) the SRAM group's mean is -77.3 ps against -75 ps,
+with its worst pin 17.2 ps off. The merge, grant and deficit groups are at an offset of 0,
 because placed timing needed no late offset for them.
 
 Routing and fill
 ----------------
 
 Signals are routed on M2 to M7 and clocks on M5 to M7. M8 and M9 carry only
-the power mesh, whose M9 straps are the block's supply pins. Global routing
-repairs slew, setup and hold on routed parasitics and routes the changed
-nets again. After detailed routing, every free site is filled with decap
+the power mesh, whose M9 straps are the block's supply pins.
+
+Global routing does four things before its repair. Routed clock wires are
+faster than the tree stage's estimate, and the register trees gain more
+from that than the short SRAM branch, so an SRAM clock that is now more than
+half a delay step early gets one more stage. Every input port that meets
+logic directly gets a BUFx2, since the scan stitch joins scan_in straight
+to the first SI. After the functional hold repair, the scan inputs get the
+shift mode's budget from the mean clock arrival for a second hold repair,
+because the functional SDC drops their hold. Slew is repaired once more
+after hold repair, since hold buffers can load a net past its limit. The
+changed nets are then routed again. After detailed routing, every free site is filled with decap
 cells, largest first, and then filler cells. ASAP7's technology LEF has no
 antenna rules, so the antenna check after routing reports nothing.
+
+The ECO stage works on the routed and filled database. It finds every
+driver whose net breaks the slew limit on extracted parasitics and swaps it
+to its SLVT twin, which has the same footprint and pins, so no wire
+changes. Extraction drops the router's patches from the database, so one
+session finds the swaps and a second makes them on an untouched copy. An
+ECO that added cells and rerouted their nets left thousands of nets open in
+detailed routing (run 7), so timing repair stays in global routing.
 
 Sign-off and own checks
 -----------------------

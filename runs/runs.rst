@@ -74,3 +74,25 @@ empty until the flow reaches clock tree and routing.
      - \-
      - 7,194 after the tree
      - r05_clock_met.rst
+   * - 6
+     - d41a324
+     - 5
+     - detailed route, fill, GDS, whole sign-off run
+     - +12.1 extracted
+     - 0
+     - -48.7 in shift (2 endpoints), func +2.1 at FF
+     - 0
+     - 1 router marker; deck clean
+     - 7,024
+     - r06_first_signoff.rst
+   * - 7
+     - 41401ba
+     - 5
+     - second detailed route, slew ECO, whole sign-off run
+     - +3.6 extracted
+     - 0
+     - +1.6 at FF, both modes
+     - 0
+     - 1 router marker; deck clean
+     - 7,026
+     - r07_route_fixes.rst

@@ -10,18 +10,17 @@ by a calendar and deficit round robin. It is SystemVerilog taken to ASAP7 at
 937.5 MHz by our own Yosys and OpenROAD flow, one flat level of about 51,000
 placed instances and 23 SRAM macros (BANK_COUNT 5).
 
-![Routed design, run 6](runs/pts_routed.png)
+![Routed design, run 7](runs/pts_routed.png)
 
 The design is **not signed off**. `make signoff` builds it from a clean
 checkout to a routed and filled database, its GDS and hand-off views, and
 runs `signoff run signoff/pts.toml` in the func and shift modes at SS, TT
-and FF, then the project's own checks. The last whole run, run 6, ended
-SIGNOFF FAIL on four checks: one router marker where two macros abut, two
-slew pins, five unbuffered scan inputs and two shift-hold endpoints behind
-them. Every other check passed, among them setup and hold in func mode at
-all three corners, DRC, LVS, IR drop, crossings, equivalence and the
-gate-level bench. Global routing now carries the fixes for all but the
-router marker (run 7). What is still open stands in `signoff/pending`.
+and FF, then the project's own checks. In the last whole run (run 7) 27
+checks passed and one failed: a single router marker where two macros of the
+west column abut, listed in `signoff/pending`. Setup and hold in both modes
+at all three corners, slew, DRC, LVS, IR drop, crossings, equivalence and
+the gate-level bench passed, and every one of the project's own checks
+passed on the same database.
 
 ## RTL freeze
 
@@ -35,28 +34,35 @@ report, a review or a failing test, named in its commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core setup, SS, 5% OCV, extracted | met | +12.1 ps | run 6 signoff, d41a324 |
-| setup in func mode, TT and FF | met | +238.3 and +282.7 ps | run 6 signoff, d41a324 |
-| hold in func mode, SS, TT, FF | met | +25.4, +11.7, +2.1 ps | run 6 signoff, d41a324 |
-| hold in shift mode | met | -48.7 ps, 2 endpoints behind scan_in[9] (open) | run 6 signoff, d41a324 |
-| slew, capacitance | Liberty limits | 2 pins over the 320 ps slew limit at SS (open) | run 6 signoff, d41a324 |
-| PHY words per 1000 clk_tx cycles | 1000 | 1000 | run 6 signoff, d41a324 |
-| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | run 6 signoff, d41a324 |
-| testbench runs, RTL and gate level | all pass | 12 of 12 on RTL, 24 of 24 gate level | run 6 signoff, d41a324 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control | `make ci` on a clean checkout, 9414151 |
-| line and branch coverage | 90% | 99.6% and 98.8% | run 6 signoff, d41a324 |
-| placed instances | about 50,000 | 51,149 (6,874 taps) at placement | run 3, 3c3764b |
-| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1) | run 3, 3c3764b |
-| pins | 557 on the south edge in the frozen order | 557, order checked | run 3, 3c3764b |
-| SLVT share | at most 25% of cells | 0.97% | run 5, 640d1b0 |
-| insertion delay at SS | at most 350 ps | clk_core 301.9, clk_tx 258.9, clk_pcie 180.2, clk_rx 137.0 ps | run 6, d41a324 |
-| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 65.2 ps worst domain, 53.2 ps boundary | run 6, d41a324 |
-| scheduled offsets | within 20 ps | SRAM worst pin 21.2 ps off at -75 ps (open); merge, grant, deficit within 12.8 ps | run 6, d41a324 |
-| hold-buffer area | under 10% | 2.39% after the tree | run 5, 640d1b0 |
-| static IR drop at SS | at most 3% per rail | 1.59% (10.0 mV) | run 6 signoff, d41a324 |
-| DRC, LVS | no error beyond a stock block's | pass, pass | run 6 signoff, d41a324 |
-| routing | no marker | 1 M4 spacing marker (open) | run 6 signoff, d41a324 |
-| power at the workload | none set | 140.5 mW at TT, 125.6 mW of it in the macros | run 6 signoff, d41a324 |
+| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +3.6 / +245.7 / +290.8 ps | run 7 signoff, 41401ba |
+| hold, func mode, SS / TT / FF | met | +26.1 / +12.3 / +1.6 ps | run 7 signoff, 41401ba |
+| setup and hold, shift mode at 100 MHz | met | +5255 ps setup at SS, +1.6 ps hold at FF | run 7 signoff, 41401ba |
+| slew, capacitance, port buffers | Liberty and SDC limits | met | run 7 signoff, 41401ba |
+| PHY words per 1000 clk_tx cycles | 1000 | 1000 | run 7 signoff, 41401ba |
+| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | run 7 signoff, 41401ba |
+| testbench runs, RTL and gate level | all pass | 12 of 12 on RTL, 24 of 24 gate level | run 7 signoff, 41401ba |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control | run 7 signoff, 41401ba |
+| line and branch coverage | 90% | 99.6% and 98.8% | run 7 signoff, 41401ba |
+| placed instances | about 50,000 | 51,149 (6,874 taps) at placement; 47,578 logic cells routed | runs 3 and 7 |
+| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.7% routed | runs 3 and 7 |
+| pins | 557 on the south edge in the frozen order | 557, order checked | run 7 own checks, 41401ba |
+| SLVT share | at most 25% of cells | 1.11% | run 7 own checks, 41401ba |
+| insertion delay at SS | at most 350 ps | clk_core 303.5, clk_tx 258.7, clk_pcie 181.0, clk_rx 137.1 ps | run 7 own checks, 41401ba |
+| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 66.5 ps worst domain at SS, 55.7 ps boundary at FF | run 7 own checks, 41401ba |
+| scheduled offsets | within 20 ps | SRAM mean -77.3 ps against -75, worst pin 17.2 ps off; merge, grant, deficit within 13.1 ps | run 7 own checks, 41401ba |
+| hold-buffer area | under 10% | 2.84% | run 7 own checks, 41401ba |
+| scan shift through all 16 chains | passes | 9,125 flops in order | run 7 own checks, 41401ba |
+| no control output unknown after reset | passes | RTL and routed netlist | run 7 own checks, 41401ba |
+| static IR drop at SS | at most 3% per rail | 1.59% (10.0 mV) | run 7 signoff, 41401ba |
+| DRC, LVS | no error beyond a stock block's | pass, pass | run 7 signoff, 41401ba |
+| routing | no marker | 1 M4 spacing marker (pending) | run 7 signoff, 41401ba |
+| power at the workload | none set | 140.5 mW at TT, 125.6 mW of it in the macros | run 7 signoff, 41401ba |
+
+Worst paths by class in run 7, func mode: setup at SS into the SRAMs
++3.6 ps (ack unit to the replay macro's address), grant +42.3 ps
+(round-robin pointer to grant_taken), merge +308.8 ps, deficit +334.0 ps,
+SRAM read through the bank mux +675.8 ps; hold at FF into the SRAMs
++12.6 ps, worst of all +1.6 ps (a scan-path SI).
 
 SRAM timing, power and area rest on the kit's typical-only macro views, so
 those figures are estimates. Two mutants survive: the read side of the event
@@ -74,11 +80,16 @@ Known weaknesses:
 - The scan shift simulation has no delays beyond 10 ps at each flop, so it
   shows chain order and connection only. Shift timing is the signoff
   command's shift mode.
-- An ECO stage on the routed database failed twice in detailed routing
-  (run 7 record), so the post-route fixes were moved into global routing,
-  and the router marker between the west macros has no fix yet.
+- An ECO stage that rerouted changed nets on the routed database failed
+  twice in detailed routing (run 7 record). The timing and port fixes were
+  moved into global routing, and the ECO stage now only swaps slew drivers
+  to their SLVT twins, which needs no new wires. The router marker between
+  the west macros has no fix yet.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst).
+`runs/signoff.csv` holds the main figures of run 7 and is written by
+`signoff run signoff/pts.toml --record`, which the next whole run is
+compared against.
 
 ## Building and testing
 
@@ -96,7 +107,7 @@ The whole sign-off, outside CI:
 
     $ make signoff
 
-It builds every stage (`make final`, one database a stage under
+It builds every stage through the ECO (`make eco`, one database a stage under
 `build/pts/`, `THREADS=8`), the GDS and hand-off views (`make views`:
 GDS, LEF, Liberty at SS, TT and FF, plain and supply netlists, SPEF, and the
 func and shift SDC), runs the signoff command into `build/signoff/pts/`,
@@ -104,7 +115,8 @@ and then the project's own checks: `check-floorplan`, `check-clocks`,
 `scan-shift`, `four-state` and `four-state-netlist`, each with its bad-input
 target. The stages take about 90 minutes on 8 threads, an hour of it in
 detailed routing, and the signoff command about 20 minutes. The last lines
-give the verdict of each part.
+give the verdict of each part. In run 7 the signoff command took 15
+minutes on 8 threads and the own checks about 15.
 
 Other targets: `make place`, `make cts`, `make route_global`,
 `make route_detail`, `make final`, `make gds`, `make check-clocks`
