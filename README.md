@@ -100,8 +100,8 @@ The test command, which `.ci/run` runs on a clean checkout:
 It runs `signoff run signoff/pts.toml --only lock,design,bench,mutants,coverage`
 beside the flow through detailed placement, then the flow's own bad-input
 checks, `signoff run --early` on the placed database, and
-`scripts/check_floorplan.tcl` with its bad inputs. It took 16 minutes on a
-clean checkout of 9414151.
+`scripts/check_floorplan.tcl` with its bad inputs. It took 8 minutes on a
+clean checkout of d883fca.
 
 The whole sign-off, outside CI:
 
