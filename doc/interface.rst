@@ -377,7 +377,7 @@ one to READ_DROP_COUNT.
      - 15:0, far-end acks ignored
 
 Counters saturate. A value written below a register's minimum acts as the
-minimum. A write takes effect at the next decision that uses the
+minimum, and a read returns the value written. A write takes effect at the next decision that uses the
 register; a packet already chosen keeps the values it was chosen with.
 
 Link start and restart

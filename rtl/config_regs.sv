@@ -232,9 +232,10 @@ module config_regs (
     assign quantum_bank[8*q +: 8] = quantum;
   end
 
+  // A quantum written below 16 is used as 16, and reads back as written
   always_comb begin
     for (int entry = 0; entry < 16; entry++) begin
-      queue_quantum[entry] = quantum_bank[8*entry +: 8];
+      queue_quantum[entry] = quantum_bank[8*entry+4 +: 4] == 4'd0 ? 8'd16 : quantum_bank[8*entry +: 8];
     end
   end
 
@@ -274,7 +275,7 @@ module config_regs (
   always_comb begin
     read_data = '0;
     if (quantum_page) begin
-      read_data = {24'd0, queue_quantum[addr_q[3:0]]};
+      read_data = {24'd0, quantum_bank[8*addr_q[3:0] +: 8]};
     end
     case (addr_q)
       ADDR_ID:             read_data = BLOCK_ID;

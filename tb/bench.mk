@@ -31,7 +31,7 @@ $(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_MODELS)
 # One run: make -f tb/bench.mk tb-run TEST=replay TB_SEED=3
 tb-run: $(TB_BINARY)
 	$(TB_BINARY) +test=$(TEST) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) | tee $(TB_DIR)/$(TEST)_$(TB_SEED).log | tail -25
-	tail -1 $(TB_DIR)/$(TEST)_$(TB_SEED).log | grep -qx 'BENCH PASS'
+	grep -qx 'BENCH PASS' $(TB_DIR)/$(TEST)_$(TB_SEED).log && ! grep -q '^BENCH FAIL' $(TB_DIR)/$(TEST)_$(TB_SEED).log
 
 tb-all: $(TB_BINARY)
 	@status=0; for test in $(TB_TESTS); do \

@@ -1716,15 +1716,26 @@ module pts_tb;
     int     total;
     int     share;
     int     quantum_sum;
+    int     quantum_written[16];
     int     rounds;
 
     sweep_interval = 1;
     power_on();
     cfg_write(ADDR_CALENDAR_LO, 32'h5555_5555);
     cfg_write(ADDR_CALENDAR_HI, 32'h5555_5555);
+
+    // quanta, three below the minimum
+    foreach (quantum_written[q])
+      quantum_written[q] = q < 8 ? 16 : 32;
+    quantum_written[2] = 0;
+    quantum_written[4] = 1;
+    quantum_written[6] = 15;
     for (int q = 0; q < 16; q++)
-      cfg_write(ADDR_QUEUE_QUANTUM + 16'(q), q < 8 ? 16 : 32);
+      cfg_write(ADDR_QUEUE_QUANTUM + 16'(q), quantum_written[q]);
     cfg_write(ADDR_ACK_QUANTUM, 4);
+    foreach (quantum_written[q])
+      if (quantum_written[q] < 16)
+        expect_register(ADDR_QUEUE_QUANTUM + 16'(q), quantum_written[q], $sformatf("QUEUE_QUANTUM[%0d]", q));
     restart_link();
     far_ack_delay_low = 10;
     far_ack_delay_high = 20;
@@ -1743,9 +1754,14 @@ module pts_tb;
     quantum_sum = 8 * 16 + 8 * 32;
     for (int q = 0; q < 16; q++) begin
       share = total * (q < 8 ? 16 : 32) / quantum_sum;
-      if (queue_sent[q] - flits_before[q] < share - 3 || queue_sent[q] - flits_before[q] > share + 3)
-        model.fail($sformatf("queue %0d sent %0d flits of %0d, its quantum gives %0d",
-                             q, queue_sent[q] - flits_before[q], total, share));
+      if (queue_sent[q] - flits_before[q] < share - 3 || queue_sent[q] - flits_before[q] > share + 3) begin
+        if (quantum_written[q] < 16)
+          model.fail($sformatf("queue %0d sent %0d flits of %0d, QUEUE_QUANTUM %0d acts as 16 and gives %0d",
+                               q, queue_sent[q] - flits_before[q], total, quantum_written[q], share));
+        else
+          model.fail($sformatf("queue %0d sent %0d flits of %0d, its quantum gives %0d",
+                               q, queue_sent[q] - flits_before[q], total, share));
+      end
     end
     rounds = total / 24;
     if (ack_words + response_words - acks_before > 4 * (rounds + 2))
