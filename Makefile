@@ -296,9 +296,13 @@ signoff:
 	@! grep -q -v '^ok' $(LOG_DIR)/own_status.txt
 	@grep -q 'SIGNOFF PASS' $(LOG_DIR)/signoff_status.txt
 
+# make signoff SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+
 signoff-command:
 	@mkdir -p $(LOG_DIR)
-	signoff run signoff/pts.toml -j 4 --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1; \
+	signoff run signoff/pts.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -n 1 $(LOG_DIR)/signoff.log > $(LOG_DIR)/signoff_status.txt; exit $$status
 
 signoff-own:

@@ -568,7 +568,10 @@ segments get no tap cells from the flow.
 
 The deferred-ack pair faces its own channel at the west end of the row, with
 the replay macro below the pair and its pins on the same channel, above the
-PHY and receive-transport pins that they serve. At three banks the east position of
+PHY and receive-transport pins that they serve. The replay macro sits 4.32 um
+(two steps of the 2.16 um macro grid) below u_table_lo. Abutting, the lowest
+read-data pin of u_table_lo came within M4 spacing of the replay macro's
+edge, and a single step left a short row under u_table_hi with no strap. At three banks the east position of
 each column's south row is empty. u_table_lo takes that of column 0,
 u_table_hi that of column 1, and the replay macro that of column 2, each R0
 with its pins on the column's channel, and the row narrows to the four

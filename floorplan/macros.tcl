@@ -93,7 +93,11 @@ if {$ack_column} {
   set ack_right [snap_up [expr {$ack_left + $channel}] $site $core_lx]
   place_macro_at [dict get $table_macros ack_lo] [expr {$ack_left - $ack_width}] $ack_y MY
   place_macro_at [dict get $table_macros ack_hi] $ack_right $ack_y R0
-  set replay_y [snap_down [expr {$ack_y - $replay_height}] 2.16 0]
+  # The replay table sits two grid steps below the ack table. Abutting, the
+  # ack table's lowest M4 pin came 20 nm from the replay macro's edge, and the
+  # router left an M4 spacing violation there. With one step, the row halos
+  # left a short row under ack_hi whose VDD rail no strap reached.
+  set replay_y [snap_down [expr {$ack_y - $replay_height - 3.0}] 2.16 0]
   set replay_edge [snap_up [expr {$x + $replay_width}] $site $core_lx]
   place_macro_at [dict get $table_macros replay] [expr {$replay_edge - $replay_width}] $replay_y MY
   lappend columns [list u_deferred_ack $ack_left $ack_y $ack_right $core_uy]

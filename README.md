@@ -30,6 +30,12 @@ The RTL is frozen as of commit 3c3764b (BANK_COUNT 5): 22 modules,
 a 222.588 um macro row. An RTL change from here on needs a reason from a
 report, a review or a failing test, named in its commit.
 
+Changes after freeze:
+
+| commit | change | reason |
+|---|---|---|
+| 4811a7e | a QUEUE_QUANTUM written below 16 is used as 16, and reads back as written | the calendar test with quanta 0 and 1 failed: "queue 2 sent 0 flits of 147, QUEUE_QUANTUM 0 acts as 16 and gives 6" |
+
 ## Targets and results
 
 | target | specification | measured | run, commit |
@@ -73,18 +79,16 @@ cycle and is not visible at the ports in RTL simulation.
 
 Known weaknesses:
 
-- A QUEUE_QUANTUM of 0 starves its queue, while the interface says that a
-  value below a register's minimum acts as the minimum. A probe on the RTL
-  showed it, and the bench writes no quantum below 16. The RTL is frozen,
-  so this needs a fix with this finding named in its commit.
+- The calendar test catches a QUEUE_QUANTUM of 0 or 1 that is not raised
+  to the minimum of 16, but not one of 15, which loses less than one flit in
+  its window. It writes no low quantum to the first-visit phase.
 - The scan shift simulation has no delays beyond 10 ps at each flop, so it
   shows chain order and connection only. Shift timing is the signoff
   command's shift mode.
 - An ECO stage that rerouted changed nets on the routed database failed
   twice in detailed routing (run 7 record). The timing and port fixes were
   moved into global routing, and the ECO stage now only swaps slew drivers
-  to their SLVT twins, which needs no new wires. The router marker between
-  the west macros has no fix yet.
+  to their SLVT twins, which needs no new wires.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst).
 `runs/signoff.csv` holds the main figures of run 7 and is written by
