@@ -258,8 +258,8 @@ final: $(OUT_DIR)/10_final.odb
 eco: $(OUT_DIR)/11_eco.odb
 
 check-clocks: $(CLOCK_CHECK_ODB)
-	@status=0; for run in $(foreach check,$(CLOCK_CHECKS),SS:$(check)) FF:insertion FF:skew; do \
-	  CHECK_ODB=$< CHECK_CORNER=$${run%%:*} $(OPENROAD) scripts/check_clock_$${run#*:}.tcl > $(LOG_DIR)/check_clock_$${run/:/_}.log 2>&1 || status=1; \
+	@status=0; for run in $(foreach check,$(CLOCK_CHECKS),SS:$(check)) FF:insertion FF:skew FF:schedule; do \
+	  CHECK_ODB=$< CHECK_CORNER=$${run%%:*} SCHEDULE_SS_LOG=$(LOG_DIR)/check_clock_SS_schedule.log $(OPENROAD) scripts/check_clock_$${run#*:}.tcl > $(LOG_DIR)/check_clock_$${run/:/_}.log 2>&1 || status=1; \
 	  grep -E '^(ok|FAIL|Error)' $(LOG_DIR)/check_clock_$${run/:/_}.log; \
 	done; exit $$status
 
@@ -270,6 +270,13 @@ check-clocks-selftest: $(CLOCK_CHECK_ODB)
 	! CHECK_ODB=$< CHECK_SCHEDULE=tests/cases/skew_schedule_wrong_offset.txt $(OPENROAD) \
 	  scripts/check_clock_schedule.tcl > $(CLOCK_CASES)/schedule.log 2>&1
 	grep '^FAIL  schedule .*sram' $(CLOCK_CASES)/schedule.log
+	! CHECK_ODB=$< CHECK_CORNER=FF SCHEDULE_SS_LOG=$(LOG_DIR)/check_clock_SS_schedule.log \
+	  CHECK_SCHEDULE=tests/cases/skew_schedule_wrong_offset.txt $(OPENROAD) \
+	  scripts/check_clock_schedule.tcl > $(CLOCK_CASES)/schedule_ff.log 2>&1
+	grep '^FAIL  schedule FF sram' $(CLOCK_CASES)/schedule_ff.log
+	! CHECK_ODB=$< CHECK_CORNER=FF SCHEDULE_SS_LOG=tests/cases/clock_schedule_ss_no_reference.log $(OPENROAD) \
+	  scripts/check_clock_schedule.tcl > $(CLOCK_CASES)/schedule_ff_reference.log 2>&1
+	grep 'gives no SS reference' $(CLOCK_CASES)/schedule_ff_reference.log
 	@for check in insertion skew hold_area slvt; do \
 	  env $$(grep -v '^#' tests/cases/clock_limits_tight.env) CHECK_ODB=$< $(OPENROAD) \
 	    scripts/check_clock_$$check.tcl > $(CLOCK_CASES)/$$check.log 2>&1 && \

@@ -152,8 +152,9 @@ checks. These cover what the signoff command does not measure.
        chains, routing layers
      - ``check-floorplan-selftest``
    * - ``check-clocks``
-     - schedule within 20 ps, insertion at most 350 ps, skew at most
-       80 ps, hold-buffer area under 10%, SLVT share at most 25%
+     - schedule within 20 ps, insertion at most 350 ps and skew at most
+       80 ps, each at SS and FF; hold-buffer area under 10%, SLVT share at
+       most 25%
      - ``check-clocks-selftest``
    * - ``scan-shift``
      - a shift through all 16 chains of the final netlist, each flop in its
@@ -163,6 +164,11 @@ checks. These cover what the signoff command does not measure.
      - no control output unknown after reset, on the RTL and on the final
        netlist
      - ``four-state-selftest``
+
+The schedule's offsets are written at SS. At FF the check scales each
+offset by the ratio of the clock's mean unscheduled latency at FF to that at
+SS, which the SS run prints, so the SRAM group's -75 ps is judged against
+about -51 ps there. The FF run fails when the SS run's figures are missing.
 
 The scan shift run has no delays beyond a 10 ps clock-to-output on every
 flop, so it shows connectivity and order, and shift timing is left to the

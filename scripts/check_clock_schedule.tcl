@@ -8,6 +8,31 @@ foreach clock $clocks {
   set arrivals [pin_arrivals [unscheduled_pins $clock $schedule]]
   dict set reference $clock [mean $arrivals]
   dict set latest $clock [tcl::mathfunc::max {*}$arrivals]
+  puts [format "reference %s %s %.2f" $corner $clock [dict get $reference $clock]]
+}
+
+# Offsets are written at SS. At another corner each is scaled by the ratio of
+# the clock's unscheduled mean latency there to that at SS, which the SS run
+# of this check prints.
+set scale {}
+foreach clock $clocks {
+  dict set scale $clock 1.0
+}
+if {$corner ne "SS"} {
+  set handle [open $::env(SCHEDULE_SS_LOG)]
+  set ss_reference {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^reference SS (\S+) ([-0-9.]+)$} $line -> clock value]} {
+      dict set ss_reference $clock $value
+    }
+  }
+  close $handle
+  foreach clock $clocks {
+    if {![dict exists $ss_reference $clock]} {
+      error "$::env(SCHEDULE_SS_LOG) gives no SS reference for $clock"
+    }
+    dict set scale $clock [expr {[dict get $reference $clock] / [dict get $ss_reference $clock]}]
+  }
 }
 
 set offsets {}
@@ -16,6 +41,7 @@ foreach group $schedule {
   set clock [dict get $group clock]
   set offset [dict get $group offset]
   dict set offsets $name $offset
+  set expected [expr {$offset * [dict get $scale $clock]}]
   set iterms [group_iterms $group]
   if {[llength $iterms] == 0} {
     verdict 0 schedule "$name: [dict get $group pattern] matches no clock pin"
@@ -27,16 +53,16 @@ foreach group $schedule {
   }
   set arrivals [pin_arrivals $pins]
   set built [expr {[mean $arrivals] - [dict get $reference $clock]}]
-  set worst [expr {max(abs([tcl::mathfunc::max {*}$arrivals] - [dict get $reference $clock] - $offset),
-                       abs([tcl::mathfunc::min {*}$arrivals] - [dict get $reference $clock] - $offset))}]
+  set worst [expr {max(abs([tcl::mathfunc::max {*}$arrivals] - [dict get $reference $clock] - $expected),
+                       abs([tcl::mathfunc::min {*}$arrivals] - [dict get $reference $clock] - $expected))}]
   verdict [expr {$worst <= $tolerance}] schedule [format \
-    "%s: %d pins, mean %+.1f ps against %+d, worst pin %.1f ps off (limit %d)" \
-    $name [llength $pins] $built $offset $worst $tolerance]
+    "%s: %d pins, mean %+.1f ps against %+.1f (%+d at SS, scale %.3f), worst pin %.1f ps off (limit %d)" \
+    $name [llength $pins] $built $expected $offset [dict get $scale $clock] $worst $tolerance]
 
   # A late offset must leave the insertion limit intact
   if {$offset > 0} {
     set room [expr {$::env(INSERTION_LIMIT_PS) - $tolerance - [dict get $latest $clock]}]
-    verdict [expr {$offset <= $room}] schedule [format "%s: late offset %d ps against %.1f ps of room" $name $offset $room]
+    verdict [expr {$expected <= $room}] schedule [format "%s: late offset %.1f ps against %.1f ps of room" $name $expected $room]
   }
 }
 
