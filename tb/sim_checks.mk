@@ -45,16 +45,17 @@ SCAN_CASE_FAULT := python3 tests/cases/scan_chain_fault.py --netlist $(NETLIST) 
 scan-shift-selftest: $(NETLIST) $(SCAN_CHAINS)
 	rm -rf $(SCAN_CASE_DIR)
 	@mkdir -p $(SCAN_CASE_DIR)
-	$(SCAN_CASE_FAULT) --swap $(SCAN_CASE_SWAP) --out $(SCAN_CASE_DIR)/pts_swap.v
+	$(SCAN_CASE_FAULT) --swap $(SCAN_CASE_SWAP) --positions $(SCAN_CASE_DIR)/swap_positions.txt --out $(SCAN_CASE_DIR)/pts_swap.v
 	$(SCAN_CASE_FAULT) --cut $(SCAN_CASE_CUT) --out $(SCAN_CASE_DIR)/pts_cut.v
 	$(SCAN_CASE_FAULT) --gate $(SCAN_CASE_GATE) --out $(SCAN_CASE_DIR)/pts_gate.v
 	for case in swap cut gate; do \
 	  $(SIM_MAKE) scan-shift NETLIST=$(SCAN_CASE_DIR)/pts_$$case.v SCAN_SHIFT_DIR=$(SCAN_CASE_DIR)/$$case \
 	    > $(SCAN_CASE_DIR)/$$case.log 2>&1 & \
 	done; wait
-	grep -m 1 '^SCAN FAIL chain $(SCAN_CASE_CHAIN) position $(word 1,$(SCAN_CASE_SWAP)) ' $(SCAN_CASE_DIR)/swap/run.log
-	grep -m 1 '^SCAN FAIL chain $(SCAN_CASE_CHAIN) position $(word 2,$(SCAN_CASE_SWAP)) ' $(SCAN_CASE_DIR)/swap/run.log
-	! grep '^SCAN FAIL' $(SCAN_CASE_DIR)/swap/run.log | grep -v $(foreach position,$(SCAN_CASE_SWAP),-e ' position $(position) ')
+	read first second < $(SCAN_CASE_DIR)/swap_positions.txt && \
+	  grep -m 1 "^SCAN FAIL chain $(SCAN_CASE_CHAIN) position $$first " $(SCAN_CASE_DIR)/swap/run.log && \
+	  grep -m 1 "^SCAN FAIL chain $(SCAN_CASE_CHAIN) position $$second " $(SCAN_CASE_DIR)/swap/run.log && \
+	  ! grep '^SCAN FAIL' $(SCAN_CASE_DIR)/swap/run.log | grep -v -e " position $$first " -e " position $$second "
 	grep -m 1 '^SCAN FAIL scan_out\[$(SCAN_CASE_CHAIN)\] ' $(SCAN_CASE_DIR)/cut/run.log
 	grep -m 1 '^SCAN FAIL clock gate $(SCAN_CASE_GATE) has SE = 0 ' $(SCAN_CASE_DIR)/gate/run.log
 

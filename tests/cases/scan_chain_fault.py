@@ -47,6 +47,7 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--chain', type=int, required=True)
     parser.add_argument('--swap', type=int, nargs=2, metavar='POSITION')
+    parser.add_argument('--positions', help='file for the swapped positions')
     parser.add_argument('--cut', type=int, metavar='POSITION')
     parser.add_argument('--gate', metavar='INSTANCE')
     arguments = parser.parse_args()
@@ -57,14 +58,23 @@ def main():
         sys.exit('give --swap, --cut or --gate')
 
     # The swap rewires SI pins, so it needs QN to SI links without buffers
-    # around both positions.
+    # around both positions. Hold repair puts buffers on some links, so each
+    # position moves up to the next one with plain links on both sides.
     if arguments.swap:
+        def plain(position):
+            return all(pin(text, flops[index], 'SI') == pin(text, flops[index - 1], 'QN')
+                       for index in (position, position + 1))
+
         first, second = sorted(arguments.swap)
+        while first + 1 < len(flops) and not plain(first):
+            first += 1
+        second = max(second, first + 2)
+        while second + 1 < len(flops) and not plain(second):
+            second += 1
         if not 0 < first < second - 1 or second + 1 >= len(flops):
-            sys.exit('swap positions must be apart, inside the chain and not at its ends')
-        for position in [first, first + 1, second, second + 1]:
-            if pin(text, flops[position], 'SI') != pin(text, flops[position - 1], 'QN'):
-                sys.exit(f'chain {arguments.chain} has a buffer before position {position}')
+            sys.exit(f'chain {arguments.chain} has no two plain positions apart from {arguments.swap}')
+        if arguments.positions:
+            pathlib.Path(arguments.positions).write_text(f'{first} {second}\n')
         order = list(flops)
         order[first], order[second] = order[second], order[first]
         for position in [first, first + 1, second, second + 1]:
