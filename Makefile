@@ -273,7 +273,7 @@ check-clocks-selftest: $(CLOCK_CHECK_ODB)
 	! CHECK_ODB=$< CHECK_CORNER=FF SCHEDULE_SS_LOG=$(LOG_DIR)/check_clock_SS_schedule.log \
 	  CHECK_SCHEDULE=tests/cases/skew_schedule_wrong_offset.txt $(OPENROAD) \
 	  scripts/check_clock_schedule.tcl > $(CLOCK_CASES)/schedule_ff.log 2>&1
-	grep '^FAIL  schedule FF sram' $(CLOCK_CASES)/schedule_ff.log
+	grep '^FAIL  schedule  *FF sram' $(CLOCK_CASES)/schedule_ff.log
 	! CHECK_ODB=$< CHECK_CORNER=FF SCHEDULE_SS_LOG=tests/cases/clock_schedule_ss_no_reference.log $(OPENROAD) \
 	  scripts/check_clock_schedule.tcl > $(CLOCK_CASES)/schedule_ff_reference.log 2>&1
 	grep 'gives no SS reference' $(CLOCK_CASES)/schedule_ff_reference.log
