@@ -95,7 +95,7 @@ until it has run, and the status column says which run showed it.
      - sign-off timing of the clk_tx and clk_core paths, with no
        common-period warning in the logs
      - passes: sign-off times every clk_tx and clk_core path with no
-       exception, setup +3.6 ps at SS (run 7)
+       exception, setup +14.7 ps at SS (run 9)
    * - R9
      - At BANK_COUNT 3 the core is about 205.5 um wide, and the row of four
        columns plus the deferred-ack column is 220.5 um.
@@ -114,8 +114,8 @@ until it has run, and the status column says which run showed it.
        early groups near the root.
      - sign-off timing and the project's insertion and schedule scripts at
        SS and FF
-     - passes: no late offset was needed, latest clk_core sink 303.5 ps at
-       SS after routing (run 7)
+     - passes: no late offset was needed, latest clk_core sink 280.2 ps at
+       SS and 193.4 ps at FF after routing (run 9)
    * - R11
      - Grant and deficit registers with one late offset gain nothing on the
        deficit-to-grant path, which can't close on balanced clocks.
@@ -124,7 +124,8 @@ until it has run, and the status column says which run showed it.
        or early, and the grant-to-deficit path is checked with it.
      - sign-off timing of both paths and the schedule script
      - passes: grant and deficit groups both at 0, schedule check rejects a
-       late deficit offset; sign-off setup met (run 7)
+       late deficit offset; grant +40.1 ps and deficit +366.4 ps at SS in
+       sign-off (run 9)
    * - R12
      - An SRAM offset of 60 ps at SS shrinks to about 34 ps at FF, where the
        macros' 50 ps hold does not shrink. Slack is about -3 ps at the 20 ps
@@ -134,8 +135,8 @@ until it has run, and the status column says which run showed it.
        hold.
      - FF hold at the SRAM inputs in sign-off, and the hold-buffer area
        script
-     - passes: hold into the SRAMs at FF +12.6 ps in sign-off, hold
-       buffers 2.84% of logic cell area (run 7)
+     - passes: hold into the SRAMs at FF +6.1 ps in sign-off, SRAM group
+       -54.7 ps at FF, hold buffers 2.88% of logic cell area (run 9)
    * - R13
      - A replay reads beat 7 about 42 core cycles after beat 0. An ack at
        +10 frees the slot, ingress refills it, and the replay sends beats of

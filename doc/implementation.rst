@@ -103,9 +103,10 @@ to within half a step. Hold is then repaired at SS and FF with a 10 ps
 margin and scan_en free, so that the shift paths from one flop's QN to the
 next flop's SI are repaired too.
 
-After routing (run 7) the SRAM group's mean is -77.3 ps against -75 ps,
-with its worst pin 17.2 ps off. The merge, grant and deficit groups are at an offset of 0,
-because placed timing needed no late offset for them.
+After routing (run 9) the SRAM group's mean is -75.5 ps against -75 ps at
+SS, with its worst pin 15.0 ps off, and -54.7 ps at FF. The merge, grant
+and deficit groups are at an offset of 0, because placed timing needed no
+late offset for them.
 
 Routing and fill
 ----------------

@@ -96,3 +96,25 @@ empty until the flow reaches clock tree and routing.
      - 1 router marker; deck clean
      - 7,026
      - r07_route_fixes.rst
+   * - 8
+     - 0b5d0a7
+     - 5
+     - make signoff on a clean checkout
+     - +14.7 extracted
+     - 0
+     - +3.1 at FF, both modes
+     - 0
+     - none; deck clean
+     - 7,027
+     - r08_clean_signoff.rst
+   * - 9
+     - d08c10d
+     - 5
+     - make signoff on a clean checkout, SIGNOFF PASS
+     - +14.7 extracted
+     - 0
+     - +3.2 at FF, both modes
+     - 0
+     - none; deck clean
+     - 7,027
+     - r08_clean_signoff.rst

@@ -10,17 +10,17 @@ by a calendar and deficit round robin. It is SystemVerilog taken to ASAP7 at
 937.5 MHz by our own Yosys and OpenROAD flow, one flat level of about 51,000
 placed instances and 23 SRAM macros (BANK_COUNT 5).
 
-![Routed design, run 7](runs/pts_routed.png)
+![Routed design, run 9](runs/pts_routed.png)
 
-The design is **not signed off**. `make signoff` builds it from a clean
-checkout to a routed and filled database, its GDS and hand-off views, and
-runs `signoff run signoff/pts.toml` in the func and shift modes at SS, TT
-and FF, then the project's own checks. In the last whole run (run 7) 27
-checks passed and one failed: a single router marker where two macros of the
-west column abut, listed in `signoff/pending`. Setup and hold in both modes
-at all three corners, slew, DRC, LVS, IR drop, crossings, equivalence and
-the gate-level bench passed, and every one of the project's own checks
-passed on the same database.
+The design is **signed off**: `make signoff`, run on a clean checkout of
+d08c10d (run 9), built it to a routed and filled database, its GDS and
+hand-off views, and `signoff run signoff/pts.toml` ended in SIGNOFF PASS
+(28 checks passed, 6 not applicable) in the func and shift modes at SS, TT
+and FF. One own bad-input check failed there on its own pattern. With that
+fixed (8bb17d7), `make signoff` ran again in the same build folder, found
+every stage up to date, and passed the signoff command and all ten own
+checks. SRAM timing, power and IR figures rest on the kit's typical-only
+macro views and are estimates.
 
 ## RTL freeze
 
@@ -40,35 +40,36 @@ Changes after freeze:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +3.6 / +245.7 / +290.8 ps | run 7 signoff, 41401ba |
-| hold, func mode, SS / TT / FF | met | +26.1 / +12.3 / +1.6 ps | run 7 signoff, 41401ba |
-| setup and hold, shift mode at 100 MHz | met | +5255 ps setup at SS, +1.6 ps hold at FF | run 7 signoff, 41401ba |
-| slew, capacitance, port buffers | Liberty and SDC limits | met | run 7 signoff, 41401ba |
-| PHY words per 1000 clk_tx cycles | 1000 | 1000 | run 7 signoff, 41401ba |
-| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | run 7 signoff, 41401ba |
-| testbench runs, RTL and gate level | all pass | 12 of 12 on RTL, 24 of 24 gate level | run 7 signoff, 41401ba |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control | run 7 signoff, 41401ba |
-| line and branch coverage | 90% | 99.6% and 98.8% | run 7 signoff, 41401ba |
-| placed instances | about 50,000 | 51,149 (6,874 taps) at placement; 47,578 logic cells routed | runs 3 and 7 |
-| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.7% routed | runs 3 and 7 |
-| pins | 557 on the south edge in the frozen order | 557, order checked | run 7 own checks, 41401ba |
-| SLVT share | at most 25% of cells | 1.11% | run 7 own checks, 41401ba |
-| insertion delay at SS | at most 350 ps | clk_core 303.5, clk_tx 258.7, clk_pcie 181.0, clk_rx 137.1 ps | run 7 own checks, 41401ba |
-| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 66.5 ps worst domain at SS, 55.7 ps boundary at FF | run 7 own checks, 41401ba |
-| scheduled offsets | within 20 ps | SRAM mean -77.3 ps against -75, worst pin 17.2 ps off; merge, grant, deficit within 13.1 ps | run 7 own checks, 41401ba |
-| hold-buffer area | under 10% | 2.84% | run 7 own checks, 41401ba |
-| scan shift through all 16 chains | passes | 9,125 flops in order | run 7 own checks, 41401ba |
-| no control output unknown after reset | passes | RTL and routed netlist | run 7 own checks, 41401ba |
-| static IR drop at SS | at most 3% per rail | 1.59% (10.0 mV) | run 7 signoff, 41401ba |
-| DRC, LVS | no error beyond a stock block's | pass, pass | run 7 signoff, 41401ba |
-| routing | no marker | 1 M4 spacing marker (pending) | run 7 signoff, 41401ba |
-| power at the workload | none set | 140.5 mW at TT, 125.6 mW of it in the macros | run 7 signoff, 41401ba |
+| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +14.7 / +237.2 / +292.4 ps | run 9 signoff, d08c10d |
+| hold, func mode, SS / TT / FF | met | +25.6 / +14.2 / +3.2 ps | run 9 signoff, d08c10d |
+| setup and hold, shift mode at 100 MHz | met | +5172 ps setup at SS, +3.2 ps hold at FF | run 9 signoff, d08c10d |
+| slew, capacitance, port buffers | Liberty and SDC limits | met | run 9 signoff, d08c10d |
+| PHY words per 1000 clk_tx cycles | 1000 | 1000 | run 9 signoff, d08c10d |
+| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | run 9 signoff, d08c10d |
+| testbench runs, RTL and gate level | all pass | 12 of 12 on RTL, 24 of 24 gate level | run 9 signoff, d08c10d |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control | run 9 signoff, d08c10d |
+| line and branch coverage | 90% | 99.6% and 98.8% | run 9 signoff, d08c10d |
+| placed instances | about 50,000 | 51,122 (6,866 taps) at placement; 47,609 logic cells routed | run 9, d08c10d |
+| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.2% routed | run 9 own checks, d08c10d |
+| pins | 557 on the south edge in the frozen order | 557, order checked | run 9 own checks, d08c10d |
+| SLVT share | at most 25% of cells | 1.13% | run 9 own checks, d08c10d |
+| insertion delay at SS | at most 350 ps | clk_core 280.2, clk_tx 243.3, clk_pcie 180.4, clk_rx 138.6 ps | run 9 own checks, d08c10d |
+| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 63.4 ps worst domain at SS, 41.3 ps boundary at FF | run 9 own checks, d08c10d |
+| scheduled offsets, SS and FF | within 20 ps | SRAM mean -75.5 ps against -75 at SS, worst pin 15.0 ps off; -54.7 against -50.8 at FF; merge, grant, deficit within 9.8 ps | run 9 own checks, d08c10d |
+| hold-buffer area | under 10% | 2.88% | run 9 own checks, d08c10d |
+| scan shift through all 16 chains | passes | 9,125 flops in order | run 9 own checks, d08c10d |
+| no control output unknown after reset | passes | RTL and routed netlist | run 9 own checks, d08c10d |
+| static IR drop at SS | at most 3% per rail | 1.44% (9.1 mV) | run 9 signoff, d08c10d |
+| DRC, LVS | no error beyond a stock block's | pass, pass | run 9 signoff, d08c10d |
+| routing | no marker | no marker | run 9 signoff, d08c10d |
+| power at the workload | none set | 140.6 mW at TT, 125.6 mW of it in the macros | run 9 signoff, d08c10d |
 
-Worst paths by class in run 7, func mode: setup at SS into the SRAMs
-+3.6 ps (ack unit to the replay macro's address), grant +42.3 ps
-(round-robin pointer to grant_taken), merge +308.8 ps, deficit +334.0 ps,
-SRAM read through the bank mux +675.8 ps; hold at FF into the SRAMs
-+12.6 ps, worst of all +1.6 ps (a scan-path SI).
+Worst paths by class in run 9, func mode, read from the sign-off database:
+setup at SS into the SRAMs +14.7 ps (ack unit to the replay macro's
+address), grant +40.1 ps (round-robin pointer to grant_taken), merge
++342.8 ps, deficit +366.4 ps (a queue quantum register to its deficit
+counter), SRAM read through the bank mux +678.1 ps; hold at FF into the
+SRAMs +6.1 ps, worst of all +3.2 ps (a scan-path SI).
 
 SRAM timing, power and area rest on the kit's typical-only macro views, so
 those figures are estimates. Two mutants survive: the read side of the event
@@ -86,12 +87,20 @@ Known weaknesses:
   shows chain order and connection only. Shift timing is the signoff
   command's shift mode.
 - An ECO stage that rerouted changed nets on the routed database failed
-  twice in detailed routing (run 7 record). The timing and port fixes were
-  moved into global routing, and the ECO stage now only swaps slew drivers
-  to their SLVT twins, which needs no new wires.
+  twice in detailed routing (run 7 record), and the cause was not found.
+  The timing and port fixes were moved into global routing, and the ECO
+  stage now only swaps slew drivers to their SLVT twins, which needs no new
+  wires. A late fix that needs new cells therefore costs a new detailed
+  routing.
+- Detailed routing does not repeat exactly: runs 8 and 9 had the same
+  global route but ended 112 um of wire apart, with the worst func-mode
+  slacks within 1.1 ps.
+- Setup at SS into the replay macro's address has 14.7 ps of slack, and
+  hold at FF into the queue macros' write data 6.1 ps. Both rest on the
+  typical-only SRAM views.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst).
-`runs/signoff.csv` holds the main figures of run 7 and is written by
+`runs/signoff.csv` holds the main figures of run 9 and is written by
 `signoff run signoff/pts.toml --record`, which the next whole run is
 compared against.
 
@@ -104,8 +113,8 @@ The test command, which `.ci/run` runs on a clean checkout:
 It runs `signoff run signoff/pts.toml --only lock,design,bench,mutants,coverage`
 beside the flow through detailed placement, then the flow's own bad-input
 checks, `signoff run --early` on the placed database, and
-`scripts/check_floorplan.tcl` with its bad inputs. It took 8 minutes on a
-clean checkout of d883fca.
+`scripts/check_floorplan.tcl` with its bad inputs. It took 10 minutes on a
+clean checkout of d08c10d.
 
 The whole sign-off, outside CI:
 
@@ -117,10 +126,11 @@ GDS, LEF, Liberty at SS, TT and FF, plain and supply netlists, SPEF, and the
 func and shift SDC), runs the signoff command into `build/signoff/pts/`,
 and then the project's own checks: `check-floorplan`, `check-clocks`,
 `scan-shift`, `four-state` and `four-state-netlist`, each with its bad-input
-target. The stages take about 90 minutes on 8 threads, an hour of it in
-detailed routing, and the signoff command about 20 minutes. The last lines
-give the verdict of each part. In run 7 the signoff command took 15
-minutes on 8 threads and the own checks about 15.
+target. The last lines give the verdict of each part. On a clean checkout
+(run 8) the whole target took 91 minutes: 52 for the stages and views, 38
+of them in detailed routing (22 GB), 29 for the signoff command on 4 cores
+and 11 for the own checks. `SIGNOFF_JOBS` sets the signoff command's cores
+and `SIGNOFF_FLAGS=--record` adds the run to `runs/signoff.csv`.
 
 Other targets: `make place`, `make cts`, `make route_global`,
 `make route_detail`, `make final`, `make gds`, `make check-clocks`
