@@ -100,3 +100,9 @@ min = 1000
 [[goal]]
 figure = "bench_ingress_beats_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 53% starting utilization at 1.4:1 from the frozen netlist gives a die of
+# 242.352 x 177.120 um.
+[[goal]]
+figure = "die_area_um2"
+max = 42926
