@@ -441,10 +441,12 @@ so the numbers live in the committed schedule file and only the rules are
 given here.
 
 * All 19 SRAM clock pins are early, about 75 ps at SS. Clock buffers at FF
-  are about 0.55 times as slow, so the offset falls to about 41 ps there.
-  With roughly 35 ps of launch path, the macros' 50 ps hold and 10 ps of
-  uncertainty leave about +16 ps, and +5 ps with the 20 ps tolerance against
-  us. The read paths gain the same 75 ps.
+  are about 0.55 times as slow, which would shrink the offset to about 41 ps
+  there. The routed tree of run 9 kept more of it, 54.7 ps at FF, which
+  only adds to the hold margin. With roughly 35 ps of launch path, the
+  macros' 50 ps hold and 10 ps of uncertainty leave about +16 ps on the
+  41 ps estimate, and +5 ps with the 20 ps tolerance against us. The read
+  paths gain the same 75 ps.
 * The deferred-ack merge stage is late. Its read-merge path is long and its
   write-back into the macros is short.
 * The scheduler grant register is late. Its request and deficit paths are
