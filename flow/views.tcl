@@ -121,6 +121,32 @@ switch $::env(VIEW) {
     set output [lindex $outputs 0]
     write_timing_model -library_name pts_[string tolower $corner] -cell_name pts $output
 
+    # Supply pins and area
+    # The model writer gives VDD and VSS as signal inputs and the cell area
+    # as the sum of the instances, with no semicolon after it. The supplies
+    # become pg_pins on a voltage map, and the area becomes the die's.
+    set file [open $output r]
+    set text [read $file]
+    close $file
+    if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> volts]} {
+      utl::error FLW 105 "$output has no nom_voltage"
+    }
+    set die [[ord::get_db_block] getDieArea]
+    set area [format %.3f [expr {[to_microns [$die dx]] * [to_microns [$die dy]]}]]
+    set edits 0
+    incr edits [regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map (VDD, $volts);\n  voltage_map (VSS, 0.0);" text]
+    incr edits [regsub {\n(\s*)area : [0-9.]+ *\n} $text "\n\\1area : $area;\n" text]
+    foreach {supply type} {VDD primary_power VSS primary_ground} {
+      incr edits [regsub "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}" $text \
+        "pg_pin (\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }" text]
+    }
+    if {$edits != 4} {
+      utl::error FLW 106 "$output: $edits of the 4 supply and area edits matched"
+    }
+    set file [open $output w]
+    puts -nonewline $file $text
+    close $file
+
     if {$::env(VIEW_PARASITICS) eq "placement" && [file exists $output]} {
       set file [open $output r]
       set text [read $file]
