@@ -9,4 +9,5 @@ PCIe tunnel scheduler
    microarchitecture
    protocol_models
    implementation
+   integration
    design_review
