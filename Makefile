@@ -138,6 +138,7 @@ FORCE:
 
 # Hand-off views and the GDS
 include flow/views.mk
+include flow/handoff.mk
 
 # Protocol models, outside CI
 .PHONY: model
@@ -206,6 +207,7 @@ export SKEW_SCHEDULE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLOCK_GATE CTS_SRAM_BUFFER 
 export CTS_CLUSTER_DIAMETER CTS_MAX_DELAY_STAGES CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER FILL_CELLS PORT_BUFFER
 export INSERTION_LIMIT_PS SKEW_LIMIT_PS SCHEDULE_TOLERANCE_PS HOLD_AREA_LIMIT_PCT SLVT_LIMIT_PCT
+export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
 
 cts_settings := LIBS_SS DONT_USE SDC_FUNC SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLOCK_GATE \
   CTS_CLUSTER_DIAMETER CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_MAX_DELAY_STAGES CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT
@@ -213,12 +215,13 @@ route_global_settings := LIBS_SS LIBS_FF DONT_USE SDC_FUNC MIN_ROUTING_LAYER MAX
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_NS CTS_HOLD_MARGIN_PS CTS_HOLD_BUFFER_PERCENT CTS_DELAY_BUFFER CTS_DELAY_STEP_PS PORT_BUFFER
 route_detail_settings := LIBS_SS SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER
 final_settings := LIBS_SS SDC_FUNC FILL_CELLS
-eco_settings := LIBS_SS SDC_FUNC
+eco_settings := LIBS_SS LIBS_FF DONT_USE SDC_FUNC FILL_CELLS SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
+  CTS_HOLD_BUFFER_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER
 cts_inputs := flow/common.tcl flow/legalize.tcl flow/cts.tcl flow/skew_schedule.tcl $(SKEW_SCHEDULE) $(SDC_FUNC)
 route_global_inputs := flow/common.tcl flow/legalize.tcl flow/skew_schedule.tcl flow/route_global.tcl $(SKEW_SCHEDULE) $(SDC_FUNC)
 route_detail_inputs := flow/common.tcl flow/route_detail.tcl $(SDC_FUNC)
-final_inputs := flow/common.tcl flow/final.tcl flow/image_final.tcl $(SDC_FUNC)
-eco_inputs := flow/common.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FUNC)
+final_inputs := flow/common.tcl flow/final.tcl $(SDC_FUNC)
+eco_inputs := flow/common.tcl flow/eco_extract.tcl flow/eco.tcl flow/image_final.tcl $(SDC_FUNC)
 cts_previous := place_detail
 route_global_previous := cts
 route_detail_previous := route_global
@@ -237,11 +240,11 @@ $(OUT_DIR)/9_route_detail.odb: $(STAMP_DIR)/route_detail.hash $(OUT_DIR)/8_route
 
 $(OUT_DIR)/10_final.odb: $(STAMP_DIR)/final.hash $(OUT_DIR)/9_route_detail.odb
 	$(call run,final,$(OPENROAD) flow/final.tcl)
-	$(call run,image_final,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image_final.tcl)
 
 $(OUT_DIR)/11_eco.odb: $(STAMP_DIR)/eco.hash $(OUT_DIR)/10_final.odb
+	$(call run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
-	$(call run,eco_apply,$(OPENROAD) flow/eco_apply.tcl)
+	$(call run,image_final,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image_final.tcl)
 
 # Clock checks on the built tree. Offsets are set at SS, so the schedule is
 # checked there and FF is judged by its hold slack.

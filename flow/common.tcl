@@ -32,6 +32,21 @@ proc set_flow_rc {} {
   set_wire_rc -clock -layer M5
 }
 
+# Extraction takes via resistance from the technology, which has none, so
+# the kit's RC settings give it, in ohms per cut.
+proc set_via_resistance {} {
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set vias 0
+  foreach {- layer kohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $stream]] {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
+    incr vias
+  }
+  close $stream
+  if {$vias == 0} {
+    utl::error FLW 98 "no via resistance found in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+}
+
 # Any SDC object that matches nothing stops the stage, so a renamed port or
 # register cannot silently drop a constraint.
 proc read_constraints {sdc} {

@@ -103,3 +103,9 @@ SLVT_LIMIT_PCT       := 25
 PORT_BUFFER := BUFx2_ASAP7_75t_L
 # Clock nets stay on M5 and up, where the tree was estimated.
 CLOCK_MIN_ROUTING_LAYER := M5
+
+# ECO on the routed database
+# Setup is repaired up to 20 ps of slack at SS and hold up to 10 ps at FF,
+# on extracted parasitics.
+ECO_SETUP_MARGIN_PS := 20
+ECO_HOLD_MARGIN_PS  := 10

@@ -27,5 +27,5 @@ if {$unrouted > 0} {
   utl::error FLW 90 "$unrouted nets have no wires after detailed routing"
 }
 
-report_design_area > $reports/10_final_area.txt
+report_design_area
 write_stage 10_final
