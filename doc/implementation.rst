@@ -8,6 +8,13 @@ stage whose inputs changed. A stage reruns when the content of its scripts,
 its settings in ``flow/config.mk`` or the stage before it change, not their
 dates.
 
+Every stage runs at ``THREADS`` (8 by default) and gives the same database
+each time at a given thread count. The one exception we found was the
+mirroring pass after detailed placement, whose result depended on how its
+threads were scheduled, so it runs on one thread. Run 10 repeated the clock
+tree, global route and detailed route of run 9 and got the same databases
+(run 10 record).
+
 Stages
 ------
 
@@ -127,13 +134,18 @@ changed nets are then routed again. After detailed routing, every free site is f
 cells, largest first, and then filler cells. ASAP7's technology LEF has no
 antenna rules, so the antenna check after routing reports nothing.
 
-The ECO stage works on the routed and filled database. It finds every
-driver whose net breaks the slew limit on extracted parasitics and swaps it
-to its SLVT twin, which has the same footprint and pins, so no wire
-changes. Extraction drops the router's patches from the database, so one
-session finds the swaps and a second makes them on an untouched copy. An
-ECO that added cells and rerouted their nets left thousands of nets open in
-detailed routing (run 7), so timing repair stays in global routing.
+The ECO stage works on the routed and filled database and repairs what is
+still closest to its limits: slew, setup up to 20 ps of slack at SS and hold
+up to 10 ps at FF (``ECO_SETUP_MARGIN_PS`` and ``ECO_HOLD_MARGIN_PS``), on
+extracted parasitics. Extraction rewrites every wire in memory and drops the
+router's patches, so one session writes the SPEF and a second one reads it
+into an untouched copy of the database. There the filler cells are removed,
+unchanged cells are locked while the new and resized ones are legalized,
+and only the nets whose pins changed, or that reach a changed cell, lose
+their wires. Incremental global routing and the detailed router then route
+those nets and keep the rest, and the rows are filled again. On run 9's
+database the stage added 195 cells, resized 5 and routed 396 nets again in
+20 minutes, and 49,067 of 49,396 nets kept their wires (run 11 record).
 
 Sign-off and own checks
 -----------------------
