@@ -607,8 +607,11 @@ Resets
 ------
 
 Each reset pin is active low, may fall at any time and must stay low for at
-least 64 ns with every clock running. Only the reset synchronizers have an
-asynchronous clear, and every other flop has a synchronous reset.
+least 64 ns with every clock running. A clock may stop while its reset is
+low, as when the PHY's PLL or the receive transport loses lock, and the
+64 ns then count from the time every clock runs again. Only the reset
+synchronizers have an asynchronous clear, and every other flop has a
+synchronous reset.
 
 For each port the sequence is the same. Both edges of the reset are
 synchronized into the port's own clock by a two-stage synchronizer whose

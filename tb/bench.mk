@@ -19,7 +19,7 @@ TB_VERILATOR = verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps 
 
 TB_BINARY   := $(TB_DIR)/obj/Vpts_tb
 
-.PHONY: tb-build tb-run tb-all tb-clean
+.PHONY: tb-build tb-run tb-all tb-selftest tb-clean
 
 tb-build: $(TB_BINARY)
 
@@ -64,5 +64,33 @@ $(TB_DIR)/bank%/obj/Vpts_tb: $(TB_RTL) $(TB_SOURCES) $(TB_MODELS)
 
 .PRECIOUS: $(TB_DIR)/bank%/obj/Vpts_tb
 
+# Bad copies of the RTL: each patch in tests/cases is applied to a copy of
+# the one file it names, and the run beside it must fail with its own line.
+# make -f tb/bench.mk tb-selftest
+TB_CASES := bench_quantum_unclamped bench_calendar_lo_clock bench_fifo_read_clear
+
+tb_case_file = $(shell sed -n 's|^+++ b/||p' tests/cases/$(1).patch)
+tb_case_copy = $(TB_DIR)/case_$(1)/$(notdir $(call tb_case_file,$(1)))
+
+define tb_case_run
+	$(TB_DIR)/case_$(1)/obj/Vpts_tb +test=$(2) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_DIR)/case_$(1)/$(2).log 2>&1
+	grep -q '^BENCH FAIL' $(TB_DIR)/case_$(1)/$(2).log
+	grep -m 1 '^BENCH ERROR .*$(3)' $(TB_DIR)/case_$(1)/$(2).log
+endef
+
+tb-selftest: $(foreach case,$(TB_CASES),$(TB_DIR)/case_$(case)/obj/Vpts_tb)
+	$(call tb_case_run,bench_quantum_unclamped,calendar,came where queue 5 with QUEUE_QUANTUM 15 was due)
+	$(call tb_case_run,bench_calendar_lo_clock,calendar,CALENDAR_LO cleared at the decision of a CTRL write two cycles later in 0 of 6)
+	$(call tb_case_run,bench_fifo_read_clear,reset_fifo,EVENT_DROP_COUNT after clk_core stopped reads)
+
+$(TB_DIR)/case_%/obj/Vpts_tb: tests/cases/%.patch $(TB_RTL) $(TB_SOURCES) $(TB_MODELS)
+	mkdir -p $(TB_DIR)/case_$*
+	patch -s -o - $(call tb_case_file,$*) $< > $(call tb_case_copy,$*)
+	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_DIR)/case_$*/obj \
+	  $(TB_MODELS) $(patsubst $(call tb_case_file,$*),$(call tb_case_copy,$*),$(TB_RTL)) $(TB_SOURCES) \
+	  > $(TB_DIR)/case_$*/build.log 2>&1 || (tail -40 $(TB_DIR)/case_$*/build.log; false)
+
+.PRECIOUS: $(TB_DIR)/case_%/obj/Vpts_tb
+
 tb-clean:
-	rm -rf $(TB_DIR)/obj $(TB_DIR)/bank3 $(TB_DIR)/bank5
+	rm -rf $(TB_DIR)/obj $(TB_DIR)/bank3 $(TB_DIR)/bank5 $(TB_DIR)/case_*

@@ -118,8 +118,16 @@ module pts_tb;
   // Clocks
   //----------------------------------------------------------------
 
+  // A clock that stops halts low at the end of a period and restarts with
+  // a whole high phase, as behind the lock gate of a PLL
+  bit core_clock_stop = 0;
+  bit core_clock_stopped = 0;
+  bit rx_clock_stop = 0;
+  bit rx_clock_stopped = 0;
+
   // clk_core and clk_tx come from one time base: every edge is placed from
-  // the start of its clk_tx period, so rounding never accumulates
+  // the start of its clk_tx period, so rounding never accumulates. After a
+  // stop both restart together on a clk_tx edge.
   task automatic run_core_clocks();
     realtime tx_period;
     realtime base;
@@ -127,6 +135,12 @@ module pts_tb;
     tx_period = 3.0 * core_period;
     base = 0;
     forever begin
+      if (core_clock_stop) begin
+        core_clock_stopped = 1;
+        wait (!core_clock_stop);
+        core_clock_stopped = 0;
+        base = $realtime;
+      end
       for (int k = 0; k < 6; k++) begin
         target = base + k * tx_period / 6.0;
         if (target > $realtime)
@@ -167,6 +181,12 @@ module pts_tb;
     #(rx_phase);
     base = $realtime;
     forever begin
+      if (rx_clock_stop) begin
+        rx_clock_stopped = 1;
+        wait (!rx_clock_stop);
+        rx_clock_stopped = 0;
+        base = $realtime;
+      end
       clk_rx = 1;
       #(base + 3.2 / 3.0 - $realtime);
       clk_rx = 0;
@@ -452,6 +472,10 @@ module pts_tb;
   logic [15:0] owed_seq[256];
   logic [7:0]  read_tag = 0;
   longint      events_sent = 0;
+  longint      events_at_fifo_clear = 0;
+  longint      rx_cycle = 0;
+  longint      last_take_rx_cycle = -1;
+  longint      previous_take_rx_cycle = -1;
   int          rx_ready_low = 0;
   int          rx_ready_low_limit = 0;
 
@@ -534,6 +558,7 @@ module pts_tb;
   endfunction
 
   always @(posedge clk_rx) begin
+    rx_cycle++;
     if (!rst_rx_n || !rst_core_n) begin
       rx_reset_edges++;
       if (rxt_event_ready && rx_reset_edges > READY_FALL_EDGES)
@@ -551,6 +576,8 @@ module pts_tb;
       if (event_shown.data[63:60] == 4'h4)
         acks_at_read[event_shown.data[23:16]] = ack_words;
       events_sent++;
+      previous_take_rx_cycle = last_take_rx_cycle;
+      last_take_rx_cycle = rx_cycle;
       event_presented = 0;
     end
 
@@ -777,6 +804,15 @@ module pts_tb;
 
   int tx_reset_edges = 0;
 
+  // Word kinds in order while word_log_on: idle, the header type on a
+  // first word, or WORD_BODY
+  localparam int WORD_IDLE = 0;
+  localparam int WORD_FLIT = 1;
+  localparam int WORD_DISPLAY = 2;
+  localparam int WORD_BODY = 8;
+  bit      word_log_on = 0;
+  int      word_log[$];
+
   // The oldest flit in flight must be resent once it has waited
   // REPLAY_TIMEOUT, give or take the packet on the lane and the grant latency.
   // A replay under way resends it in its turn, so the check rests meanwhile.
@@ -803,6 +839,9 @@ module pts_tb;
     tx_cycle = tx_cycle + 1;
     if (!rst_tx_n)
       tx_reset_edges++;
+    if (word_log_on)
+      word_log.push_back(!phy_tx_valid ? WORD_IDLE : phy_tx_first ? int'(phy_tx_header[31:28]) : WORD_BODY);
+
     // The PHY registers clear at the first clk_tx edge in reset, so the word
     // seen at that edge is still their power-up state and is not checked
     if (tx_cycle > 1) begin
@@ -908,6 +947,8 @@ module pts_tb;
       rst_pcie_n = 1;
     if (which & RESET_RX)
       rst_rx_n = 1;
+    if (which & (RESET_CORE | RESET_RX))
+      events_at_fifo_clear = events_sent;
   endfunction
 
   // Keep something waiting on every port, so that each port is used in the
@@ -967,6 +1008,19 @@ module pts_tb;
     end
     if (waited >= limit)
       model.fail("events not taken by rxt_event_ready");
+  endtask
+
+  // No far-end ack waiting or shown, and nothing else queued for the port
+  task automatic wait_transport_idle();
+    int waited;
+    waited = 0;
+    while ((ack_pending.size() > 0 || event_pending.size() > 0 || event_presented) && waited < 20000) begin
+      @(posedge clk_rx);
+      waited++;
+    end
+    if (waited >= 20000)
+      model.fail("receive transport did not go idle");
+    repeat (4) @(posedge clk_rx);
   endtask
 
   // The far end restarts its receiver, writes SEQ_NEXT and enables the link
@@ -1801,58 +1855,182 @@ module pts_tb;
     cfg_write(ADDR_CALENDAR_LO, 32'h0101_0101);
     drain(6000);
 
-    // A queue that ran empty starts its next visit with no deficit, so with
-    // QUEUE_QUANTUM 60 its first visit sends exactly three flits. Every queue
-    // is emptied once, then loaded with four flits while the link is off.
-    cfg_write(ADDR_QUEUE_QUANTUM, 16);
-    for (int q = 1; q < 16; q++)
-      cfg_write(ADDR_QUEUE_QUANTUM + 16'(q), 60);
-    wait_events_sent();
-    for (int q = 1; q < 16; q++)
-      push_flit(4'(q));
-    wait_sent(int'(model.new_flits_sent) + 15);
-    push_flit(0);
-    wait_sent(int'(model.new_flits_sent) + 1);
-    drain(3000);
-
-    cfg_write(ADDR_CTRL, 0);
-    wait_events_sent();
-    for (int round = 0; round < 4; round++)
-      for (int q = 0; q < 16; q++)
-        push_flit(4'(q));
-    while (pcie_pending.size() > 0)
-      @(posedge clk_pcie);
-    wait_core(200);
-    new_flit_queues.delete();
-    restart_link();
-    wait_sent(int'(model.new_flits_sent) + 64);
+    // A queue that ran empty starts its next visit with no deficit, so its
+    // first visit sends QUEUE_QUANTUM / 16 flits, and one flit where a
+    // quantum below 16 acts as 16. Queue 5 has 15, queue 9 has 1, queue 15
+    // has 16 and the others 60. Every queue is emptied once, queue 15 last
+    // so that the pointer rests on it with nothing left, then loaded with
+    // four flits while the link is off. The first round then visits all 16
+    // from queue 0 on, and a low queue that sends nothing on its turn shows
+    // as a gap in that order.
     begin
-      int run_length[16];
-      bit run_done[16];
-      int position;
-      foreach (run_length[q]) begin
-        run_length[q] = 0;
-        run_done[q] = 0;
+      int first_quantum[16];
+      foreach (first_quantum[q])
+        first_quantum[q] = 60;
+      first_quantum[5] = 15;
+      first_quantum[9] = 1;
+      first_quantum[15] = 16;
+      for (int q = 0; q < 16; q++)
+        cfg_write(ADDR_QUEUE_QUANTUM + 16'(q), first_quantum[q]);
+      wait_events_sent();
+      for (int q = 0; q < 15; q++)
+        push_flit(4'(q));
+      wait_sent(int'(model.new_flits_sent) + 15);
+      push_flit(15);
+      wait_sent(int'(model.new_flits_sent) + 1);
+      drain(3000);
+
+      cfg_write(ADDR_CTRL, 0);
+      wait_events_sent();
+      for (int round = 0; round < 4; round++)
+        for (int q = 0; q < 16; q++)
+          push_flit(4'(q));
+      while (pcie_pending.size() > 0)
+        @(posedge clk_pcie);
+      wait_core(200);
+      new_flit_queues.delete();
+      restart_link();
+      wait_sent(int'(model.new_flits_sent) + 64);
+      begin
+        int run_queue[$];
+        int run_length[$];
+        int position;
+        bit visited[16];
+        position = 0;
+        while (position < new_flit_queues.size()) begin
+          int length;
+          length = 0;
+          while (position + length < new_flit_queues.size()
+                 && new_flit_queues[position + length] == new_flit_queues[position])
+            length++;
+          run_queue.push_back(new_flit_queues[position]);
+          run_length.push_back(length);
+          position += length;
+        end
+        foreach (visited[q])
+          visited[q] = 0;
+        if (run_queue.size() < 16)
+          model.fail($sformatf("64 flits of 16 queues left in only %0d runs", run_queue.size()));
+        else
+          for (int run = 0; run < 16; run++) begin
+            int queue;
+            int expected;
+            int allowed;
+            queue = run_queue[run];
+            expected = run == 0 ? 0 : (run_queue[run - 1] + 1) % 16;
+            allowed = first_quantum[queue] < 16 ? 1 : first_quantum[queue] / 16;
+            if (queue != expected)
+              model.fail($sformatf("first round after running empty: queue %0d came where queue %0d with QUEUE_QUANTUM %0d was due",
+                                   queue, expected, first_quantum[expected]));
+            if (visited[queue])
+              model.fail($sformatf("queue %0d came round twice in the first round after running empty", queue));
+            else if (run_length[run] != allowed)
+              model.fail($sformatf("queue %0d sent %0d flits on its first visit after running empty, QUEUE_QUANTUM %0d allows %0d",
+                                   queue, run_length[run], first_quantum[queue], allowed));
+            visited[queue] = 1;
+          end
       end
-      position = 0;
-      while (position < new_flit_queues.size()) begin
-        int queue;
-        int length;
-        queue = new_flit_queues[position];
-        length = 0;
-        while (position < new_flit_queues.size() && new_flit_queues[position] == queue) begin
-          length++;
+      drain(3000);
+    end
+
+    // CALENDAR_LO and CTRL both load at the clk_core edge that ends the cycle
+    // of their write, and a decision comes every third cycle. A CALENDAR_LO
+    // write followed two cycles later by a CTRL write therefore reaches the
+    // same decision as CTRL in one phase of three. Each trial starts with the
+    // link off, CALENDAR_HI clear, CALENDAR_LO full and a display packet
+    // always waiting, then clears CALENDAR_LO and enables the link. In the
+    // shared phase the first flit follows the last display word at once, and
+    // in the other two one idle word lies between. A CALENDAR_LO that loaded
+    // even half a cycle early would never share a decision with CTRL. The
+    // three clk_rx edges in two clk_tx cycles give the three phases.
+    begin
+      int same_decision;
+      int split_decision;
+      same_decision = 0;
+      split_decision = 0;
+      cfg_write(ADDR_CALENDAR_HI, 0);
+      display_auto_percent = 100;
+      display_auto = 1;
+      for (int trial = 0; trial < 6; trial++) begin
+        int idle_run;
+        int waited;
+        int position;
+        int unsigned sent_before;
+        cfg_write(ADDR_CTRL, 0);
+        start_seq = random_range(0, 4095);
+        cfg_write(ADDR_SEQ_NEXT, 32'(start_seq));
+        cfg_write(ADDR_CALENDAR_LO, 32'hffff_ffff);
+        wait_events_sent();
+        far_start(start_seq);
+        sent_before = model.new_flits_sent;
+        push_flit(4'(random_range(0, 15)));
+        push_flit(4'(random_range(0, 15)));
+        while (pcie_pending.size() > 0)
+          @(posedge clk_pcie);
+        wait_core(60);
+
+        // calendar entry 0: the first display word after idle ones
+        word_log.delete();
+        word_log_on = 1;
+        idle_run = 0;
+        waited = 0;
+        forever begin
+          @(posedge clk_tx);
+          #0.1;
+          waited++;
+          if (word_log[$] == WORD_DISPLAY && idle_run >= 8)
+            break;
+          idle_run = word_log[$] == WORD_IDLE ? idle_run + 1 : 0;
+          if (waited > 400) begin
+            model.fail("no display word at calendar entry 0 with CALENDAR_LO full");
+            break;
+          end
+        end
+        wait_tx(6);
+        do begin
+          @(posedge clk_tx);
+          #0.1;
+        end while (tx_cycle % 2 != 0);
+        repeat (trial % 3 + 1) @(posedge clk_rx);
+        #0.1;
+
+        word_log.delete();
+        cfg_write(ADDR_CALENDAR_LO, 0);
+        cfg_write(ADDR_CTRL, 1);
+        wait_events_sent();
+        if (last_take_rx_cycle != previous_take_rx_cycle + 1)
+          model.fail("bench fault: the CALENDAR_LO and CTRL writes were not taken on consecutive clk_rx edges");
+        wait_tx(40);
+        word_log_on = 0;
+        position = 0;
+        while (position < word_log.size() && word_log[position] == WORD_DISPLAY)
           position++;
-        end
-        if (!run_done[queue]) begin
-          run_length[queue] = length;
-          run_done[queue] = 1;
+        if (position == 0 || position > 20 || position + 2 > word_log.size())
+          model.fail($sformatf("calendar trial %0d: the writes met %0d display words, not the middle of CALENDAR_LO",
+                               trial, position));
+        else if (word_log[position] == WORD_FLIT)
+          same_decision++;
+        else if (word_log[position] == WORD_IDLE && word_log[position + 1] == WORD_FLIT)
+          split_decision++;
+        else
+          model.fail($sformatf("calendar trial %0d: after clearing CALENDAR_LO and enabling the link, words of kind %0d, %0d, %0d followed the display words",
+                               trial, word_log[position], word_log[position + 1],
+                               position + 2 < word_log.size() ? word_log[position + 2] : -1));
+
+        wait_sent(int'(sent_before) + 2);
+        waited = 0;
+        while ((model.in_flight() > 0 || ack_pending.size() > 0 || in_packet) && waited < 2000) begin
+          @(posedge clk_tx);
+          waited++;
         end
       end
-      for (int q = 1; q < 16; q++)
-        if (run_length[q] != 3)
-          model.fail($sformatf("queue %0d sent %0d flits on its first visit after running empty, QUEUE_QUANTUM 60 allows 3",
-                               q, run_length[q]));
+      $display("NOTE CALENDAR_LO and CTRL met at one decision in %0d of %0d trials", same_decision,
+               same_decision + split_decision);
+      if (same_decision == 0 || split_decision == 0)
+        model.fail($sformatf("CALENDAR_LO cleared at the decision of a CTRL write two cycles later in %0d of %0d phases, expected one in three",
+                             same_decision, same_decision + split_decision));
+      display_auto = 0;
+      cfg_write(ADDR_CALENDAR_LO, 32'h0101_0101);
     end
     drain(3000);
     check_counters();
@@ -1958,6 +2136,86 @@ module pts_tb;
       pulse_reset(RESET_CORE, 64.0);
       wait_tx(random_range(150, 250));
     end
+
+    // The receive transport loses lock. clk_rx stops, rst_rx_n falls while
+    // it is stopped, and the clock returns 3 us later with the reset still
+    // low. The core goes on sending and taking flits throughout. The read
+    // side of the event FIFO sees the reset here long before the write side
+    // does. A read side that cleared at once, without waiting for the write
+    // side, would end in the same state, because it cannot open before the
+    // write side has cleared and its copy of the write pointer has followed
+    // to zero. Only the opposite order, below, tells the two apart.
+    begin
+      longint words_before;
+      longint beats_before;
+      longint displays_before;
+      owed_auto = 0;
+      far_hold_acks = 1;
+      wait_transport_idle();
+      rx_clock_stop = 1;
+      wait (rx_clock_stopped);
+      #(random_range(5, 30));
+      reset_fall(RESET_RX);
+      words_before = words_sent;
+      beats_before = pcie_beats_taken;
+      displays_before = display_words;
+      #3000;
+      if (words_sent - words_before < 850)
+        model.fail($sformatf("%0d link words in 3 us with clk_rx stopped", words_sent - words_before));
+      if (pcie_beats_taken == beats_before || display_words == displays_before)
+        model.fail("PCIe ingress or display stopped while clk_rx was stopped");
+      rx_clock_stop = 0;
+      #(64.0 + random_range(0, 20));
+      load_every_port();
+      reset_rise(RESET_RX);
+      far_hold_acks = 0;
+      if (far_held_ack >= 0)
+        push_far_ack(far_held_ack, 0);
+      owed_auto = 1;
+      wait_tx(300);
+    end
+
+    // The transmit PLL loses lock. clk_core and clk_tx stop, rst_core_n
+    // falls while they are stopped (with rst_tx_n, then alone), and they
+    // return 2 us later with the reset still low. clk_rx and clk_pcie keep
+    // running, so the write side of each FIFO sees the reset long before the
+    // read side does, and the read side then sees its own reset and the
+    // write side's at the same edge. Before the stop the last eight events
+    // through the event FIFO are malformed and its pointers stand 1 to 8
+    // past a multiple of 16, so a read pointer left uncleared would decode
+    // them again and show in EVENT_DROP_COUNT.
+    for (int trial = 0; trial < 2; trial++) begin
+      int which;
+      int bad_events;
+      which = trial == 0 ? (RESET_CORE | RESET_TX) : RESET_CORE;
+      owed_auto = 0;
+      far_hold_acks = 1;
+      wait_transport_idle();
+      bad_events = 8;
+      while ((events_sent - events_at_fifo_clear + bad_events) % 16 == 0
+             || (events_sent - events_at_fifo_clear + bad_events) % 16 > 8)
+        bad_events++;
+      repeat (bad_events)
+        push_bad_event();
+      wait_events_sent();
+      wait_core(20);
+      core_clock_stop = 1;
+      wait (core_clock_stopped);
+      #(random_range(5, 30));
+      reset_fall(which);
+      #2000;
+      core_clock_stop = 0;
+      #(64.0 + random_range(0, 20));
+      load_every_port();
+      reset_rise(which);
+      restart_link();
+      far_hold_acks = 0;
+      owed_auto = 1;
+      wait_events_sent();
+      expect_register(ADDR_EVENT_DROP_COUNT, model.event_drops, "EVENT_DROP_COUNT after clk_core stopped");
+      wait_tx(200);
+    end
+
     drain(8000);
     expect_register(ADDR_ID, ID_VALUE, "ID");
   endtask
