@@ -7,8 +7,8 @@ of the plan, which looked at resets and the event path. Every case below
 failed on the plan as first written, and the fix is part of this design as
 given in :doc:`spec` and :doc:`interface`. No requirement was eased.
 
-Testbench runs are named by their +test argument. A cover stays planned
-until it has run, and the status column says which run showed it.
+Testbench runs are named by their +test argument. The status column gives
+the final status of each finding and the run that showed it.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ until it has run, and the status column says which run showed it.
        register falls before the logic behind it clears.
      - reset_each and reset_min, with the assertion that no transfer is
        taken while the logic behind the port is in reset
-     - passes in the bench (commit 47930eb)
+     - closed: reset_each and reset_min pass in run 12
    * - R2
      - With both pointers at 6 (Gray 0101), rst_pcie_n alone clears the
        write pointer to 0000. Two bits change at once, and the core can read
@@ -38,7 +38,8 @@ until it has run, and the status column says which run showed it.
      - An asynchronous FIFO is reset as a whole, both pointers and both
        synchronizers, from the combined reset of its two domains.
      - reset_fifo
-     - passes in the bench (commit 47930eb)
+     - closed: reset_fifo passes in run 12, now with clocks stopped while a
+       reset is low
    * - R3
      - At BANK_COUNT 5 there are 160 slots for a 128-entry replay table.
        With acks held back, a queue is granted with 128 flits in flight and
@@ -48,7 +49,8 @@ until it has run, and the status column says which run showed it.
        the pipeline are fewer than 128.
      - inflight, the in-flight assertion, and a simulation at BANK_COUNT 5
        outside the sign-off bench
-     - passes in the bench at BANK_COUNT 5, now the default; tb-bank3 outside it
+     - closed: inflight passes in run 12 at BANK_COUNT 5; tb-bank3 was not
+       run again for the release
    * - R4
      - An owed ack for hop 5 and a sweep step on record 5 overlap in the
        table pipeline. The sweep reads the old record and its clear
@@ -57,7 +59,8 @@ until it has run, and the status column says which run showed it.
      - The sweep is an operation of the same read-merge-write pipeline,
        and the forwarding compare covers any two operations on one record.
      - owed, and the deferred-ack pipeline model
-     - passes in the bench and the pipeline model
+     - closed: owed passes in run 12; the pipeline model passed before and
+       was not run again
    * - R5
      - A configuration read has no requester to carry its response. Once
        the response store is full the decoder stalls, far-end acks wait
@@ -66,7 +69,7 @@ until it has run, and the status column says which run showed it.
      - Responses go through the ack requester from their own register, and
        the decoder never waits on a read (see S5).
      - config
-     - passes in the bench
+     - closed: config passes in run 12
    * - R6
      - Flits 40 (queue 3), 41 (queue 7) and 42 (queue 3) are sent and 40 is
        lost. They have left their queues, so nothing requests the replay,
@@ -76,7 +79,8 @@ until it has run, and the status column says which run showed it.
        a replay stream in sequence order. The ack requester keeps its share,
        the round-robin state holds, and entries are read ahead of the grant.
      - replay, the link model, and the 12-cycle assertion
-     - passes in the bench and the link model
+     - closed: replay passes in run 12; the link model passed before and was
+       not run again
    * - R7
      - A display that is idle for 0.5 ms collects about 39,000 credits and
        then holds the link for 125 us, long enough for the far end's replay
@@ -85,7 +89,7 @@ until it has run, and the status column says which run showed it.
      - Credits are capped at 16, and a decision that finds credits but no
        display packet drops them.
      - calendar
-     - passes in the bench
+     - closed: calendar passes in run 12
    * - R8
      - A clk_core period rounded to 1.0667 ns makes three core periods
        0.1 ps longer than a tx period, so a tx-to-core path is timed against
@@ -94,8 +98,8 @@ until it has run, and the status column says which run showed it.
      - The SDC writes the clk_core period as exactly 3.2/3 ns.
      - sign-off timing of the clk_tx and clk_core paths, with no
        common-period warning in the logs
-     - passes: sign-off times every clk_tx and clk_core path with no
-       exception, setup +14.7 ps at SS (run 9)
+     - closed: sign-off times every clk_tx and clk_core path with no
+       exception, setup +24.6 ps at SS (run 12)
    * - R9
      - At BANK_COUNT 3 the core is about 205.5 um wide, and the row of four
        columns plus the deferred-ack column is 220.5 um.
@@ -104,7 +108,8 @@ until it has run, and the status column says which run showed it.
        columns' empty positions, and the row is checked against the outline
        after the first synthesis.
      - CI floorplan check at the bank count in use
-     - passes at BANK_COUNT 5 (run 3); at 4 the floorplan stops on it (run 1)
+     - closed: the floorplan check passes at BANK_COUNT 5 (run 12 and CI); at
+       4 the floorplan stops on it (run 1)
    * - R10
      - A late offset of 90 ps on an LVT tree of about 300 ps gives 390 ps,
        over the 350 ps insertion cap before the 20 ps tolerance.
@@ -114,8 +119,8 @@ until it has run, and the status column says which run showed it.
        early groups near the root.
      - sign-off timing and the project's insertion and schedule scripts at
        SS and FF
-     - passes: no late offset was needed, latest clk_core sink 280.2 ps at
-       SS and 193.4 ps at FF after routing (run 9)
+     - closed: no late offset was needed, latest clk_core sink 280.4 ps at SS
+       and 193.5 ps at FF (run 12)
    * - R11
      - Grant and deficit registers with one late offset gain nothing on the
        deficit-to-grant path, which can't close on balanced clocks.
@@ -123,9 +128,9 @@ until it has run, and the status column says which run showed it.
      - Only the grant register is late. The deficit registers are at zero
        or early, and the grant-to-deficit path is checked with it.
      - sign-off timing of both paths and the schedule script
-     - passes: grant and deficit groups both at 0, schedule check rejects a
-       late deficit offset; grant +40.1 ps and deficit +366.4 ps at SS in
-       sign-off (run 9)
+     - closed: grant and deficit groups both at 0, and the schedule check
+       rejects a late deficit offset; grant +35.6 ps and deficit +366.3 ps at
+       SS (run 12)
    * - R12
      - An SRAM offset of 60 ps at SS shrinks to about 34 ps at FF, where the
        macros' 50 ps hold does not shrink. Slack is about -3 ps at the 20 ps
@@ -135,8 +140,8 @@ until it has run, and the status column says which run showed it.
        hold.
      - FF hold at the SRAM inputs in sign-off, and the hold-buffer area
        script
-     - passes: hold into the SRAMs at FF +6.1 ps in sign-off, SRAM group
-       -54.7 ps at FF, hold buffers 2.88% of logic cell area (run 9)
+     - closed: hold into the SRAMs at FF +11.1 ps, SRAM group -54.8 ps at FF,
+       hold buffers 3.07% of logic cell area (run 12)
    * - R13
      - A replay reads beat 7 about 42 core cycles after beat 0. An ack at
        +10 frees the slot, ingress refills it, and the replay sends beats of
@@ -146,14 +151,15 @@ until it has run, and the status column says which run showed it.
        no read of it is under way.
      - replay with an ack mid-replay, and the assertion that a slot being
        read is never free
-     - passes in the bench, the link model and the RTL assertion
+     - closed: replay passes in run 12, with the RTL assertion
    * - R14
      - At BANK_COUNT 5 a column holds five macros, but two rows hold only
        four.
      - minor
      - Each column has ceil(BANK_COUNT/2) rows.
      - CI floorplan check, and the floorplan script at the bank count in use
-     - passes at BANK_COUNT 5 with three rows (run 3)
+     - closed: the floorplan check passes at BANK_COUNT 5 with three rows
+       (run 12 and CI)
    * - S1
      - rst_core_n alone drops pcie_beat_ready 300 ps before a clk_pcie
        edge, and the ready falls asynchronously into an adapter that is
@@ -163,7 +169,7 @@ until it has run, and the status column says which run showed it.
        falls from a register, and the logic clears only after ready is low.
        The minimum reset length includes these steps.
      - reset_each and reset_min, with the ready assertion
-     - passes in the bench (commit 47930eb)
+     - closed: reset_each and reset_min pass in run 12
    * - S2
      - When one side of a FIFO is reset, its pointer bits can clear in
        different cycles as seen by the other side, so the running core reads
@@ -173,7 +179,7 @@ until it has run, and the status column says which run showed it.
        and writes, clears both pointers and synchronizers, and unblocks only
        after both sides are released.
      - reset_fifo
-     - passes in the bench (commit 47930eb)
+     - closed: reset_fifo passes in run 12
    * - S3
      - After rst_core_n alone, our sequence numbers no longer match the far
        end, and an old ack still on the link frees flits that were never
@@ -183,7 +189,7 @@ until it has run, and the status column says which run showed it.
        ignored until the far end writes SEQ_NEXT and sets
        CTRL.link_enable.
      - reset_each (link restart)
-     - passes in the bench; the link model adds the drain rule
+     - closed: reset_each passes in run 12 (link restart)
    * - S4
      - rst_tx_n alone does not stop the core from granting and sending.
      - serious
@@ -191,7 +197,7 @@ until it has run, and the status column says which run showed it.
        disp_pkt_ready at 0. The rest of a cut packet is dropped, and the PHY
        restarts at a packet boundary with phy_tx_first.
      - reset_each
-     - passes in the bench
+     - closed: reset_each passes in run 12
    * - S5
      - A configuration read that waits for response room blocks the
        far-end acks behind it in the event FIFO.
@@ -200,7 +206,7 @@ until it has run, and the status column says which run showed it.
        and a further read is consumed and discarded (READ_DROP_COUNT), so
        the event FIFO always advances.
      - config
-     - passes in the bench
+     - closed: config passes in run 12
 
 The workload, random and banks runs cover no single finding. They check
 throughput, ordering and bank conflicts across the whole block.

@@ -11,3 +11,4 @@ PCIe tunnel scheduler
    implementation
    integration
    design_review
+   release

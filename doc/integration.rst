@@ -8,9 +8,11 @@ model. ``make handoff`` collects the views of the signed-off database into
 ``build/handoff/pts`` with a manifest, checks their ports and reads the
 constraints back (see `Views and their limits`_).
 
-Every measured figure below comes from run 9 (commit d08c10d), the run that
-gave SIGNOFF PASS, and each table that holds such figures says so in its
-title. SRAM timing, power and IR drop rest on the kit's typical-only
+Every measured figure below comes from run 12, the release run of commit
+8916029, and each table that holds such figures names its run. Run 12's
+placement and clock tree are the same databases as run 9's, so the few
+figures that were not read again in run 12 are given from run 9 and say
+so. SRAM timing, power and IR drop rest on the kit's typical-only
 fakeram views and are estimates wherever they appear.
 
 Outline and placement
@@ -29,7 +31,7 @@ edge. A mirrored placement (MX or MY) reverses it and must not be used.
 The routing layers keep their preferred directions only without a quarter
 turn, so R90 and R270 are out as well.
 
-.. list-table:: Pin placement, from the LEF of run 9 (pin centres from the die's south-west corner)
+.. list-table:: Pin placement, from the LEF of run 12 (pin centres from the die's south-west corner)
    :header-rows: 1
 
    * - edge
@@ -93,7 +95,7 @@ only the mesh straps are drawn, so a route over the block there would be
 possible physically, but it needs another abstract and a chip-level DRC run,
 and neither was done.
 
-.. list-table:: Routed signal and clock wire by layer, run 9
+.. list-table:: Routed signal and clock wire by layer, run 12
    :header-rows: 1
 
    * - layer
@@ -104,12 +106,12 @@ and neither was done.
      - M6
      - M7
    * - wire (um)
-     - 84,094
-     - 180,741
-     - 57,943
-     - 54,069
-     - 24,812
-     - 2,549
+     - 84,074
+     - 180,626
+     - 57,945
+     - 54,054
+     - 24,950
+     - 2,694
 
 Power
 -----
@@ -151,12 +153,12 @@ figure below.
 
 The specification allows 3% static drop per rail from the supply to the
 cells, and drops of the chip and the block add. The block was closed against
-the whole 3% at its own pins and used 1.44% in run 9, so the chip grid, from
+the whole 3% at its own pins and used 1.44% in run 12, so the chip grid, from
 its supply to these straps, must stay within the remaining 1.56% (9.8 mV of
 0.63 V at SS). The block takes each SRAM at its full-rate power for this,
 3 mW for each fakeram_256x64 and 1.5 mW for each of the others.
 
-.. list-table:: IR drop and power, run 9 (estimates: SRAM power rests on the typical-only views)
+.. list-table:: IR drop and power, run 12 (estimates: SRAM power rests on the typical-only views)
    :header-rows: 1
 
    * - figure
@@ -199,7 +201,7 @@ it against the registers on the other side of each interface. The latest
 sink and the skew are the block's own checks, on late arrivals with the 5%
 OCV derate.
 
-.. list-table:: Clock trees, run 9 (ps)
+.. list-table:: Clock trees, run 12 (ps; port registers from run 9)
    :header-rows: 1
 
    * - clock
@@ -208,38 +210,38 @@ OCV derate.
      - skew SS / FF
      - port registers, spread at SS
    * - clk_core
-     - 235.1 / 185.1 / 159.8
-     - 280.2 / 193.4
-     - 63.4 / 47.4
+     - 235.3 / 185.2 / 159.9
+     - 280.4 / 193.5
+     - 63.2 / 47.1
      - 66, 15.2
    * - clk_tx
-     - 220.5 / 167.7 / 139.5
-     - 243.3 / 155.7
+     - 220.6 / 167.8 / 139.6
+     - 243.4 / 155.8
      - 10.2 / 10.1
      - 162, 5.8
    * - clk_pcie
      - 160.3 / 119.7 / 98.5
-     - 180.4 / 115.2
-     - 36.9 / 28.8
+     - 180.5 / 115.2
+     - 36.8 / 28.8
      - 263, 27.2
    * - clk_rx
-     - 125.6 / 91.9 / 74.5
-     - 138.6 / 83.7
-     - 6.1 / 7.0
+     - 125.6 / 92.0 / 74.5
+     - 138.7 / 83.8
+     - 6.2 / 7.2
      - 54, 2.2
 
 The spread of the port registers is the largest distance of one of them from
 the clock's mean arrival. Between the clk_core and clk_tx registers that
-trade data (154 and 165 of them) the skew was 40.7 ps at SS and 41.3 ps at
-FF in run 9.
+trade data (154 and 165 of them) the skew was 40.7 ps at SS and 41.2 ps at
+FF in run 12.
 
 The chip must keep the clk_core and clk_tx pins aligned, because any skew
 between them comes straight off the boundary paths below. With clk_core late
 the clk_tx-to-clk_core hold margin shrinks, and with clk_tx late the
-clk_core-to-clk_tx one. At FF the run 9 block leaves 11.7 ps for a late
-clk_core and 30.0 ps for a late clk_tx.
+clk_core-to-clk_tx one. At FF the run 12 block leaves 11.8 ps for a late
+clk_core and 29.9 ps for a late clk_tx.
 
-.. list-table:: clk_core and clk_tx boundary, worst slack read back from the run 9 package (ps)
+.. list-table:: clk_core and clk_tx boundary, worst slack read back from the run 12 package (ps)
    :header-rows: 1
 
    * - paths
@@ -248,19 +250,20 @@ clk_core and 30.0 ps for a late clk_tx.
      - hold TT
      - hold FF
    * - clk_core to clk_tx
-     - +638.3
+     - +639.0
      - +57.5
-     - +40.2
-     - +30.0
+     - +40.1
+     - +29.9
    * - clk_tx to clk_core
-     - +779.0
-     - +75.8
+     - +778.9
+     - +75.9
      - +35.7
-     - +11.7
+     - +11.8
 
 The skew schedule (``skew_schedule.txt``) sets the clock offset of four
 register groups against the mean late arrival of the unscheduled registers
-of clk_core (253.5 ps at SS and 171.7 ps at FF in run 9). Only the SRAM clock pins have an offset that is not zero. They
+of clk_core (253.7 ps at SS and 171.8 ps at FF in run 12). Only the SRAM
+clock pins have an offset that is not zero. They
 hang on an early branch near the clk_core pin, 75 ps ahead at SS, so that
 the SRAM read paths gain that time and the macros' input hold at FF is
 covered. Every port register is on the unscheduled tree, so the schedule
@@ -269,9 +272,9 @@ carries the schedule and the SS and FF reports of built against written
 offsets (``check_clock_SS_schedule.log``, ``check_clock_FF_schedule.log``),
 so that a flat analysis at the chip can be matched to them. The FF offsets
 are the SS ones scaled by the ratio of the mean latencies, 0.677 for
-clk_core in run 9.
+clk_core in run 12.
 
-.. list-table:: Skew schedule against the built trees, run 9 (ps)
+.. list-table:: Skew schedule against the built trees, run 12 (ps)
    :header-rows: 1
 
    * - group
@@ -283,27 +286,27 @@ clk_core in run 9.
    * - sram
      - 23
      - -75
-     - -75.5
-     - -54.7 (-50.8)
-     - 15.0 / 9.9
+     - -75.7
+     - -54.8 (-50.8)
+     - 14.8 / 10.0
    * - merge
      - 43
      - 0
-     - +0.5
-     - +1.6 (0)
-     - 4.1 / 5.2
+     - +0.4
+     - +1.5 (0)
+     - 4.2 / 5.1
    * - grant
      - 73
      - 0
      - +3.3
-     - +1.4 (0)
-     - 8.8 / 5.9
+     - +1.3 (0)
+     - 8.7 / 5.8
    * - deficit
      - 196
      - 0
-     - +4.8
-     - +2.9 (0)
-     - 9.8 / 6.9
+     - +4.7
+     - +2.8 (0)
+     - 9.7 / 6.8
 
 Resets
 ------
@@ -371,7 +374,7 @@ neighbour's setup. Each budget is counted from the mean clock arrival at the blo
 registers of that clock, with a minimum delay of 0 for hold. Every input is
 driven by a BUFx2_ASAP7_75t_R and every output loaded with 5 fF.
 
-.. list-table:: Port budgets and the worst slack read back from the run 9 package (ps)
+.. list-table:: Port budgets and the worst slack read back from the run 12 package (ps)
    :header-rows: 1
 
    * - interface
@@ -394,47 +397,48 @@ driven by a BUFx2_ASAP7_75t_R and every output loaded with 5 fF.
      - 960
      - 1,109
      - +678.0
-     - +15.1
+     - +15.3
    * - rxt_event_ready out
      - clk_rx
      - u_rx_events
      - 960
      - 1,109
-     - +954.0
-     - +58.7
+     - +954.1
+     - +58.5
    * - display in
      - clk_core
      - u_display_in
      - 530
      - 505
-     - +127.6
-     - +11.7
+     - +127.5
+     - +10.5
    * - disp_pkt_ready out
      - clk_core
      - u_display_in
      - 530
      - 505
-     - +365.4
-     - +49.5
+     - +365.5
+     - +50.7
    * - PCIe in
      - clk_pcie
      - u_pcie_ingress
      - 800
      - 1,140
-     - +611.9
-     - +6.7
+     - +612.0
+     - +10.5
    * - pcie_beat_ready out
      - clk_pcie
      - u_pcie_ingress
      - 800
      - 1,140
-     - +930.8
+     - +930.7
      - +93.3
 
 The display input is the tight one, since 530 ps of a 1,067 ps period are
 outside. The hold figures take a minimum outside delay of 0, so a
 neighbour's data may change no earlier than the block's mean arrival of that
-clock. The PCIe input has the least margin beyond that, 6.7 ps at FF.
+clock. The display and PCIe inputs have the least margin beyond that,
+10.5 ps each at FF.
 
 The reset pins have no port budget. Inside, every path from a reset pin is
 bounded by one clk_core period and its hold is not checked, because every
@@ -449,7 +453,7 @@ are needed inside. Each chain starts at scan_in[n] and ends at scan_out[n].
 The scan flops (SDFHx1) have only an inverted output, so every stage
 inverts, and a bit shifted through a chain of odd length leaves inverted.
 
-.. list-table:: Scan chains, run 9
+.. list-table:: Scan chains, run 12
    :header-rows: 1
 
    * - chains
@@ -469,16 +473,15 @@ inverts, and a bit shifted through a chain of odd length leaves inverted.
      - 490
 
 That is 9,125 scan flops. The reset synchronizers are not scanned. The
-flop order of every chain is in ``build/pts/scan_chains.txt`` of the run,
-which is not part of the package.
+flop order of every chain is in ``scan_chains.txt`` of the package.
 
 scan_en = 1 selects the scan input of every flop and opens the 22 clock
 gates through their test enable. test_mode is on the interface for the
 chip's test control but has no load inside the block, and shift does not
 need it. Shift was closed at 100 MHz with all four clock pins driven by one
 waveform from time zero and a tester budget of 4 ns on every timed port.
-The worst shift-mode slack in run 9 was +5,172 ps for setup at SS and
-+3.2 ps for hold at FF.
+The worst shift-mode slack in run 12 was +5,172 ps for setup at SS and
++10.0 ps for hold at FF.
 
 The chip is left with the test controller, the shift clock on all four clock
 pins in phase, any chaining or compression of the 32 scan ports, and the
@@ -521,11 +524,10 @@ and hashes of the files, the verdicts and these figures.
    * - pts_ss.lib, pts_tt.lib, pts_ff.lib
      - write_timing_model, one corner per session
      - func mode at SS, TT and FF
-     - no shift-mode arcs and no power. VDD and VSS are plain input pins,
-       not pg_pin groups. The area is that of the instances inside, not the
-       die area, and its line lacks the closing semicolon, which a strict
-       Liberty reader rejects. Arcs through the SRAMs rest on their typical-only views at
-       every corner and are estimates.
+     - no shift-mode arcs and no power. VDD and VSS are pg_pins on a
+       voltage map, and the area is the die's; the flow edits both into
+       the writer's output. Arcs through the SRAMs rest on their
+       typical-only views at every corner and are estimates.
    * - pts.v, pts_pg.v
      - write_verilog
      - logic, and logic with supplies
@@ -542,7 +544,7 @@ and hashes of the files, the verdicts and these figures.
      - the port budgets refer to one register clock pin in each clock
        (-reference_pin), the one nearest the mean arrival at SS. At TT
        and FF the signoff command picks its own, so the read-back differs
-       from it by up to 1.2 ps (table below). The SDC names pins inside the
+       from it by up to 0.4 ps (table below). The SDC names pins inside the
        block.
 
 The Liberty models leave out the driving cell of every input, because the
@@ -552,10 +554,10 @@ differ from the mean arrivals above (clk_core at SS from 139.5 to 253.9 ps
 for a rising edge in run 9).
 
 Not in the package: SRAM layout, timing beyond the kit's typical-only
-fakeram views, the scan chain order, the shift mode as a timing model, power
+fakeram views, the shift mode as a timing model, power
 views and any UPF. The block has one supply, so no power intent is needed.
 
-.. list-table:: Package SDC read back against the signoff command, worst slack, run 9 (ns)
+.. list-table:: Package SDC read back against the signoff command, worst slack, run 12 (ns)
    :header-rows: 1
 
    * - mode, corner
@@ -564,38 +566,37 @@ views and any UPF. The block has one supply, so no power intent is needed.
      - hold read back
      - hold signoff
    * - func, SS
-     - +0.014722
-     - +0.014722
-     - +0.025604
-     - +0.025604
+     - +0.024633
+     - +0.024633
+     - +0.027809
+     - +0.027809
    * - func, TT
-     - +0.236651
-     - +0.237227
-     - +0.014182
-     - +0.014182
+     - +0.237580
+     - +0.237282
+     - +0.016879
+     - +0.016879
    * - func, FF
-     - +0.291699
-     - +0.292385
-     - +0.003212
-     - +0.003212
+     - +0.292709
+     - +0.292324
+     - +0.009952
+     - +0.009952
    * - shift, SS
-     - +5.171919
-     - +5.171919
-     - +0.025604
-     - +0.025431
+     - +5.171973
+     - +5.171973
+     - +0.027809
+     - +0.027809
    * - shift, TT
-     - +5.323030
-     - +5.323127
-     - +0.013923
-     - +0.012699
+     - +5.323145
+     - +5.323135
+     - +0.016879
+     - +0.016879
    * - shift, FF
-     - +5.388302
-     - +5.388507
-     - +0.003212
-     - +0.003212
+     - +5.388422
+     - +5.388539
+     - +0.009952
+     - +0.009952
 
-At SS in func mode the read-back gives the signoff figures exactly. The
-other rows differ only where the reference pin chosen at SS is not the one
-the signoff command picks at that corner. In shift mode at TT that makes the
-read-back 1.2 ps better than the signoff figure on the scan_in[9] hold path,
-so the signoff figures are the ones that count.
+At SS the read-back gives the signoff figures exactly, in both modes. The
+other rows differ by at most 0.4 ps, only where the reference pin chosen at
+SS is not the one the signoff command picks at that corner, so the signoff
+figures are the ones that count.

@@ -118,3 +118,36 @@ empty until the flow reaches clock tree and routing.
      - none; deck clean
      - 7,027
      - r08_clean_signoff.rst
+   * - 10
+     - 4f29260
+     - 5
+     - clock tree, global and detailed route of run 9 repeated from its databases
+     - equal to run 9
+     - 0
+     - equal to run 9
+     - 0
+     - none; databases and DEF equal to run 9's
+     - 7,027
+     - r10_repeat.rst
+   * - 11
+     - b044aa2
+     - 5
+     - ECO stage with cell insertion on run 9's database
+     - +24.6 extracted, from +14.7
+     - 0
+     - +10.0 at FF, from +3.2
+     - 0
+     - none after the ECO's routing
+     - 7,027 + 14
+     - r11_eco.rst
+   * - 12
+     - 8916029
+     - 5
+     - release 1.0: make signoff on a clean checkout, --release, make handoff, SIGNOFF PASS
+     - +24.6 extracted
+     - 0
+     - +10.0 at FF, both modes
+     - 0
+     - none; deck clean
+     - 7,041.8
+     - r12_release.rst
