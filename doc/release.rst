@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of ``pts`` is commit 8916029, built and signed off in run 12.
 A clean checkout of that commit, with an empty build folder, ran these
-these commands in turn:
+commands in turn:
 
 .. code-block:: text
 
@@ -17,8 +17,8 @@ the release bars. All ten of the project's own checks passed, and
 ``make handoff`` passed its checks on the package. The record of the main
 figures (``runs/signoff.csv``) was then written by
 ``signoff run signoff/pts.toml --record`` in a run of its own, since the
-command does not record in a release run. The run record is
-runs/r12_release.rst.
+command does not record in a release run. The run 12 record gives
+the details.
 
 What is signed off
 ------------------
@@ -101,13 +101,13 @@ corner, on the package netlist and SPEF with the kit's Liberty:
 Known limits
 ------------
 
-These hold for the released views, and doc/integration.rst says how the
+These hold for the released views, and :doc:`integration` says how the
 chip must allow for them.
 
 * SRAM timing, power and IR drop rest on the kit's typical-only fakeram
   views, derated by 10% in the SDC. Every SRAM figure is an estimate. The
-  closest SRAM path in run 12 is +24.6 ps setup at SS and +11.1 ps
-  hold at FF.
+  closest SRAM paths in run 12 have +24.6 ps of setup slack at SS and
+  +11.1 ps of hold slack at FF.
 * The fakeram GDS cells are empty, so the chip must merge real SRAM layout
   before its own DRC and LVS.
 * The LEF blocks M1 to M9 over the whole outline, and the chip routes
@@ -115,7 +115,7 @@ chip must allow for them.
 * The Liberty views are written in func mode from one extraction with the
   kit's only RC model, and carry no power data. Their clock-tree arcs come
   from the timer's model and do not equal the measured latencies, which
-  doc/integration.rst gives.
+  :doc:`integration` gives.
 * The hand-off SDC fixes each clock's reference pin at the register nearest
   the mean arrival at SS, so it constrains the block alone. Read back, it
   differs from the signoff command by at most 0.4 ps.
@@ -143,6 +143,6 @@ open item. These weaknesses remain:
   times.
 * The scan shift simulation has no delays beyond 10 ps at each flop, so it
   shows chain order and connection only.
-* Results repeat only at a fixed thread count. The fill and ECO stages were
-  compared between two runs (identical databases in runs 11 and 12, and in runs 9 and 12 through fill), and no other thread count was
-  tried.
+* Builds were shown to repeat at 8 threads only: runs 9 and 12 gave the
+  same databases through fill, and runs 11 and 12 the same ECO database.
+  No other thread count was tried.

@@ -73,11 +73,13 @@ Closed in this release:
   runs on one thread, and run 12 rebuilt run 9's databases exactly through
   detailed routing; run 10 repeated the clock tree, global route and
   detailed route of run 9 with identical databases and DEF
-  (runs/r10_repeat.rst).
+  (run 10 record).
 - The ECO stage inserts and resizes cells on the routed database from
   extracted parasitics and routes only what changed. Run 7's failures came
   from extracting in the routing session, which drops the router's patches
-  (runs/r11_eco.rst). In run 12 it added 195 cells, resized 5 and routed 396 nets again, and took setup at SS from +14.7 to +24.6 ps and hold at FF from +3.2 to +10.0 ps.
+  (run 11 record). In run 12 it added 195 cells, resized 5 and routed
+  396 nets again, and took setup at SS from +14.7 to +24.6 ps and hold at
+  FF from +3.2 to +10.0 ps.
 - All 30 drawn mutants are caught. The event FIFO's read-side clear
   (mutant 7) shows when clk_core stops while a reset is low, and the
   CALENDAR_LO clock gate on an inverted clock (mutant 19) shows in the
@@ -103,13 +105,13 @@ Open, with their causes (details in the release note):
   command's shift mode.
 - The testbench does not apply resets that overlap and release at
   different times.
-- A detailed route at another thread count gives other wires; results
-  repeat only at a fixed `THREADS`.
+- Builds were shown to repeat at `THREADS=8` only. No other thread count
+  was tried, and a router run at another count is not expected to give the
+  same wires.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst).
-`runs/signoff.csv` holds the main figures of run 12 and is written by
-`signoff run signoff/pts.toml --record`, against which the next whole run
-is compared.
+`runs/signoff.csv` holds the main figures of run 12, written by a
+`--record` run, and the next whole run is compared against it.
 
 ## RTL freeze
 
