@@ -519,7 +519,7 @@ and hashes of the files, the verdicts and these figures.
    * - pts.lef
      - write_abstract_lef -bloat_occupied_layers
      - pins and blockages
-     - M1 to M9 blocked over the whole outline. Clock pins are USE SIGNAL.
+     - M1 to M9 blocked over the whole outline. The four clock pins are USE CLOCK.
        No antenna data, since the kit has no antenna rules.
    * - pts_ss.lib, pts_tt.lib, pts_ff.lib
      - write_timing_model, one corner per session

@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import struct
 import subprocess
 import sys
 
@@ -32,6 +33,42 @@ def write_technology(template, path, lefs):
     text = re.sub(r"<base-path>.*?</base-path>", f"<base-path>{folder}</base-path>", text)
     with open(path, "w") as file:
         file.write(text)
+
+
+# GDS record types
+BGNLIB = 0x01
+ENDLIB = 0x04
+BGNSTR = 0x05
+
+
+def clear_timestamps(path):
+    # def2stream writes with KLayout's default save options, which put the
+    # time of writing into the library header and every cell header. We zero
+    # those twelve date fields in place, which is what KLayout writes with
+    # gds2_write_timestamps off, so the same DEF always gives the same GDS.
+    if not os.path.isfile(path):
+        return f"{path} does not exist"
+    with open(path, "rb") as file:
+        data = bytearray(file.read())
+    position = 0
+    headers = 0
+    record = None
+    while record != ENDLIB:
+        if position + 4 > len(data):
+            return f"{path} ends at byte {len(data)} without ENDLIB"
+        length, record = struct.unpack_from(">HB", data, position)
+        if length < 4 or position + length > len(data):
+            return f"{path} has a record of {length} bytes at byte {position}"
+        if record in (BGNLIB, BGNSTR):
+            if length != 28:
+                return f"{path} has a header of {length} bytes at byte {position}, not 28"
+            data[position + 4:position + 28] = bytes(24)
+            headers += 1
+        position += length
+    with open(path, "wb") as file:
+        file.write(data)
+    print(f"gds: cleared the dates of {headers} library and cell headers in {path}")
+    return None
 
 
 def check_log(lines, empty_macros):
@@ -64,7 +101,14 @@ def main():
     parser.add_argument("--gds")
     parser.add_argument("--technology", help="run-time .lyt to write")
     parser.add_argument("--check-log", help="only check a KLayout log that was written before")
+    parser.add_argument("--clear-timestamps", help="only clear the header dates of a GDS that was written before")
     arguments = parser.parse_args()
+
+    if arguments.clear_timestamps:
+        problem = clear_timestamps(arguments.clear_timestamps)
+        if problem:
+            sys.exit(f"gds: FAIL, {problem}")
+        return
 
     empty_macros = os.environ["MACRO_NAMES"].split()
 
@@ -119,6 +163,10 @@ def main():
         failures.append(f"{problems} warnings or errors from KLayout")
     if not os.path.isfile(arguments.gds) or os.path.getsize(arguments.gds) == 0:
         failures.append(f"{arguments.gds} is missing or empty")
+    if not failures:
+        problem = clear_timestamps(arguments.gds)
+        if problem:
+            failures.append(problem)
     if failures:
         if os.path.exists(arguments.gds):
             os.remove(arguments.gds)

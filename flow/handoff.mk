@@ -139,7 +139,7 @@ handoff-selftest:
 	! $(check_ports) --rtl tests/cases/handoff_ports.sv --pin-order tests/cases/handoff_pin_order.txt \
 	  --lef tests/cases/handoff_ports.lef > $(HANDOFF_CASES)/ports_lef.log
 	cat $(HANDOFF_CASES)/ports_lef.log
-	grep -q '^FAIL  lef .*1 missing (pcie_beat_ready).*phy_tx_valid is input, the RTL has output' $(HANDOFF_CASES)/ports_lef.log
+	grep -q '^FAIL  lef .*1 missing (pcie_beat_ready).*phy_tx_valid is input, the RTL has output.*clk_core is USE SIGNAL, expected CLOCK' $(HANDOFF_CASES)/ports_lef.log
 	! $(check_ports) --pin-order tests/cases/handoff_pin_order_unreadable.txt \
 	  --netlist $(HANDOFF_CASES)/absent.v > $(HANDOFF_CASES)/ports_files.log
 	cat $(HANDOFF_CASES)/ports_files.log

@@ -43,9 +43,13 @@ $(VIEWS_DIR)/pts.v $(VIEWS_DIR)/pts_pg.v &: $(FINAL_ODB) flow/views.tcl
 	$(call run,views_netlist,$(call view_session,netlist,$(VIEWS_DIR)/pts.v $(VIEWS_DIR)/pts_pg.v))
 
 # Parasitics and timing
+# The SPEF's *DATE is the commit date of HEAD in place of the time of writing,
+# and the text "no commit" outside a git checkout.
+VIEWS_DATE ?= $(or $(shell LC_ALL=C git log -1 --format=%cd --date=format:'%H:%M:%S %A %B %d, %Y' 2>/dev/null),no commit)
+
 $(VIEWS_DIR)/pts.spef: $(FINAL_ODB) flow/views.tcl
 	@mkdir -p $(@D) $(LOG_DIR)
-	$(call run,views_spef,$(call view_session,spef,$@))
+	$(call run,views_spef,$(call view_session,spef,$@,VIEW_DATE='$(VIEWS_DATE)'))
 
 $(VIEWS_DIR)/pts_%.sdc: sdc/pts_%.sdc $(FINAL_ODB) $(view_spef) flow/views.tcl flow/common.tcl
 	@mkdir -p $(@D) $(LOG_DIR)
@@ -55,8 +59,12 @@ $(VIEWS_DIR)/pts_%.lib: sdc/pts_func.sdc $(FINAL_ODB) $(view_spef) flow/views.tc
 	@mkdir -p $(@D) $(LOG_DIR)
 	$(call run,views_lib_$*,$(call view_session,lib,$@,VIEW_CORNER=$*))
 
-# The stream check must reject a KLayout log in which the LEFs were not found
+# The stream check must reject a KLayout log in which the LEFs were not found,
+# and the date clearing a GDS that is cut off inside its library header
 gds-selftest:
 	@mkdir -p $(LOG_DIR)
 	! python3 flow/gds.py --check-log tests/cases/gds_lost_vias.log > $(LOG_DIR)/gds_selftest.log 2>&1
 	grep 'did not find every LEF' $(LOG_DIR)/gds_selftest.log
+	printf '\000\006\000\002\002\130\000\034\001\002' > $(LOG_DIR)/gds_selftest_cut.gds
+	! python3 flow/gds.py --clear-timestamps $(LOG_DIR)/gds_selftest_cut.gds > $(LOG_DIR)/gds_selftest_dates.log 2>&1
+	grep 'has a record of 28 bytes at byte 6' $(LOG_DIR)/gds_selftest_dates.log

@@ -24,6 +24,18 @@ switch $::env(VIEW) {
 
   lef {
     read_db $::env(FINAL_ODB)
+
+    # Clock ports
+    # The netlist leaves every port a signal, so the LEF would say USE SIGNAL
+    # on the clocks. They are marked here, in this session only, and the
+    # database on disk keeps its types.
+    foreach clock {clk_core clk_tx clk_pcie clk_rx} {
+      set port [[ord::get_db_block] findBTerm $clock]
+      if {$port eq "NULL"} {
+        utl::error FLW 107 "$::env(FINAL_ODB) has no port $clock"
+      }
+      $port setSigType CLOCK
+    }
     write_abstract_lef -bloat_occupied_layers [lindex $outputs 0]
   }
 
@@ -77,7 +89,35 @@ switch $::env(VIEW) {
     # The kit has one set of RC rules, so this SPEF serves every corner
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef [lindex $outputs 0]
+    set output [lindex $outputs 0]
+    write_spef $output.written
+
+    # Header date
+    # write_spef puts the time of writing in *DATE and has no option to leave
+    # it out. We replace the line with VIEW_DATE, so the same database always
+    # gives the same SPEF.
+    set written [open $output.written r]
+    set file [open $output w]
+    fconfigure $written -translation binary
+    fconfigure $file -translation binary
+    set dated 0
+    while {!$dated && [gets $written line] >= 0} {
+      if {[string match {\*DATE *} $line]} {
+        set line "*DATE \"$::env(VIEW_DATE)\""
+        set dated 1
+      }
+      puts $file $line
+      if {[string match {\*NAME_MAP*} $line]} {
+        break
+      }
+    }
+    fcopy $written $file
+    close $written
+    close $file
+    file delete $output.written
+    if {!$dated} {
+      utl::error FLW 108 "write_spef gave $output no *DATE line ahead of the name map"
+    }
   }
 
   sdc {
@@ -86,7 +126,37 @@ switch $::env(VIEW) {
     read_parasitics
     set ::clock_tree_built 1
     read_constraints sdc/pts_$::env(VIEW_MODE).sdc
-    write_sdc -no_timestamp [lindex $outputs 0]
+    set output [lindex $outputs 0]
+    write_sdc -no_timestamp $output
+
+    # Derates on objects
+    # write_sdc lists per-cell derates in the order of a table keyed by the
+    # cells' addresses in memory, so the three SRAM derates come out in a
+    # different order from one session to the next. We sort each run of such
+    # lines by its object, keeping early ahead of late as written.
+    set file [open $output r]
+    set lines [split [read $file] \n]
+    close $file
+    lappend lines {}
+    set ordered {}
+    set group {}
+    set sorted 0
+    foreach line $lines {
+      if {[regexp {^set_timing_derate .*(\[get_\w+ .*\])$} $line -> object]} {
+        lappend group [list $object $line]
+        continue
+      }
+      foreach entry [lsort -index 0 $group] {
+        lappend ordered [lindex $entry 1]
+      }
+      incr sorted [llength $group]
+      set group {}
+      lappend ordered $line
+    }
+    set file [open $output w]
+    puts -nonewline $file [join [lrange $ordered 0 end-1] \n]
+    close $file
+    utl::info FLW 109 "sorted $sorted derate lines on objects in $output"
   }
 
   lib {

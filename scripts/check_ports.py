@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Ports of the hand-off views against the RTL top and the south pin order
 import argparse
+import json
 import pathlib
 import re
 import sys
@@ -68,8 +69,15 @@ def read_pin_order(path):
     return pins
 
 
+def read_clocks(path):
+    try:
+        return {clock['port'] for clock in json.loads(read(path))['clocks']}
+    except (ValueError, KeyError, TypeError) as problem:
+        raise Unreadable(f'no clock ports: {problem}')
+
+
 def read_lef(path):
-    ports, supplies, south = {}, {}, []
+    ports, uses, supplies, south = {}, {}, {}, []
     pin = None
     in_macro = False
     for number, line in enumerate(read(path).splitlines(), 1):
@@ -91,6 +99,7 @@ def read_lef(path):
                 supplies[pin['name']] = pin['use']
             else:
                 ports[pin['name']] = pin['direction']
+                uses[pin['name']] = pin['use']
                 if any(box[1] == 0 for box in pin['boxes']):
                     south.append((min(box[0] for box in pin['boxes']), pin['name']))
             pin = None
@@ -106,7 +115,7 @@ def read_lef(path):
         raise Unreadable(f'pin {pin["name"]} has no END')
     if not ports:
         raise Unreadable(f'no MACRO {TOP} with pins')
-    return ports, supplies, [name for _, name in sorted(south)]
+    return ports, uses, supplies, [name for _, name in sorted(south)]
 
 
 # Liberty groups as nested (kind, argument, attributes, children)
@@ -212,6 +221,7 @@ def compare(view, reference):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--rtl', default='rtl/pts.sv')
+    parser.add_argument('--design', default='design.json', help='gives the clock ports')
     parser.add_argument('--pin-order', default='floorplan/pin_order.txt')
     parser.add_argument('--lef', action='append', default=[])
     parser.add_argument('--liberty', action='append', default=[])
@@ -250,13 +260,28 @@ def main():
     except Unreadable as problem:
         report(False, 'pin_order', arguments.pin_order, str(problem))
 
+    clocks = None
+    if arguments.lef:
+        try:
+            clocks = read_clocks(arguments.design)
+        except Unreadable as problem:
+            report(False, 'design', arguments.design, str(problem))
+
     for path in arguments.lef:
         try:
-            ports, supplies, south = read_lef(path)
+            ports, uses, supplies, south = read_lef(path)
         except Unreadable as problem:
             report(False, 'lef', path, str(problem))
             continue
         problems = compare(ports, reference)
+        if clocks is None:
+            problems.append('port uses not checked without the clock ports')
+        else:
+            wrong = sorted(name for name in ports if uses[name] != ('clock' if name in clocks else 'signal'))
+            for name in wrong[:4]:
+                problems.append(f'{name} is USE {uses[name].upper()}, expected {"CLOCK" if name in clocks else "SIGNAL"}')
+            if len(wrong) > 4:
+                problems.append(f'{len(wrong) - 4} more uses differ')
         if supplies != SUPPLIES:
             problems.append(f'supply pins {supplies}, expected {SUPPLIES}')
         if order is None:
@@ -268,6 +293,7 @@ def main():
             problems.append(f'south pin {place} from the west is {found}, the pin order has {expected}')
         report(not problems, 'lef', path,
                '; '.join(problems) or f'{len(ports)} ports with the directions of {arguments.rtl}, '
+               f'clocks {", ".join(sorted(name for name in ports if name in clocks))} USE CLOCK, '
                f'{len(south)} south pins west to east in pin order, supplies {", ".join(sorted(supplies))}')
 
     for path in arguments.liberty:

@@ -1,5 +1,6 @@
 # Bad input for scripts/check_ports.py, against handoff_ports.sv:
-# phy_tx_valid is flipped to INPUT and pcie_beat_ready is missing
+# phy_tx_valid is flipped to INPUT, pcie_beat_ready is missing and the clock
+# clk_core is USE SIGNAL
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
