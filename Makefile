@@ -140,6 +140,9 @@ FORCE:
 include flow/views.mk
 include flow/handoff.mk
 
+# Functional ECOs on the signed-off database
+include eco/eco.mk
+
 # Protocol models, outside CI
 .PHONY: model
 model:
@@ -148,17 +151,19 @@ model:
 # Floorplan and scan targets on the placed database
 FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 FLOORPLAN_CASES := $(OUT_DIR)/floorplan_cases
+FLOORPLAN_CHECK_ODB ?= $(OUT_DIR)/6_place_detail.odb
+FLOORPLAN_INPUTS = CHECK_SYNTH=$(OUT_DIR)/1_synth.v CHECK_INSTANCES=$(OUT_DIR)/1_synth.instances.txt
 
 .PHONY: check-floorplan check-floorplan-selftest
-check-floorplan: $(OUT_DIR)/6_place_detail.odb
-	CHECK_ODB=$< $(FLOORPLAN_CHECK)
+check-floorplan: $(FLOORPLAN_CHECK_ODB)
+	CHECK_ODB=$< $(FLOORPLAN_INPUTS) $(FLOORPLAN_CHECK)
 
 # Each bad input in tests/cases must fail the check on the line it breaks
-check-floorplan-selftest: $(OUT_DIR)/6_place_detail.odb
+check-floorplan-selftest: $(FLOORPLAN_CHECK_ODB)
 	@mkdir -p $(FLOORPLAN_CASES)
-	! CHECK_ODB=$< CHECK_PIN_ORDER=tests/cases/pin_order_swapped.txt $(FLOORPLAN_CHECK) | tee $(FLOORPLAN_CASES)/pins.log
+	! CHECK_ODB=$< $(FLOORPLAN_INPUTS) CHECK_PIN_ORDER=tests/cases/pin_order_swapped.txt $(FLOORPLAN_CHECK) | tee $(FLOORPLAN_CASES)/pins.log
 	grep -q '^FAIL  pins' $(FLOORPLAN_CASES)/pins.log
-	! CHECK_ODB=$< CHECK_CONFIG=tests/cases/routing_to_m9.mk $(FLOORPLAN_CHECK) | tee $(FLOORPLAN_CASES)/layers.log
+	! CHECK_ODB=$< $(FLOORPLAN_INPUTS) CHECK_CONFIG=tests/cases/routing_to_m9.mk $(FLOORPLAN_CHECK) | tee $(FLOORPLAN_CASES)/layers.log
 	grep -q '^FAIL  layers' $(FLOORPLAN_CASES)/layers.log
 	CASE_IN=$< CASE_OUT=$(FLOORPLAN_CASES)/narrow_channel.odb openroad -no_init -no_splash -exit tests/cases/narrow_channel.tcl
 	! CHECK_ODB=$(FLOORPLAN_CASES)/narrow_channel.odb CHECK_SYNTH=$(OUT_DIR)/1_synth.v CHECK_INSTANCES=$(OUT_DIR)/1_synth.instances.txt \
@@ -176,15 +181,20 @@ check-floorplan-selftest: $(OUT_DIR)/6_place_detail.odb
 # Sign-off groups that CI runs; each run has its own folder, since a run
 # empties it
 SIGNOFF_OUT := build/signoff_ci
-.PHONY: signoff-function signoff-early
+.PHONY: signoff-function signoff-function-eco signoff-early
 signoff-function:
 	signoff run signoff/pts.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/function
+
+signoff-function-eco: eco-source
+	signoff run signoff/pts_$(ECO_NAME).toml --only lock,design,bench,mutants,coverage -j 4 \
+	  --out $(SIGNOFF_OUT)/function_$(ECO_NAME)
 
 signoff-early: $(OUT_DIR)/6_place_detail.odb
 	signoff run signoff/pts.toml --early $< --out $(SIGNOFF_OUT)/early
 
-# CI: the testbench with mutants and coverage beside the flow through detailed
-# placement, then the early constraint run and the floorplan checks
+# CI: the testbench with mutants and coverage, of 1.0 and of the ECO's
+# patched design, beside the flow through detailed placement, then the early
+# constraint run and the floorplan checks
 .PHONY: ci ci-flow
 ci-flow:
 	$(MAKE) place
@@ -196,11 +206,13 @@ ci-flow:
 ci:
 	@mkdir -p $(LOG_DIR)
 	$(MAKE) signoff-function > $(LOG_DIR)/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) signoff-function-eco > $(LOG_DIR)/ci_function_eco.log 2>&1 & function_eco=$$!; \
 	$(MAKE) ci-flow > $(LOG_DIR)/ci_flow.log 2>&1; flow=$$?; \
 	wait $$function; function_status=$$?; \
-	tail -n 25 $(LOG_DIR)/ci_function.log; tail -n 40 $(LOG_DIR)/ci_flow.log; \
-	echo "function: $$function_status, flow: $$flow"; \
-	test $$function_status -eq 0 -a $$flow -eq 0
+	wait $$function_eco; function_eco_status=$$?; \
+	tail -n 25 $(LOG_DIR)/ci_function.log; tail -n 25 $(LOG_DIR)/ci_function_eco.log; tail -n 40 $(LOG_DIR)/ci_flow.log; \
+	echo "function: $$function_status, function of $(ECO_NAME): $$function_eco_status, flow: $$flow"; \
+	test $$function_status -eq 0 -a $$function_eco_status -eq 0 -a $$flow -eq 0
 
 # Clock tree with the skew schedule, and global routing
 export SKEW_SCHEDULE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLOCK_GATE CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
@@ -297,28 +309,39 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-clocks check-clocks
 .PHONY: signoff signoff-command signoff-own four-state-netlist
 four-state-netlist:
 	$(MAKE) four-state FOUR_STATE_NETLIST=1
+# The 1.0 checks run beside the ECO's build, which needs only the 1.0
+# database; the ECO's checks follow.
 signoff:
 	$(MAKE) eco
 	$(MAKE) views
+	$(MAKE) -j 2 signoff-base eco-build
+	-$(MAKE) eco-signoff-command
+	-$(MAKE) eco-own
+	@echo "1.0:"; cat $(LOG_DIR)/signoff_status.txt $(LOG_DIR)/own_status.txt
+	@echo "1.1 ($(ECO_NAME)):"; cat $(ECO_LOG_DIR)/signoff_status.txt $(ECO_LOG_DIR)/own_status.txt
+	@! grep -q -v '^ok' $(LOG_DIR)/own_status.txt $(ECO_LOG_DIR)/own_status.txt
+	@grep -q 'SIGNOFF PASS' $(LOG_DIR)/signoff_status.txt
+	@grep -q 'SIGNOFF PASS' $(ECO_LOG_DIR)/signoff_status.txt
+
+.PHONY: signoff-base
+signoff-base:
 	-$(MAKE) signoff-command
 	-$(MAKE) signoff-own
-	@cat $(LOG_DIR)/signoff_status.txt $(LOG_DIR)/own_status.txt
-	@! grep -q -v '^ok' $(LOG_DIR)/own_status.txt
-	@grep -q 'SIGNOFF PASS' $(LOG_DIR)/signoff_status.txt
 
 # make signoff SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIG ?= signoff/pts.toml
 
 signoff-command:
 	@mkdir -p $(LOG_DIR)
-	signoff run signoff/pts.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -n 1 $(LOG_DIR)/signoff.log > $(LOG_DIR)/signoff_status.txt; exit $$status
 
 signoff-own:
 	@mkdir -p $(LOG_DIR); rm -f $(LOG_DIR)/own_status.txt
 	@for check in $(OWN_CHECKS); do \
-	  if $(MAKE) $$check CLOCK_CHECK_ODB=$(OUT_DIR)/11_eco.odb CLOCK_CHECK_SPEF=$(OUT_DIR)/views/pts.spef \
+	  if $(MAKE) $$check CLOCK_CHECK_ODB=$(FINAL_ODB) CLOCK_CHECK_SPEF=$(VIEWS_DIR)/pts.spef \
 	      > $(LOG_DIR)/own_$$check.log 2>&1; then \
 	    echo "ok    $$check" >> $(LOG_DIR)/own_status.txt; \
 	  else \

@@ -5,7 +5,9 @@ The block ``pts`` takes PCIe flits from the PCIe adapter, display packets
 from the display source and events from the receive transport, and sends
 128-bit words to the PHY. This document gives everything that is seen at
 the ports, and the control-packet register map. The specification gives the
-reasons behind the figures.
+reasons behind the figures. It describes release 1.1, which differs from
+release 1.0 only in that a configuration write clears a status counter (see
+Configuration registers below).
 
 Ports
 -----
@@ -352,33 +354,79 @@ one to READ_DROP_COUNT.
      - 7:0, flits in flight
    * - 0x0031
      - FLIT_DROP_COUNT
-     - RO
+     - RO in 1.0, write clears in 1.1
      - 0
      - 15:0, malformed flits and beats dropped
    * - 0x0032
      - EVENT_DROP_COUNT
-     - RO
+     - RO in 1.0, write clears in 1.1
      - 0
      - 15:0, malformed events dropped
    * - 0x0033
      - READ_DROP_COUNT
-     - RO
+     - RO in 1.0, write clears in 1.1
      - 0
      - 15:0, configuration reads discarded
    * - 0x0034
      - REPLAY_COUNT
-     - RO
+     - RO in 1.0, write clears in 1.1
      - 0
      - 15:0, go-back-N replays started
    * - 0x0035
      - STALE_ACK_COUNT
-     - RO
+     - RO in 1.0, write clears in 1.1
      - 0
      - 15:0, far-end acks ignored
 
 Counters saturate. A value written below a register's minimum acts as the
 minimum, and a read returns the value written. A write takes effect at the next decision that uses the
 register; a packet already chosen keeps the values it was chosen with.
+
+The five status counters (0x0031 to 0x0035) are 0 after rst_core_n, count
+up by one and stop at 0xFFFF. In release 1.0 they are read-only, and only
+rst_core_n clears them. From release 1.1 a configuration write of any value
+to one of them clears that counter, and the data is not used. ID and
+IN_FLIGHT stay read-only in 1.1, and writes to them are still ignored.
+Reset values, saturation and reads are the same in both releases.
+
+A clear takes effect at the clk_core edge at which every other register
+write is loaded. If we call edge 0 the edge at which the event decoder takes
+the configuration write from the event FIFO, that is edge 2. An event that
+the counter counts at edge 2 is counted after the clear, so the counter
+reads 1 after that edge (0 if there is none), and no event is lost to the
+clear itself. Events counted at edge 1 or before are cleared, and those from
+edge 3 on add to the new count. A read taken after the write sees the clear.
+
+.. list-table:: Edge at which each counter counts its event
+   :header-rows: 1
+
+   * - counter
+     - event
+     - counted at
+   * - FLIT_DROP_COUNT
+     - flit or lone beat dropped by the flit checker
+     - the edge of the drop, which has no fixed relation to the event FIFO
+   * - EVENT_DROP_COUNT
+     - malformed event taken from the event FIFO at edge k
+     - edge k
+   * - READ_DROP_COUNT
+     - configuration read taken at edge k and discarded
+     - edge k + 2
+   * - REPLAY_COUNT
+     - go-back-N replay started
+     - the edge at which the replay starts, with no fixed relation to the
+       event FIFO
+   * - STALE_ACK_COUNT
+     - far-end ack taken at edge k and ignored
+     - edge k + 3
+
+A clear therefore splits the discarded reads exactly at the write in the
+order of the event FIFO. Two other cases depart from that order. Both need
+events taken in consecutive core cycles, as when the FIFO drains after an
+owed ack has held it. A malformed event taken at edge 1, right behind the
+write, is counted before the clear and is not in the new count. A far-end
+ack taken at edge -1, right ahead of the write, is counted after the clear,
+so STALE_ACK_COUNT reads 1 if that ack was ignored.
 
 Link start and restart
 ----------------------

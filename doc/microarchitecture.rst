@@ -151,6 +151,10 @@ Receive events
    * - stat_event_drop[15:0], stat_flit_drop[15:0]
      - rx_events, pcie_ingress
      - saturating counters for the status registers
+   * - clear_event_drop, clear_flit_drop
+     - config_regs
+     - release 1.1 only: a write to EVENT_DROP_COUNT or FLIT_DROP_COUNT,
+       decoded from the configuration event register, clears the counter
 
 Only ev_owed_ready can hold the event FIFO.
 

@@ -755,6 +755,15 @@ Requests that meet
        chosen keeps the values it was chosen with.
    * - SEQ_NEXT write while the link is enabled
      - ignored
+   * - write to a status counter (0x0031 to 0x0035) and an event that the
+       counter counts at the edge where the write is loaded
+     - in release 1.0 the counters are read-only and the write is ignored.
+       From release 1.1 the write clears the counter at the edge where every
+       register write is loaded, and the event is counted after the clear,
+       so the counter reads 1. The edge at which each counter counts its
+       event is given in :doc:`interface`, section Configuration registers.
+   * - write to ID or IN_FLIGHT
+     - ignored in both releases
    * - configuration read while a response waits
      - the read is discarded and counted in READ_DROP_COUNT. The event FIFO
        keeps moving.

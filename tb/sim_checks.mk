@@ -7,7 +7,8 @@ SCAN_CHAINS ?= build/pts/scan_chains.txt
 SIM_KIT     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_TIMEOUT ?= 900
 
-SIM_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_DESIGN  ?= design.json
+SIM_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
 SIM_MODELS    := $(wildcard models/*.v)
 SIM_LIBRARIES := $(foreach file,$(wildcard $(SIM_KIT)/asap7sc7p5t_*.v) $(SIM_KIT)/empty.v,-l $(file))
 SIM_MAKE      := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
