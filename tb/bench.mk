@@ -6,10 +6,17 @@ TB_PERIOD   ?= 1.0666667
 TB_SEED     ?= 1
 TB_STDCELL  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-TB_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TB_SOURCES  := tb/pts_ref.sv tb/pts_tb.sv
+# The RTL, the bench files and the tests come from a design.json, 1.0's by
+# default. The patched copy of an ECO is run with, for example,
+# make -f tb/bench.mk tb-all TB_DESIGN=build/pts_counter_clear/src/design.json TB_DIR=build/pts_counter_clear/tb
+TB_DESIGN   ?= design.json
+
+tb_design   = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
+
+TB_RTL      := $(call tb_design,$(TB_DESIGN),design["files"])
+TB_SOURCES  := $(call tb_design,$(TB_DESIGN),design["bench"]["files"])
 TB_MODELS   := $(wildcard models/*.v)
-TB_TESTS    := workload random replay inflight owed config calendar banks reset_each reset_fifo reset_min
+TB_TESTS    ?= $(call tb_design,$(TB_DESIGN),dict.fromkeys(word[6:] for entry in design["bench"]["plusargs"] for word in entry.split() if word.startswith("+test=")))
 
 # The kit's sequential cell file is read as a library, so only the cells
 # that the RTL instantiates (the clock gate) are taken from it.
@@ -19,7 +26,7 @@ TB_VERILATOR = verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps 
 
 TB_BINARY   := $(TB_DIR)/obj/Vpts_tb
 
-.PHONY: tb-build tb-run tb-all tb-selftest tb-clean
+.PHONY: tb-build tb-run tb-all tb-selftest tb-selftest-eco tb-clean
 
 tb-build: $(TB_BINARY)
 
@@ -39,13 +46,15 @@ tb-all: $(TB_BINARY)
 	  $(TB_BINARY) +test=$$test +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_DIR)/$${test}_$(TB_SEED).log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  result=$$(grep -E "^BENCH (PASS|FAIL)" $(TB_DIR)/$${test}_$(TB_SEED).log | tail -1); \
-	  printf '%-12s %6.2f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \
+	  printf '%-14s %6.2f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \
 	  [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
 # Other bank counts need a parameter override, which the sign-off bench may
 # not make, so these builds take a copy of pts.sv with the default changed.
-# make -f tb/bench.mk tb-bank5 (or tb-bank3)
+# make -f tb/bench.mk tb-bank4 (or tb-bank3)
+TB_TOP_FILE := $(filter %/pts.sv,$(TB_RTL))
+
 tb-bank%: $(TB_DIR)/bank%/obj/Vpts_tb
 	@status=0; for test in inflight banks random; do \
 	  $< +test=$$test +seed=$(TB_SEED) +buffer_slots=$$(($* * 32)) +period_ns=$(TB_PERIOD) > $(TB_DIR)/bank$*/$${test}_$(TB_SEED).log 2>&1; \
@@ -56,10 +65,10 @@ tb-bank%: $(TB_DIR)/bank%/obj/Vpts_tb
 
 $(TB_DIR)/bank%/obj/Vpts_tb: $(TB_RTL) $(TB_SOURCES) $(TB_MODELS)
 	mkdir -p $(TB_DIR)/bank$*
-	sed 's/parameter int BANK_COUNT = 4/parameter int BANK_COUNT = $*/' rtl/pts.sv > $(TB_DIR)/bank$*/pts.sv
-	grep -q 'parameter int BANK_COUNT = $*' $(TB_DIR)/bank$*/pts.sv
+	sed 's/parameter int BANK_COUNT = [0-9]*/parameter int BANK_COUNT = $*/' $(TB_TOP_FILE) > $(TB_DIR)/bank$*/pts.sv
+	grep -q 'parameter int BANK_COUNT = $*$$' $(TB_DIR)/bank$*/pts.sv
 	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_DIR)/bank$*/obj \
-	  $(TB_MODELS) $(filter-out rtl/pts.sv,$(TB_RTL)) $(TB_DIR)/bank$*/pts.sv $(TB_SOURCES) \
+	  $(TB_MODELS) $(filter-out $(TB_TOP_FILE),$(TB_RTL)) $(TB_DIR)/bank$*/pts.sv $(TB_SOURCES) \
 	  > $(TB_DIR)/bank$*/build.log 2>&1 || (tail -40 $(TB_DIR)/bank$*/build.log; false)
 
 .PRECIOUS: $(TB_DIR)/bank%/obj/Vpts_tb
@@ -92,5 +101,46 @@ $(TB_DIR)/case_%/obj/Vpts_tb: tests/cases/%.patch $(TB_RTL) $(TB_SOURCES) $(TB_M
 
 .PRECIOUS: $(TB_DIR)/case_%/obj/Vpts_tb
 
+# The ECO's bench against bad designs: 1.0's RTL, and the patched copy with
+# a case of tests/cases on top, whose paths are those of the copy. The copy
+# is the one that make eco-source writes.
+# make eco-source && make -f tb/bench.mk tb-selftest-eco
+TB_ECO_DESIGN  ?= build/pts_counter_clear/src/design.json
+TB_ECO_DIR     ?= build/pts_counter_clear/tb
+TB_ECO_SRC     := $(patsubst %/,%,$(dir $(TB_ECO_DESIGN)))
+TB_ECO_RTL      = $(call tb_design,$(TB_ECO_DESIGN),design["files"])
+TB_ECO_SOURCES  = $(call tb_design,$(TB_ECO_DESIGN),design["bench"]["files"])
+TB_BASE_RTL    := $(call tb_design,design.json,design["files"])
+TB_ECO_CASES   := bench_clear_ignored bench_clear_drops_event
+
+tb_eco_copy = $(TB_ECO_DIR)/eco_case_$(1)/$(notdir $(call tb_case_file,$(1)))
+
+define tb_eco_case_run
+	$(TB_ECO_DIR)/eco_case_$(1)/obj/Vpts_tb +test=counter_clear +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_ECO_DIR)/eco_case_$(1)/counter_clear.log 2>&1
+	grep -q '^BENCH FAIL' $(TB_ECO_DIR)/eco_case_$(1)/counter_clear.log
+	grep -m 1 '^BENCH ERROR .*$(2)' $(TB_ECO_DIR)/eco_case_$(1)/counter_clear.log
+endef
+
+tb-selftest-eco: $(TB_ECO_DESIGN) $(TB_ECO_DIR)/eco_case_unpatched/obj/Vpts_tb \
+                 $(foreach case,$(TB_ECO_CASES),$(TB_ECO_DIR)/eco_case_$(case)/obj/Vpts_tb)
+	$(call tb_eco_case_run,unpatched,EVENT_DROP_COUNT reads 4 after a clear with a malformed event at its edge)
+	$(call tb_eco_case_run,bench_clear_ignored,REPLAY_COUNT reads [0-9]* after its clear in mid-traffic)
+	$(call tb_eco_case_run,bench_clear_drops_event,EVENT_DROP_COUNT reads 0 after a clear with a malformed event at its edge)
+
+$(TB_ECO_DIR)/eco_case_unpatched/obj/Vpts_tb: $(TB_BASE_RTL) $(TB_ECO_SOURCES) $(TB_MODELS)
+	mkdir -p $(TB_ECO_DIR)/eco_case_unpatched
+	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_ECO_DIR)/eco_case_unpatched/obj \
+	  $(TB_MODELS) $(TB_BASE_RTL) $(TB_ECO_SOURCES) \
+	  > $(TB_ECO_DIR)/eco_case_unpatched/build.log 2>&1 || (tail -40 $(TB_ECO_DIR)/eco_case_unpatched/build.log; false)
+
+$(TB_ECO_DIR)/eco_case_%/obj/Vpts_tb: tests/cases/%.patch $(TB_ECO_RTL) $(TB_ECO_SOURCES) $(TB_MODELS)
+	mkdir -p $(TB_ECO_DIR)/eco_case_$*
+	patch -s -o - $(TB_ECO_SRC)/$(call tb_case_file,$*) $< > $(call tb_eco_copy,$*)
+	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_ECO_DIR)/eco_case_$*/obj \
+	  $(TB_MODELS) $(patsubst $(TB_ECO_SRC)/$(call tb_case_file,$*),$(call tb_eco_copy,$*),$(TB_ECO_RTL)) $(TB_ECO_SOURCES) \
+	  > $(TB_ECO_DIR)/eco_case_$*/build.log 2>&1 || (tail -40 $(TB_ECO_DIR)/eco_case_$*/build.log; false)
+
+.PRECIOUS: $(TB_ECO_DIR)/eco_case_%/obj/Vpts_tb
+
 tb-clean:
-	rm -rf $(TB_DIR)/obj $(TB_DIR)/bank3 $(TB_DIR)/bank5 $(TB_DIR)/case_*
+	rm -rf $(TB_DIR)/obj $(TB_DIR)/bank3 $(TB_DIR)/bank4 $(TB_DIR)/bank5 $(TB_DIR)/case_* $(TB_ECO_DIR)/eco_case_*

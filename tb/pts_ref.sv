@@ -87,6 +87,8 @@ package pts_ref_pkg;
 
     // PCIe flits
     flit_t flits[$];
+    int    unsent_from;
+    int    missing_from;
     int    key_index[int unsigned];
     int    queue_list[16][$];
     int    queue_next[16];
@@ -115,6 +117,8 @@ package pts_ref_pkg;
     longint      sent_time[4096];
     longint      resent_time[4096];
     longint      ack_time[4096];
+    longint      ack_event[4096];
+    bit          ack_doubtful[4096];
     int unsigned stale_acks;
     int unsigned new_flits_sent;
     int unsigned flits_delivered;
@@ -163,6 +167,8 @@ package pts_ref_pkg;
       errors = 0;
       now = 0;
       beats_taken = 0;
+      unsent_from = 0;
+      missing_from = 0;
       events_taken = 0;
       new_flits_sent = 0;
       flits_delivered = 0;
@@ -213,6 +219,8 @@ package pts_ref_pkg;
         sent_time[s] = 0;
         resent_time[s] = 0;
         ack_time[s] = -1;
+        ack_event[s] = 0;
+        ack_doubtful[s] = 0;
       end
       in_stream = 0;
       stream_cut = 0;
@@ -512,7 +520,7 @@ package pts_ref_pkg;
       if (distance == 0 || distance > in_flight()) begin
         if (ack_time[seq] < 0)
           fail($sformatf("replayed seq %0d is not in flight", seq));
-        else if (now - ack_time[seq] > ACK_GRACE)
+        else if (now - ack_time[seq] > ACK_GRACE && !ack_doubtful[seq])
           fail($sformatf("replayed seq %0d was acknowledged %0d core cycles earlier", seq, now - ack_time[seq]));
       end
 
@@ -619,7 +627,7 @@ package pts_ref_pkg;
       if (in_reset)
         counters_exact = 0;
       case (data[63:60])
-        4'h1: take_far_ack(int'(data[11:0]));
+        4'h1: take_far_ack(int'(data[11:0]), in_reset);
         4'h2: begin
           take_owed(data[47:40], data[15:0]);
           if (in_reset)
@@ -635,15 +643,20 @@ package pts_ref_pkg;
       endcase
     endfunction
 
-    function void take_far_ack(int seq);
+    // An ack taken while its port was going into reset may have been lost
+    // with the event FIFO, and the block then still holds its flits in flight
+    function void take_far_ack(int seq, bit in_reset);
       int distance;
       distance = seq_distance(last_acked, seq);
       if (!link_enabled || distance == 0 || distance > in_flight()) begin
         stale_acks++;
         return;
       end
-      for (int s = (last_acked + 1) & 12'hfff; s != ((seq + 1) & 12'hfff); s = (s + 1) & 12'hfff)
+      for (int s = (last_acked + 1) & 12'hfff; s != ((seq + 1) & 12'hfff); s = (s + 1) & 12'hfff) begin
         ack_time[s] = now;
+        ack_event[s] = events_taken;
+        ack_doubtful[s] = in_reset;
+      end
       last_acked = seq;
     endfunction
 
@@ -802,6 +815,9 @@ package pts_ref_pkg;
 
     // rst_rx_n fell: the newest events may still have been in the FIFO
     function void rx_reset();
+      for (int s = 0; s < 4096; s++)
+        if (ack_time[s] >= 0 && ack_event[s] > events_taken - LOST_EVENT_WINDOW)
+          ack_doubtful[s] = 1;
       for (int h = 0; h < 256; h++)
         for (int i = owed_next[h]; i < owed[h].size(); i++)
           if (owed[h][i].state == EXPECTED && owed[h][i].event_index > events_taken - LOST_EVENT_WINDOW)
@@ -836,10 +852,14 @@ package pts_ref_pkg;
     // End of run
     //--------------------------------------------------------------
 
+    // A flit never becomes expected again once it is sent, delivered or
+    // optional, so the counts skip the prefix that is settled
     function int unsent_flits();
       int count;
+      while (unsent_from < flits.size() && (flits[unsent_from].sent || flits[unsent_from].state != EXPECTED))
+        unsent_from++;
       count = 0;
-      foreach (flits[i])
+      for (int i = unsent_from; i < flits.size(); i++)
         if (!flits[i].sent && flits[i].state == EXPECTED)
           count++;
       return count;
@@ -847,8 +867,10 @@ package pts_ref_pkg;
 
     function int missing_flits();
       int count;
+      while (missing_from < flits.size() && (flits[missing_from].delivered || flits[missing_from].state != EXPECTED))
+        missing_from++;
       count = 0;
-      foreach (flits[i])
+      for (int i = missing_from; i < flits.size(); i++)
         if (flits[i].state == EXPECTED && !flits[i].delivered)
           count++;
       return count;

@@ -209,10 +209,57 @@ module pts_tb;
   // treats it as optional; a transfer on a later edge is a fault.
   localparam int READY_FALL_EDGES = 3;
 
+  // A clock edge in the same time step as a reset fall may act on either
+  // side of it in the design, so such an edge is not counted
+  realtime reset_fell_at = -1;
+
   int pcie_reset_edges = 0;
   int rx_reset_edges = 0;
   int display_reset_edges = 0;
   int display_tx_reset_edges = 0;
+
+  // Once the last reset behind a port has risen, its ready must come back,
+  // and the edge at which it does must carry a transfer. Every port is
+  // loaded before each release, so an idle first edge is a bench fault. The
+  // specification gives no figure for the return, so the limit is only a
+  // hang check.
+  localparam realtime READY_RETURN_NS = 3000;
+
+  realtime pcie_reopen_from = -1;
+  realtime rx_reopen_from = -1;
+  realtime display_reopen_from = -1;
+  realtime pcie_reopen_most = 0;
+  realtime rx_reopen_most = 0;
+  realtime display_reopen_most = 0;
+  int      first_transfers = 0;
+
+  function automatic void check_reopen(string port, bit ready, bit valid, ref realtime from, ref realtime most);
+    if (from < 0)
+      return;
+    if (ready) begin
+      if (!valid)
+        model.fail($sformatf("bench fault: nothing offered on the %s port in the first cycle of ready after a reset", port));
+      if ($realtime - from > most)
+        most = $realtime - from;
+      first_transfers++;
+      from = -1;
+    end else if ($realtime - from > READY_RETURN_NS) begin
+      model.fail($sformatf("%s ready still low %0.1f ns after the last reset behind it rose", port, $realtime - from));
+      from = -1;
+    end
+  endfunction
+
+  always @(posedge clk_pcie)
+    if (rst_pcie_n && rst_core_n)
+      check_reopen("PCIe", pcie_beat_ready, pcie_beat_valid, pcie_reopen_from, pcie_reopen_most);
+
+  always @(posedge clk_rx)
+    if (rst_rx_n && rst_core_n)
+      check_reopen("receive", rxt_event_ready, rxt_event_valid, rx_reopen_from, rx_reopen_most);
+
+  always @(posedge clk_core)
+    if (rst_core_n && rst_tx_n)
+      check_reopen("display", disp_pkt_ready, disp_pkt_valid, display_reopen_from, display_reopen_most);
 
   //----------------------------------------------------------------
   // PCIe adapter
@@ -336,7 +383,8 @@ module pts_tb;
     pcie_cycle = pcie_cycle + 1;
 
     if (!rst_pcie_n || !rst_core_n) begin
-      pcie_reset_edges++;
+      if ($realtime != reset_fell_at)
+        pcie_reset_edges++;
       if (pcie_beat_ready && pcie_reset_edges > READY_FALL_EDGES)
         model.fail("pcie_beat_ready still 1 three cycles into a reset");
     end else
@@ -408,13 +456,15 @@ module pts_tb;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      display_reset_edges++;
+      if ($realtime != reset_fell_at)
+        display_reset_edges++;
       if (disp_pkt_ready && display_reset_edges > READY_FALL_EDGES)
         model.fail("disp_pkt_ready still 1 three cycles into rst_core_n");
     end else
       display_reset_edges = 0;
     if (!rst_tx_n) begin
-      display_tx_reset_edges++;
+      if ($realtime != reset_fell_at)
+        display_tx_reset_edges++;
       if (disp_pkt_ready && display_tx_reset_edges > READY_FALL_EDGES)
         model.fail("disp_pkt_ready still 1 three cycles into rst_tx_n");
     end else
@@ -560,7 +610,8 @@ module pts_tb;
   always @(posedge clk_rx) begin
     rx_cycle++;
     if (!rst_rx_n || !rst_core_n) begin
-      rx_reset_edges++;
+      if ($realtime != reset_fell_at)
+        rx_reset_edges++;
       if (rxt_event_ready && rx_reset_edges > READY_FALL_EDGES)
         model.fail("rxt_event_ready still 1 three cycles into a reset");
     end else
@@ -837,7 +888,7 @@ module pts_tb;
 
   always @(posedge clk_tx) begin
     tx_cycle = tx_cycle + 1;
-    if (!rst_tx_n)
+    if (!rst_tx_n && $realtime != reset_fell_at)
       tx_reset_edges++;
     if (word_log_on)
       word_log.push_back(!phy_tx_valid ? WORD_IDLE : phy_tx_first ? int'(phy_tx_header[31:28]) : WORD_BODY);
@@ -907,6 +958,7 @@ module pts_tb;
   function automatic void reset_fall(int which);
     if (trace)
       $display("TRACE %0t reset fall %0d", $time, which);
+    reset_fell_at = $realtime;
     if (which & RESET_CORE) begin
       rst_core_n = 0;
       model.ingress_reset();
@@ -949,6 +1001,12 @@ module pts_tb;
       rst_rx_n = 1;
     if (which & (RESET_CORE | RESET_RX))
       events_at_fifo_clear = events_sent;
+    if ((which & (RESET_CORE | RESET_PCIE)) && rst_core_n && rst_pcie_n)
+      pcie_reopen_from = $realtime;
+    if ((which & (RESET_CORE | RESET_RX)) && rst_core_n && rst_rx_n)
+      rx_reopen_from = $realtime;
+    if ((which & (RESET_CORE | RESET_TX)) && rst_core_n && rst_tx_n)
+      display_reopen_from = $realtime;
   endfunction
 
   // Keep something waiting on every port, so that each port is used in the
@@ -2240,6 +2298,172 @@ module pts_tb;
     check_counters();
   endtask
 
+  // Resets that overlap
+  // Every reset is held for exactly the minimum length, so resets that fall
+  // in some order rise in the same order. The trial begins with the
+  // reset_min trials, then applies every set of two or more resets in every
+  // order, and then sweeps the last release across the core cycles of a
+  // PCIe beat and a receive event crossing into clk_core, and of a word
+  // crossing to clk_tx.
+  localparam realtime RESET_MIN_NS = 64.0;
+
+  function automatic int factorial(int n);
+    int product;
+    product = 1;
+    for (int k = 2; k <= n; k++)
+      product *= k;
+    return product;
+  endfunction
+
+  // k-th order (0 to n! - 1) of the resets in a set, by its factorial digits
+  function automatic void reset_order(int set, int k, ref int order[$]);
+    int pool[$];
+    int pick;
+    order.delete();
+    for (int bit_index = 0; bit_index < 4; bit_index++)
+      if (set & (1 << bit_index))
+        pool.push_back(1 << bit_index);
+    while (pool.size() > 0) begin
+      pick = k % pool.size();
+      k = k / pool.size();
+      order.push_back(pool[pick]);
+      pool.delete(pick);
+    end
+  endfunction
+
+  function automatic string reset_names(int order[$]);
+    string text;
+    text = "";
+    foreach (order[i])
+      text = {text, i > 0 ? "," : "", order[i] == RESET_CORE ? "core" : order[i] == RESET_TX ? "tx"
+              : order[i] == RESET_PCIE ? "pcie" : "rx"};
+    return text;
+  endfunction
+
+  // Each reset falls at its offset from now and rises RESET_MIN_NS later.
+  // Where a rise and a fall meet, the fall goes first.
+  task automatic overlap_resets(int order[$], realtime offset[$]);
+    realtime edge_time[$];
+    int      edge_reset[$];
+    realtime start;
+    int      next;
+    if (trace)
+      $display("TRACE %0t resets %s", $time, reset_names(order));
+    foreach (order[i]) begin
+      edge_time.push_back(offset[i]);
+      edge_reset.push_back(order[i]);
+      edge_time.push_back(offset[i] + RESET_MIN_NS);
+      edge_reset.push_back(-order[i]);
+    end
+    start = $realtime;
+    while (edge_time.size() > 0) begin
+      next = 0;
+      foreach (edge_time[i])
+        if (edge_time[i] < edge_time[next] || (edge_time[i] == edge_time[next] && edge_reset[i] > 0 && edge_reset[next] < 0))
+          next = i;
+      #(start + edge_time[next] - $realtime);
+      load_every_port();
+      if (edge_reset[next] > 0)
+        reset_fall(edge_reset[next]);
+      else begin
+        reset_rise(-edge_reset[next]);
+        if (edge_reset[next] == -RESET_CORE)
+          restart_link();
+      end
+      edge_time.delete(next);
+      edge_reset.delete(next);
+    end
+  endtask
+
+  // Traffic from a random state. The link restart of the last trial must be
+  // through the event FIFO first, because a configuration write lost to a
+  // reset would leave the model with the wrong registers.
+  task automatic overlap_traffic(int pcie_gap_high, int owed_low, int wait_low, int wait_high);
+    owed_auto = 0;
+    wait_events_sent();
+    wait_core(40);
+    pcie_malformed_percent = random_range(0, 4);
+    pcie_queue_mode = random_range(0, 1);
+    start_traffic(random_range(0, pcie_gap_high), random_range(4, 40), random_range(2, 12), random_range(owed_low, 40));
+    wait_tx(random_range(wait_low, wait_high));
+  endtask
+
+  task automatic run_reset_overlap();
+    int      order[$];
+    realtime offset[$];
+    longint  taken;
+    realtime quarter;
+
+    run_reset_min();
+    far_ack_delay_low = 10;
+    far_ack_delay_high = 40;
+
+    // every set of two or more resets in every order
+    for (int set = 1; set < 16; set++) begin
+      int size;
+      size = $countones(set);
+      if (size < 2)
+        continue;
+      for (int k = 0; k < factorial(size); k++) begin
+        reset_order(set, k, order);
+        offset.delete();
+        offset.push_back(0);
+        for (int i = 1; i < size; i++)
+          offset.push_back(offset[i - 1] + (chance(25) ? random_range(20, 1000) : random_range(20, 60000 / (size - 1))) / 1000.0);
+        overlap_traffic(60, 2, 40, 200);
+        #(random_range(0, 3200) / 1000.0);
+        overlap_resets(order, offset);
+      end
+      wait_tx(200);
+      drain(8000);
+    end
+
+    // The first reset falls in the first quarter of a core cycle after a
+    // transfer is taken at its port. The second falls, and so rises, one to
+    // 24 quarters of a core cycle later, in both orders. Then, for the two
+    // resets of each FIFO, the second falls from two core cycles before to
+    // two after the first one rises.
+    quarter = core_period / 4.0;
+    for (int sweep = 0; sweep < 5; sweep++) begin
+      int other;
+      int anchor;
+      int steps;
+      other = sweep == 0 || sweep == 3 ? RESET_PCIE : sweep == 1 || sweep == 4 ? RESET_RX : RESET_TX;
+      anchor = other == RESET_PCIE ? 0 : other == RESET_RX ? 1 : 2;
+      steps = sweep == 2 ? 12 : sweep < 3 ? 24 : 17;
+      for (int core_first = 0; core_first < 2; core_first++)
+        for (int step = 1; step <= steps; step++) begin
+          overlap_traffic(20, 30, 20, 60);
+          if (anchor == 0) begin
+            taken = pcie_beats_taken;
+            repeat (2000) if (pcie_beats_taken == taken) @(posedge clk_pcie);
+            if (pcie_beats_taken == taken)
+              model.fail("bench fault: no PCIe beat taken to time a reset from");
+          end else if (anchor == 1) begin
+            taken = events_sent;
+            repeat (2000) if (events_sent == taken) @(posedge clk_rx);
+            if (events_sent == taken)
+              model.fail("bench fault: no event taken to time a reset from");
+          end else
+            @(posedge clk_tx);
+          #(random_range(0, 999) / 1000.0 * quarter);
+          order.delete();
+          order.push_back(core_first ? RESET_CORE : other);
+          order.push_back(core_first ? other : RESET_CORE);
+          offset.delete();
+          offset.push_back(0);
+          offset.push_back(sweep < 3 ? step * quarter : RESET_MIN_NS + (step - 9) * quarter);
+          overlap_resets(order, offset);
+        end
+      wait_tx(200);
+      drain(8000);
+    end
+
+    $display("NOTE %0d first transfers after a reset; ready back at most %0.1f ns (PCIe), %0.1f ns (receive), %0.1f ns (display) after the last release",
+             first_transfers, pcie_reopen_most, rx_reopen_most, display_reopen_most);
+    check_counters();
+  endtask
+
   //----------------------------------------------------------------
   // Main
   //----------------------------------------------------------------
@@ -2303,7 +2527,9 @@ module pts_tb;
       "banks": run_banks();
       "reset_each": run_reset_each();
       "reset_fifo": run_reset_fifo();
-      "reset_min": run_reset_min();
+      // The signoff command runs at most twelve bench items, so reset_min
+      // also runs the overlap trials, which start with its own.
+      "reset_min", "reset_overlap": run_reset_overlap();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
