@@ -28,8 +28,10 @@ the final status of each finding and the run that showed it.
      - Each port synchronizes its resets into its own clock, and its ready
        register falls before the logic behind it clears.
      - reset_each and reset_min, with the assertion that no transfer is
-       taken while the logic behind the port is in reset
-     - closed: reset_each and reset_min pass in run 12
+       taken while the logic behind the port is in reset; reset_min also
+       runs the overlapping-reset trials
+     - closed: reset_each and reset_min pass in run 12, and with the
+       overlap trials in run 13
    * - R2
      - With both pointers at 6 (Gray 0101), rst_pcie_n alone clears the
        write pointer to 0000. Two bits change at once, and the core can read
@@ -169,7 +171,8 @@ the final status of each finding and the run that showed it.
        falls from a register, and the logic clears only after ready is low.
        The minimum reset length includes these steps.
      - reset_each and reset_min, with the ready assertion
-     - closed: reset_each and reset_min pass in run 12
+     - closed: reset_each and reset_min pass in run 12, and with the
+       overlap trials in run 13
    * - S2
      - When one side of a FIFO is reset, its pointer bits can clear in
        different cycles as seen by the other side, so the running core reads

@@ -317,8 +317,12 @@ synchronizes both edges of each reset into every domain that it clears, and
 the specification sets no order between the resets. The testbench pulses
 each reset alone during traffic, in random order and phase, and several
 together with one common release (all four, rst_pcie_n with rst_rx_n, and
-rst_core_n with rst_tx_n). Resets that overlap but end at different times
-were not tested. A reset that is asserted or released while one of the
+rst_core_n with rst_tx_n). It also holds two, three or all four resets
+for exactly the minimum length and releases them in every order, with
+traffic running, and sweeps the last release across each core cycle of a
+clk_pcie beat and a clk_rx event crossing into clk_core. After every such
+trial each port's ready must return, and its first ready edge must carry a
+transfer. A reset that is asserted or released while one of the
 clocks is stopped is outside the specification, so chip reset control must
 start all four clocks before the first release and keep them running
 through every reset pulse.

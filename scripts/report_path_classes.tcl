@@ -13,6 +13,8 @@ set classes [list \
   "merge in"             [list -to [get_cells u_deferred_ack.merge_*]] \
   "merge out"            [list -from [get_cells u_deferred_ack.merge_*]] \
   "deficit"              [list -to [get_cells u_scheduler.deficit_*]] \
+  "status counters"      [list -to [get_cells {u_config.read_drop_count* u_config.replay_count* u_config.stale_ack_count*
+                                               u_pcie_ingress.stat_flit_drop* u_rx_events.stat_event_drop*}]] \
   "any"                  {}]
 
 foreach {name selection} $classes {
@@ -22,7 +24,7 @@ foreach {name selection} $classes {
       error "no path for $name"
     }
     set path [lindex $paths 0]
-    puts [format "class %-5s %-6s %-12s %+8.1f ps  %s -> %s" $corner \
+    puts [format "class %-5s %-6s %-15s %+8.1f ps  %s -> %s" $corner \
       [expr {$min_max eq "max" ? "setup" : "hold"}] $name [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
