@@ -4,16 +4,34 @@ pts,bench_freed_room_cycles,1269
 pts,bench_full_buffer_beats,1289
 pts,bench_ingress_beats_per_kcycle,1000
 pts,bench_tx_words_per_kcycle,1000
-pts,cell_area_um2,7041.8
+pts,cell_area_um2,7040.42
 pts,core_area_um2,39375.8
 pts,die_area_um2,42925.4
 pts,excepted_endpoints,1840
 pts,exceptions,28
-pts,hold_slack_ns,0.009952
+pts,hold_slack_ns,0.009914
 pts,max_delays_ns,11.0667
 pts,period_ns,1.06667
-pts,power_mw,140.586
-pts,setup_slack_ns,0.024633
+pts,power_mw,140.585
+pts,setup_slack_ns,0.024126
 pts,synth_cells,40583
 pts,timed_endpoints,40098
-pts,wire_length_um,404342
+pts,wire_length_um,404221
+pts_counter_clear,bench_cycles,5591
+pts_counter_clear,bench_freed_room_cycles,1269
+pts_counter_clear,bench_full_buffer_beats,1289
+pts_counter_clear,bench_ingress_beats_per_kcycle,1000
+pts_counter_clear,bench_tx_words_per_kcycle,1000
+pts_counter_clear,cell_area_um2,7047.51
+pts_counter_clear,core_area_um2,39375.8
+pts_counter_clear,die_area_um2,42925.4
+pts_counter_clear,excepted_endpoints,1840
+pts_counter_clear,exceptions,28
+pts_counter_clear,hold_slack_ns,0.009979
+pts_counter_clear,max_delays_ns,11.0667
+pts_counter_clear,period_ns,1.06667
+pts_counter_clear,power_mw,140.59
+pts_counter_clear,setup_slack_ns,0.022675
+pts_counter_clear,synth_cells,40693
+pts_counter_clear,timed_endpoints,40098
+pts_counter_clear,wire_length_um,408042

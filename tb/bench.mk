@@ -11,7 +11,7 @@ TB_STDCELL  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 # make -f tb/bench.mk tb-all TB_DESIGN=build/pts_counter_clear/src/design.json TB_DIR=build/pts_counter_clear/tb
 TB_DESIGN   ?= design.json
 
-tb_design   = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
+tb_design   = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1)))
 
 TB_RTL      := $(call tb_design,$(TB_DESIGN),design["files"])
 TB_SOURCES  := $(call tb_design,$(TB_DESIGN),design["bench"]["files"])
