@@ -67,8 +67,9 @@ FOUR_STATE_CASE    ?=
 FOUR_STATE_DIR     ?= $(SIM_DIR)/four_state$(if $(FOUR_STATE_NETLIST),_netlist)
 
 four_state_patched = $(shell sed -n 's|^+++ b/||p' $(FOUR_STATE_CASE))
+four_state_source = $(filter %/$(notdir $(four_state_patched)),$(SIM_RTL))
 four_state_rtl = $(if $(FOUR_STATE_CASE),\
-  $(filter-out $(four_state_patched),$(SIM_RTL)) $(FOUR_STATE_DIR)/$(notdir $(four_state_patched)),$(SIM_RTL))
+  $(filter-out $(four_state_source),$(SIM_RTL)) $(FOUR_STATE_DIR)/$(notdir $(four_state_patched)),$(SIM_RTL))
 
 four-state: $(if $(FOUR_STATE_NETLIST),$(NETLIST))
 ifneq ($(FOUR_STATE_NETLIST),)
@@ -76,7 +77,7 @@ ifneq ($(FOUR_STATE_NETLIST),)
 	$(call sim_run,$(FOUR_STATE_DIR),four_state_tb,$(FOUR_STATE_DIR)/flop_delays.v $(FOUR_STATE_DIR)/pts_sim.v $(SIM_MODELS) tb/four_state_tb.sv)
 else
 	@mkdir -p $(FOUR_STATE_DIR)
-	$(if $(FOUR_STATE_CASE),patch -s -o - $(four_state_patched) $(FOUR_STATE_CASE) > $(FOUR_STATE_DIR)/$(notdir $(four_state_patched)))
+	$(if $(FOUR_STATE_CASE),patch -s -o - $(four_state_source) $(FOUR_STATE_CASE) > $(FOUR_STATE_DIR)/$(notdir $(four_state_patched)))
 	$(call sim_run,$(FOUR_STATE_DIR),four_state_tb,$(SIM_MODELS) $(four_state_rtl) tb/four_state_tb.sv)
 endif
 	@tail -2 $(FOUR_STATE_DIR)/run.log | grep -qx 'FOUR-STATE PASS' || { echo "four-state: no FOUR-STATE PASS in $(FOUR_STATE_DIR)/run.log"; exit 1; }
