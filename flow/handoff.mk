@@ -55,9 +55,10 @@ handoff:
 	exit $$status
 
 # The database and views that the run judged
-# The signoff report keeps the hash of the database it read, so a database
-# rebuilt after the run is caught even when its views are newer.
-	@judged=$$(python3 -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; print(" ".join(inputs[name] for name in inputs if name.endswith(".odb")))' $(HANDOFF_REPORT)); \
+# The signoff report keeps the hash of each database it read, so a database
+# rebuilt after the run is caught even when its views are newer. An ECO's
+# report also holds its start database, so the hash is taken by name.
+	@judged=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], "none"))' $(HANDOFF_REPORT) $(HANDOFF_ODB)); \
 	  actual=$$(sha256sum $(HANDOFF_ODB) | cut -d' ' -f1); \
 	  test "$$judged" = "$$actual" || { echo "FAIL  handoff: $(HANDOFF_ODB) is not the database that $(HANDOFF_REPORT) judged"; exit 1; }
 	@status=0; for file in $(handoff_views) $(handoff_schedule_logs); do \
