@@ -1,5 +1,143 @@
+Release notes
+=============
+
+Release 1.1 adds one function to release 1.0, and release 1.0 stands as
+it was released (its section follows).
+
+Release 1.1
+-----------
+
+Release 1.1 of ``pts`` is commit c25f62a, built and signed off in run 13.
+A configuration write of any value to FLIT_DROP_COUNT, EVENT_DROP_COUNT,
+READ_DROP_COUNT, REPLAY_COUNT or STALE_ACK_COUNT clears that counter, at
+the clk_core edge at which every register write lands. An event counted at
+that edge is counted after the clear, so the counter reads 1. ID and
+IN_FLIGHT stay read-only. :doc:`interface` gives the edge of each counter
+beside the 1.0 behaviour. Ports, pins, timing views' format and the
+floorplan are unchanged.
+
+The change was made as a functional ECO on the routed 1.0 database: the
+RTL and testbench change is a patch in ``eco/counter_clear/``, the patched
+copy goes through the same synthesis script, and ``flow/eco_patch.tcl``
+copies the new cones of the 80 counter flops into the database (312 gates
+in, 255 out), legalizes them with every other cell locked and routes the
+changed nets incrementally. The 1.0 ECO stage's scripts then repaired
+timing on a fresh extraction (6 hold buffers). The signoff command's
+frozen check holds the ports, pins, pin order, outline, clock tree and
+placement to the 1.0 database, with the 255 removed gates listed.
+
+Run 13 took a clean checkout with an empty build folder and ran, in turn:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_JOBS=8                           (at 02b91bd, 1.0 alone)
+   make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record    (at 5e989a8, 1.0 and 1.1)
+   make eco-signoff-command SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release (at c25f62a)
+   make eco-own
+   make eco-handoff HANDOFF_RUN="run 13"
+
+The second step kept the 1.0 stages of the first, whose inputs had not
+changed, and built the ECO on that database. Its verdicts were ``SIGNOFF
+PASS pts: 28 passed`` and ``SIGNOFF PASS pts_counter_clear: 29 passed``,
+with the record written, not compared. The release run ended in
+``SIGNOFF PASS pts_counter_clear: 30 passed; not applicable: antenna,
+rebuilt, levels, faults``. All ten own checks passed on both databases.
+
+Run 13's 1.0 database is not run 12's. The mirroring pass after detailed
+placement flipped 20,293 cells against 20,292, and the databases differ
+from there on. It passed the same sign-off, and release 1.1 is the ECO on
+it, so the 1.1 package does not descend from the 1.0 package's database.
+
+.. list-table:: Main figures, run 13
+   :header-rows: 1
+
+   * - figure
+     - 1.0 rebuilt
+     - 1.1
+   * - setup slack, func, SS / TT / FF
+     - +24.1 / +237.9 / +293.3 ps
+     - +22.7 / +237.9 / +293.3 ps
+   * - hold slack, func, SS / TT / FF
+     - +27.8 / +16.7 / +9.9 ps
+     - +28.1 / +17.0 / +10.0 ps
+   * - shift mode at 100 MHz
+     - +5176.5 ps setup at SS, +9.9 ps hold at FF
+     - +5176.5 ps setup at SS, +10.0 ps hold at FF
+   * - placed cells, cell area
+     - 47,782, 7,040.4 um2
+     - 47,845, 7,047.5 um2
+   * - static IR drop at SS, power at the workload
+     - 1.44%, 140.6 mW, estimates
+     - 1.44%, 140.6 mW, estimates
+   * - mutants, coverage
+     - 100% and 100% in control, 99.8% lines, 99.1% branches
+     - 100% and 100% in control, 99.8% lines, 99.1% branches
+   * - ECO: cells added, removed, resized, moved; nets rerouted
+     - \-
+     - 318, 255, 0, 0; 1,339 (goals at most 360 and 1,500)
+
+The 1.1 package
+~~~~~~~~~~~~~~~
+
+``make eco-handoff`` wrote ``build/handoff/pts_counter_clear/pts/`` from
+the database that the release run judged:
+
+.. code-block:: text
+
+   commit    c25f62aab32982f302795544b9ff544811d7664b, tree clean
+   database  build/pts_counter_clear/repair/11_eco.odb, sha256 30010cad48c8521a1f20556df2fea12f5100d4b2d7b9878a8ac0f4992f2e910c
+
+   pts.gds                         75810470  9283e5c61509a40322d8bbcd07a35e7065709859b1dda06b32ddcbe80417e438
+   pts.lef                            97956  fe7afef11315ffe480eab47164e4d5a8680609ed2dadc7dfedc187cbd3064338
+   pts_ss.lib                        431025  5a25a00413f0958b597522196f5d474bab6f0bc8b6021010a2b34e749415c0e3
+   pts_tt.lib                        431006  1e0398fe021bd9788b9638bfc6b6c3d068d5287173b1533a0cb3dc86a264823a
+   pts_ff.lib                        431023  39d10903ccd0de749dc0308c8863d4de94d39eb9364f91356cacce4d6f520c2f
+   pts.v                            6744649  ce4923ab14f60d6ff734d3d6cf6d2c365b2a9a76aa5bee6137af587616e276c3
+   pts_pg.v                        15110130  f6ee075a5c7862e5a38bc47b9615c23d695c2dddd05cf13d508a17b8989b944f
+   pts.spef                        85528326  70b42ca009ed49683b6512fbc41c02f410c40884ab4afb6082905b91da5f4775
+   pts_func.sdc                      271522  460cdfe9e2b9eca24b17fb15712d9460c199a24634f63c7b5a58c44c4299282d
+   pts_shift.sdc                     276677  8c72509e1f641521561fb7b3c9336b76081f4aef7064829f7e300b224793c321
+   pin_order.txt                        328  872a60838229bfc688b1a975bb44aa80f48d5bcd2ecf68f838e1407b759c64ac
+   skew_schedule.txt                    917  da4758f98acf2ba1f5e73966fb8fda2c7250dc31790612aa90d087c2eab7ab77
+   check_clock_SS_schedule.log         1717  9f9d05d73ea39c6e4da822326da2c38dd1a5c4611c965e6931d838f2692c1423
+   check_clock_FF_schedule.log         1715  7efab1b01c97907a1a5424dd12dcc340e19320009349751d834db29e1aa7d49a
+   scan_chains.txt                   357089  2b8d70176aecd22cd04425f4a0802636a3ccb17b80d5b60f00040fd71cf183f5
+
+Every view was written a second time from the same database and came out
+with the same sha256. The GDS headers carry no date, the SPEF's date is
+the commit date of the checkout that wrote it, the SDC's derates are in a
+fixed order, and the LEF gives the four clocks USE CLOCK. Release 1.0's
+package, below, was written before these changes, so its GDS, SPEF, SDC
+and LEF hashes do not repeat from a new write. The package SDC read back
+within 0.4 ps of the signoff command at every mode and corner.
+
+Known limits and open items of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The known limits of 1.0 below hold for 1.1 too. The testbench now applies
+resets that overlap and release at different times (``reset_min`` runs
+255 such trials), and that item of 1.0 is closed. Open:
+
+* The mirroring pass after detailed placement does not repeat under load,
+  so a clean build of 1.0 need not give run 12's or run 13's database.
+  Fixing it changes the 1.0 placement. The list of gates that the ECO
+  removes rests on the 1.0 database and held for both.
+* The specification says rxt_event_ready stays low after rst_core_n until
+  the deferred-ack table is clear. The RTL raises it about 13 ns after the
+  release, during a clear of about 273 ns, and owed acks wait at the head
+  of the event FIFO. Nothing is lost, but document and RTL disagree.
+* The clear-edge case was lined up from the ports for EVENT_DROP_COUNT and
+  STALE_ACK_COUNT only. FLIT_DROP_COUNT and REPLAY_COUNT count events with
+  no fixed timing, and READ_DROP_COUNT never counts at the clear edge.
+* Two orderings depart from the event stream: a malformed event taken
+  right behind a clearing write is cleared, and a far-end ack taken right
+  ahead of it counts after the clear (:doc:`interface`).
+* The 1.1 bench runs counter_clear in place of the second random seed,
+  since the signoff command takes twelve bench items.
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``pts`` is commit 8916029, built and signed off in run 12.
 A clean checkout of that commit, with an empty build folder, ran these
@@ -21,7 +159,7 @@ command does not record in a release run. The run 12 record gives
 the details.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The signoff command judged the routed, ECO-repaired and filled database
 ``11_eco.odb`` and its GDS in the func and shift modes at SS, TT and FF,
@@ -58,7 +196,7 @@ its bad-input run. The README gives every target against its figure.
      - 30 of 30 and 20 of 20 in control, 99.6% lines and 98.8% branches
 
 The package
------------
+~~~~~~~~~~~
 
 ``make handoff`` wrote ``build/handoff/pts/`` from the database that the
 release run judged. Its manifest lists each file with its size and sha256:
@@ -99,7 +237,7 @@ corner, on the package netlist and SPEF with the kit's Liberty:
    shift  FF           +5.388422       +5.388539       +0.009952       +0.009952
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 These hold for the released views, and :doc:`integration` says how the
 chip must allow for them.
@@ -126,7 +264,7 @@ chip must allow for them.
   has no load inside the block.
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing stands in signoff/pending, and the ``--release`` run allowed no
 open item. These weaknesses remain:

@@ -151,3 +151,14 @@ empty until the flow reaches clock tree and routing.
      - none; deck clean
      - 7,041.8
      - r12_release.rst
+   * - 13
+     - 02b91bd, then 5e989a8 and c25f62a
+     - 5
+     - release 1.1: 1.0 rebuilt from a clean checkout (mirroring differs from run 12), the counter-clear ECO on it, SIGNOFF PASS for both, --release for 1.1, make eco-handoff
+     - +24.1 (1.0), +22.7 (1.1) extracted
+     - 0
+     - +9.9 (1.0), +10.0 (1.1) at FF
+     - 0
+     - none; deck clean
+     - 7,040.4 (1.0), 7,047.5 (1.1)
+     - r13_counter_clear.rst

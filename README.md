@@ -10,86 +10,123 @@ by a calendar and deficit round robin. It is SystemVerilog taken to ASAP7 at
 937.5 MHz by our own Yosys and OpenROAD flow, one flat level of about 51,000
 placed instances and 23 SRAM macros (BANK_COUNT 5).
 
-![Routed design, run 12](runs/pts_routed.png)
+![Routed design, release 1.1, run 13](runs/pts_routed.png)
 
-Release 1.0 is commit 8916029 (run 12). On a clean checkout of that commit,
-`make signoff` built the block to a routed, ECO-repaired and filled
-database, its GDS and hand-off views, and `signoff run signoff/pts.toml`
-ended in SIGNOFF PASS in the func and shift modes at SS, TT and FF, then
-again with `--release`. All ten of the project's own checks passed and
-`make handoff` wrote the package. The release note
-([doc/release.rst](doc/release.rst)) gives the package's manifest and the
+Two releases stand. Release 1.0 is commit 8916029 (run 12). Release 1.1 is
+commit c25f62a (run 13): a configuration write now clears any of the five
+status counters, made as a functional ECO on the routed 1.0 database. The
+1.0 RTL and flow scripts are unchanged, the RTL and testbench change is a
+patch in `eco/counter_clear/` that make applies to a copy, and the ECO is
+the script `flow/eco_patch.tcl` followed by the 1.0 ECO stage's timing
+repair. Release 1.1 has its own sign-off configuration,
+`signoff/pts_counter_clear.toml`, with the same locked limits, a [frozen]
+table against the 1.0 database and the ECO's own goals.
+
+On a clean checkout, `make signoff` builds 1.0 to its database, then the
+ECO, and runs the signoff command on both configurations and the project's
+own checks on both databases. In run 13 both ended in SIGNOFF PASS, the
+1.1 configuration again with `--release`, all own checks passed on both,
+and `make eco-handoff` wrote the 1.1 package. The release note
+([doc/release.rst](doc/release.rst)) gives both packages' manifests and the
 known limits, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) tell chip integration how to
 use the block. SRAM timing, power and IR figures rest on the kit's
 typical-only macro views and are estimates.
 
+Run 13's 1.0 database is not byte-equal to run 12's. The mirroring pass
+after detailed placement flipped 20,293 cells against run 12's 20,292, and
+the databases differ from there on (run 13 record). Run 13's 1.0 database
+passed sign-off as well, and release 1.1 is the ECO on it.
+
 ## Targets and results
 
-Every figure is from run 12, a clean checkout of commit 8916029.
+The 1.0 figures are from run 12, a clean checkout of 8916029, and the 1.1
+figures from run 13, whose release run was at c25f62a. The source column
+names the signoff command's report, the project's own checks or the flow.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +24.6 / +237.3 / +292.3 ps | run 12 signoff |
-| hold, func mode, SS / TT / FF | met | +27.8 / +16.9 / +10.0 ps | run 12 signoff |
-| setup and hold, shift mode at 100 MHz | met | +5172 ps setup at SS, +10.0 ps hold at FF | run 12 signoff |
-| slew, capacitance, port buffers | Liberty and SDC limits | met | run 12 signoff |
-| PHY words per 1000 clk_tx cycles | 1000 | 1000 | run 12 signoff |
-| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | run 12 signoff |
-| testbench runs, RTL and gate level | all pass | all 18 bench items on RTL, 24 of 24 gate level | run 12 signoff |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | run 12 signoff |
-| line and branch coverage | 90% | 99.6% and 98.8% | run 12 signoff |
-| die area | at most 42,926 um2 | 42,925 um2 (242.352 x 177.120 um) | run 12 signoff |
-| placed instances | about 50,000 | 51,122 (6,866 taps) at placement; 47,804 logic cells routed after the ECO | run 12 flow |
-| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.8% routed | run 12 own checks |
-| pins | 557 on the south edge in the frozen order | 557, order checked in the placed design and in every view | run 12 own checks and handoff |
-| SLVT share | at most 25% of cells | 1.13% | run 12 own checks |
-| insertion delay at SS | at most 350 ps | clk_core 280.4, clk_tx 243.4, clk_pcie 180.5, clk_rx 138.7 ps | run 12 own checks |
-| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 63.2 ps worst domain at SS, 41.2 ps boundary at FF | run 12 own checks |
-| scheduled offsets, SS and FF | within 20 ps | SRAM mean -75.7 ps against -75 at SS, worst pin 14.8 ps off; -54.8 against -50.8 at FF; merge, grant, deficit within 9.7 ps | run 12 own checks |
-| hold-buffer area | under 10% | 3.07% (2,964 buffers) | run 12 own checks |
-| scan shift through all 16 chains | passes | 9,125 flops in order | run 12 own checks |
-| no control output unknown after reset | passes | RTL and routed netlist | run 12 own checks |
-| static IR drop at SS | at most 3% per rail | 1.44% (9.1 mV) | run 12 signoff |
-| DRC, LVS | no error beyond a stock block's | pass, pass | run 12 signoff |
-| routing | no marker | no marker | run 12 signoff |
-| power at the workload | none set | 140.6 mW at SS, 125.6 mW of it in the macros | run 12 signoff |
+| target | specification | release 1.0 (run 12) | release 1.1 (run 13) | source |
+|---|---|---|---|---|
+| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +24.6 / +237.3 / +292.3 ps | +22.7 / +237.9 / +293.3 ps | signoff |
+| hold, func mode, SS / TT / FF | met | +27.8 / +16.9 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | signoff |
+| setup and hold, shift mode at 100 MHz | met | +5172 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | signoff |
+| slew, capacitance, port buffers | Liberty and SDC limits | met | met | signoff |
+| PHY words per 1000 clk_tx cycles | 1000 | 1000 | 1000 | signoff |
+| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | 1000 | signoff |
+| testbench runs, RTL and gate level | all pass | 18 bench items, 24 of 24 gate level | 18 bench items (with overlapping resets and counter_clear), 24 of 24 gate level | signoff |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | 100%, 100% in control | signoff |
+| line and branch coverage | 90% | 99.6% and 98.8% | 99.8% and 99.1% | signoff |
+| equivalence of the layout with the synthesized RTL | proved | proved | proved against the patched RTL's netlist | signoff |
+| unchanged since 1.0: ports, pins, pin order, outline, clock tree, placement | frozen | \- | 7 of 7, 255 removed gates listed | signoff |
+| ECO goals: cells added, nets rerouted | at most 360, at most 1,500 | \- | 318, 1,339 | signoff |
+| die area | at most 42,926 um2 | 42,925 um2 (242.352 x 177.120 um) | 42,925 um2 | signoff |
+| placed instances | about 50,000 | 51,122 (6,866 taps) at placement; 47,804 logic cells routed | 47,845 logic cells routed | flow, signoff |
+| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.8% routed | 52.4%; 56.8% routed | own checks |
+| pins | 557 on the south edge in the frozen order | 557, order checked in the placed design and in every view | the same, and frozen | own checks, handoff |
+| SLVT share | at most 25% of cells | 1.13% | 1.13% | own checks |
+| insertion delay at SS | at most 350 ps | clk_core 280.4, clk_tx 243.4, clk_pcie 180.5, clk_rx 138.7 ps | 280.8, 243.8, 180.5, 138.8 ps | own checks |
+| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 63.2 ps worst domain at SS, 41.2 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | own checks |
+| scheduled offsets, SS and FF | within 20 ps | SRAM mean -75.7 against -75 at SS, worst pin 14.8 ps off; -54.8 against -50.8 at FF | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | own checks |
+| hold-buffer area | under 10% | 3.07% (2,964 buffers) | 3.04% (2,942 buffers) | own checks |
+| scan shift through all 16 chains | passes | 9,125 flops in order | 9,125 flops in order | own checks |
+| no control output unknown after reset | passes | RTL and routed netlist | RTL and routed netlist | own checks |
+| static IR drop at SS | at most 3% per rail | 1.44% (9.1 mV) | 1.44% (9.1 mV) | signoff |
+| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | signoff |
+| routing | no marker | no marker | no marker | signoff |
+| power at the workload | none set | 140.6 mW at SS, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | signoff |
 
-Worst func-mode paths by class on the signed-off database
-(`scripts/report_path_classes.tcl`), setup at SS: into the SRAMs +24.6 ps
+Worst func-mode paths by class on the 1.1 database
+(`scripts/report_path_classes.tcl`), setup at SS: into the SRAMs +22.7 ps
 (ack unit to the replay macro's address), grant +35.6 ps, out of the merge
-stage +300.2 ps, into it +338.7 ps, deficit counters +366.3 ps, from the
-SRAMs +438.9 ps. Hold at FF: worst +10.0 ps (a scan-path SI), deficit
-+10.1 ps, into the SRAMs +11.1 ps. Before the ECO stage these were +14.7,
-+35.7, +300.1, +338.9, +366.4 and +438.9 ps at SS, and +3.2, +8.1 and
-+6.1 ps at FF (run 11 record).
+stage +300.0 ps, into it +322.9 ps, status counters +58.8 ps, deficit
+counters +366.1 ps, from the SRAMs +439.1 ps. Hold at FF: worst +10.0 ps,
+deficit +10.0 ps, status counters +11.5 ps, into the SRAMs +11.2 ps. On
+run 13's 1.0 database the same classes were +24.1, +35.6, +300.5, +337.5,
++78.9, +365.6 and +438.7 ps, and +9.9 ps worst hold (run 13 record).
 
 ## What is closed and what is open
 
-Closed in this release:
+Closed in release 1.1:
 
-- A build repeats. Runs 8 and 9 first differed in the mirroring pass after
-  detailed placement, whose result depended on thread scheduling. It now
-  runs on one thread, and run 12 rebuilt run 9's databases exactly through
-  detailed routing; run 10 repeated the clock tree, global route and
-  detailed route of run 9 with identical databases and DEF
-  (run 10 record).
-- The ECO stage inserts and resizes cells on the routed database from
-  extracted parasitics and routes only what changed. Run 7's failures came
-  from extracting in the routing session, which drops the router's patches
-  (run 11 record). In run 12 it added 195 cells, resized 5 and routed
-  396 nets again, and took setup at SS from +14.7 to +24.6 ps and hold at
-  FF from +3.2 to +10.0 ps.
-- All 30 drawn mutants are caught. The event FIFO's read-side clear
-  (mutant 7) shows when clk_core stops while a reset is low, and the
-  CALENDAR_LO clock gate on an inverted clock (mutant 19) shows in the
-  cycle at which a calendar write takes effect. The calendar test also
-  writes QUEUE_QUANTUM 15 and 1 for the first-visit round, and fails on a
-  design that does not raise them to 16 (`make -f tb/bench.mk tb-selftest`).
-- The outline is in the locked limits as a die-area goal.
+- The five status counters clear on a write, with the clear at the edge
+  where every register write lands, and an event at that edge counted
+  after it. The `counter_clear` trial checks each counter cleared in
+  mid-traffic, an event at the clear edge, a clear after saturation and
+  ignored writes to ID and IN_FLIGHT, and fails on the 1.0 RTL, on a
+  counter that ignores its clear and on a clear that drops the event at its
+  edge (`tb-selftest-eco`).
+- The ECO path: patches in `eco/`, a copy that make patches and
+  synthesizes, the changed registers' cones copied into the routed
+  database, and a [frozen] table that the signoff command checks (ports,
+  pins, pin order, outline, clock tree, and placement with the 255 removed
+  gates listed).
+- Resets that overlap: `reset_min` also runs 255 trials in which two to four
+  resets of minimum length overlap and release in every order with traffic,
+  with the last release swept across each core cycle of a clk_pcie and a
+  clk_rx transfer into clk_core. All pass on 1.0 and 1.1.
+- Hand-off views repeat byte for byte from one database: the GDS headers
+  carry no date, the SPEF's date is the commit's, and the SDC derates are
+  sorted. Both 1.1 view writes in run 13 gave equal hashes (run 13
+  record). The LEF gives the four clocks USE CLOCK.
 
 Open, with their causes (details in the release note):
 
+- A clean build of 1.0 does not always give run 12's database. The
+  mirroring pass after detailed placement gave 20,293 flips in run 13 and
+  20,292 in run 12, on one thread in both. Its result depends on what the
+  8-thread steps before it leave in the same session, and so on the load
+  of the machine. The fix changes the 1.0 placement, so it is left for a
+  release that may change it. The ECO's list of removed gates held for both
+  run 12's and run 13's databases.
+- The specification says that rxt_event_ready stays low after rst_core_n
+  until the deferred-ack table is clear. The RTL raises it within about
+  13 ns of the release, while the clear takes about 273 ns, and owed acks
+  wait at the head of the event FIFO meanwhile. Nothing is lost, and no
+  check fails, but the document and the RTL disagree.
+- Of the counter-clear edge cases, only EVENT_DROP_COUNT and
+  STALE_ACK_COUNT can be lined up with the clear edge from the ports. The
+  other three are checked in mid-traffic only.
+- The 1.1 bench runs `counter_clear` in place of the second random seed,
+  since the signoff command takes twelve bench items.
 - SRAM timing, power and IR drop rest on the kit's typical-only fakeram
   views, and the fakeram GDS cells are empty. The chip must merge real
   SRAM layout.
@@ -103,15 +140,11 @@ Open, with their causes (details in the release note):
 - The scan shift simulation has no delays beyond 10 ps at each flop, so it
   shows chain order and connection only. Shift timing is the signoff
   command's shift mode.
-- The testbench does not apply resets that overlap and release at
-  different times.
-- Builds were shown to repeat at `THREADS=8` only. No other thread count
-  was tried, and a router run at another count is not expected to give the
-  same wires.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst).
-`runs/signoff.csv` holds the main figures of run 12, written by a
-`--record` run, and the next whole run is compared against it.
+`runs/signoff.csv` holds the main figures of both configurations from
+run 13, written by its `--record` run, and the next whole run is compared
+against it.
 
 ## RTL freeze
 
@@ -123,46 +156,62 @@ its commit. One change was made after freeze:
 |---|---|---|
 | 4811a7e | a QUEUE_QUANTUM written below 16 is used as 16, and reads back as written | the calendar test with quanta 0 and 1 failed: "queue 2 sent 0 flits of 147, QUEUE_QUANTUM 0 acts as 16 and gives 6" |
 
+Release 1.1's change leaves `rtl/` as it is. It stands in
+`eco/counter_clear/rtl.patch` (a write to FLIT_DROP_COUNT,
+EVENT_DROP_COUNT, READ_DROP_COUNT, REPLAY_COUNT or STALE_ACK_COUNT clears
+that counter), because firmware that polls the counters could not measure
+a rate once one had saturated, and only rst_core_n cleared them.
+
 ## Building and testing
 
 The test command, which `.ci/run` runs on a clean checkout:
 
     $ make ci
 
-It runs `signoff run signoff/pts.toml --only lock,design,bench,mutants,coverage`
-beside the flow through detailed placement, then the flow's own bad-input
-checks, `signoff run --early` on the placed database, and
-`scripts/check_floorplan.tcl` with its bad inputs. It took 5.5 minutes on a
-clean checkout of 8916029.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on
+`signoff/pts.toml` and on `signoff/pts_counter_clear.toml` (the patched
+copy of the RTL and testbench) beside the flow through detailed placement,
+then the flow's own bad-input checks, `signoff run --early` on the placed
+database, and `scripts/check_floorplan.tcl` with its bad inputs. It took
+12.5 minutes on a clean checkout of 7841017 while a sign-off run shared
+the machine.
 
 The release, outside CI, on a clean checkout:
 
-    make signoff THREADS=8 SIGNOFF_JOBS=8
-    make signoff-command SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
-    make handoff
-    signoff run signoff/pts.toml -j 8 --record --out build/signoff/record
+    make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+    make eco-signoff-command SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
+    make eco-handoff HANDOFF_RUN="run 13"
 
-The signoff command writes the record only in a run of its own, never in
-a release run.
+The first line writes the main figures of both configurations to
+`runs/signoff.csv`, which is committed before the `--release` run, since
+the signoff command compares a release run with the record and does not
+record in one.
 
-`make signoff` builds every stage through the ECO (one database a stage
-under `build/pts/`), the GDS and hand-off views (`make views`), runs the
-signoff command into `build/signoff/pts/`, and then the project's own
-checks: `check-floorplan`, `check-clocks`, `scan-shift`, `four-state` and
-`four-state-netlist`, each with its bad-input target. In run 12 it took 87
-minutes: 64 for the stages and views (32 in detailed routing, 22.5 GB, and
-20 in the ECO stage), about 13 for the signoff command on 8 cores and about
-10 for the own checks. `make handoff` collects the views of the database
-that the last sign-off run judged into `build/handoff/pts/` with a
-manifest, and stops unless that run passed. `make handoff-selftest` and
-`make -f tb/bench.mk tb-selftest` show the port, read-back and bench checks
-failing on their bad inputs in `tests/cases/`.
+`make signoff` builds every 1.0 stage through its ECO stage (one database
+a stage under `build/pts/`) and the 1.0 views, then runs the signoff
+command on `signoff/pts.toml` and the own checks (`check-floorplan`,
+`check-clocks`, `scan-shift`, `four-state` and `four-state-netlist`, each
+with its bad-input target) beside the 1.1 build under
+`build/pts_counter_clear/`: `make eco-source` (patched copies), the same
+synthesis script, `flow/eco_cones.py` and `flow/eco_patch.tcl` (the patch
+and its incremental route, `10_patch.odb`), and the 1.0 ECO stage's
+scripts on that database (`repair/11_eco.odb`). Then it writes the 1.1
+views and runs the signoff command and the own checks on 1.1. In run 13
+the 1.0 build and its checks took 2 hours 19 minutes on a machine shared with other runs
+(51 minutes in detailed routing at 23.2 GB), the 1.1 patch 21
+minutes and its timing repair 32. `make handoff` (1.0) and
+`make eco-handoff` (1.1) collect the views of the database that the last
+sign-off run judged, with a manifest, and stop unless that run passed.
+`make handoff-selftest`, `make -f tb/bench.mk tb-selftest` and
+`make eco-source && make -f tb/bench.mk tb-selftest-eco` show the port,
+read-back and bench checks failing on their bad inputs in `tests/cases/`.
 
 Other targets: `make place`, `make cts`, `make route_global`,
-`make route_detail`, `make final`, `make eco`, `make gds`,
-`make check-clocks` (`CLOCK_CHECK_ODB` and `CLOCK_CHECK_SPEF` pick the
-database), `make model` (the Murphi protocol models, outside CI), and
-`make -f tb/bench.mk tb-all` for quick bench runs.
+`make route_detail`, `make final`, `make eco`, `make gds`, `make eco-patch`,
+`make eco-repair`, `make eco-views`, `make check-clocks` (`CLOCK_CHECK_ODB`
+and `CLOCK_CHECK_SPEF` pick the database), `make model` (the Murphi
+protocol models, outside CI), and `make -f tb/bench.mk tb-all` for quick
+bench runs (`TB_DESIGN=build/pts_counter_clear/src/design.json` for 1.1).
 
 ## Tools
 
@@ -186,7 +235,8 @@ The project needs these installed tools and does not install them:
 | protocol/ | Murphi models of the link protocol and the deferred-ack pipeline |
 | sdc/ | constraints for the func and shift modes |
 | flow/, floorplan/, scripts/ | the flow, one script per stage, the hand-off package and the project's own checks |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configurations of both releases, their shared settings and the locked limits |
 | doc/ | specification, interface, units, protocol models, implementation, integration notes, design review, release note |
 | runs/ | run table and records |
+| eco/ | functional ECOs: the patches of release 1.1 and the registers that it changes |
 | tests/cases/ | bad inputs that the project's own checks must reject |
