@@ -43,7 +43,7 @@ floorplan_inputs := flow/common.tcl flow/floorplan.tcl floorplan/macros.tcl floo
 scan_swap_inputs := flow/common.tcl flow/scan_swap.tcl
 place_global_inputs := flow/common.tcl flow/place_global.tcl $(SDC_FUNC)
 scan_stitch_inputs := flow/common.tcl flow/scan_stitch.tcl scripts/scan_stitch.tcl
-place_detail_inputs := flow/common.tcl flow/place_detail.tcl flow/report.tcl flow/image.tcl $(SDC_FUNC)
+place_detail_inputs := flow/common.tcl flow/place_detail.tcl flow/place_mirror.tcl flow/place_check.tcl flow/report.tcl flow/image.tcl $(SDC_FUNC)
 
 synth_previous :=
 floorplan_previous := synth
@@ -93,6 +93,8 @@ $(OUT_DIR)/5_scan_stitch.odb: $(STAMP_DIR)/scan_stitch.hash $(OUT_DIR)/4_place_g
 
 $(OUT_DIR)/6_place_detail.odb: $(STAMP_DIR)/place_detail.hash $(OUT_DIR)/5_scan_stitch.odb
 	$(call run,place_detail,$(OPENROAD) flow/place_detail.tcl)
+	$(call run,place_mirror,openroad -no_init -no_splash -exit -threads 1 flow/place_mirror.tcl)
+	$(call run,place_check,$(OPENROAD) flow/place_check.tcl)
 	$(call run,image,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
 
 .PHONY: synth floorplan scan_swap place_global scan_stitch place_detail place flow_ci flow_checks clean_pts FORCE

@@ -87,20 +87,7 @@ set outside [restore_fences $fences]
 if {$outside > 0} {
   utl::error FLW 71 "$outside fenced cells ended outside their channel after the last repair"
 }
-# The mirroring pass is not repeatable with several threads: from one
-# database at 8 threads it flipped 20,292 cells on an idle machine and 20,293
-# under load. It runs on one thread, which gave the same result every time.
-set_thread_count 1
-optimize_mirroring
-set_thread_count $::env(THREADS)
-check_placement -verbose
-global_connect
-check_supply_pins
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-estimate_parasitics -placement
-source flow/report.tcl
-
-write_stage 6_place_detail
+# optimize_mirroring runs in flow/place_mirror.tcl, a session of its own: its
+# result follows where the allocator put the nets and cells, and here the
+# repair buffers were made after multi-threaded work.
+write_stage 6_place_legal
