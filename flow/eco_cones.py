@@ -204,9 +204,11 @@ def main():
     if any(key[0] == "-" for key in changed):
         sys.exit("eco_cones: an output port changed, which this ECO does not do")
 
-    # Old nets by signature, for reuse
+    # Old nets by signature, for reuse. The input ports are a set, whose
+    # order changes with Python's string hashing from run to run, so they
+    # are taken in sorted order and the first net of a signature repeats.
     reusable = {}
-    for net in list(old.driver) + list(old.inputs):
+    for net in list(old.driver) + sorted(old.inputs):
         if net in db_nets:
             reusable.setdefault(old.signature(net), net)
 
