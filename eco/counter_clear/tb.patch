@@ -1,7 +1,6 @@
-diff --git a/tb/pts_ref.sv b/tb/pts_ref.sv
 --- a/tb/pts_ref.sv
 +++ b/tb/pts_ref.sv
-@@ -18,6 +18,21 @@ package pts_ref_pkg;
+@@ -18,6 +18,21 @@
  
    localparam int MAX_IN_FLIGHT = 128;
  
@@ -23,7 +22,7 @@ diff --git a/tb/pts_ref.sv b/tb/pts_ref.sv
    typedef enum byte {EXPECTED, OPTIONAL, DEAD} item_state_t;
  
    // read checking modes
-@@ -163,6 +178,20 @@ package pts_ref_pkg;
+@@ -163,6 +178,20 @@
      int unsigned event_drops;
      bit          counters_exact;
  
@@ -44,7 +43,7 @@ diff --git a/tb/pts_ref.sv b/tb/pts_ref.sv
      function new();
        errors = 0;
        now = 0;
-@@ -236,6 +265,17 @@ package pts_ref_pkg;
+@@ -236,6 +265,17 @@
        event_drops = 0;
        reads_dropped = 0;
        counters_exact = 1;
@@ -62,7 +61,7 @@ diff --git a/tb/pts_ref.sv b/tb/pts_ref.sv
        open = 0;
        split_open = 0;
  
-@@ -278,6 +318,10 @@ package pts_ref_pkg;
+@@ -278,6 +318,10 @@
      // A transfer taken while its port was in reset is already a fault; what
      // it carried is then optional, so that one fault is reported once.
      function void take_beat(logic [255:0] data, logic [3:0] queue, logic first, bit in_reset);
@@ -73,7 +72,7 @@ diff --git a/tb/pts_ref.sv b/tb/pts_ref.sv
        beats_taken++;
        if (in_reset)
          counters_exact = 0;
-@@ -331,6 +375,8 @@ package pts_ref_pkg;
+@@ -331,6 +375,8 @@
            end
          end
        end
@@ -82,7 +81,7 @@ diff --git a/tb/pts_ref.sv b/tb/pts_ref.sv
      endfunction
  
      function void add_flit(logic [2047:0] data, logic [3:0] queue);
-@@ -365,9 +411,91 @@ package pts_ref_pkg;
+@@ -365,9 +411,91 @@
            flits[i].state = OPTIONAL;
      endfunction
  
@@ -176,7 +175,7 @@ diff --git a/tb/pts_ref.sv b/tb/pts_ref.sv
      endfunction
  
      //--------------------------------------------------------------
-@@ -533,6 +661,7 @@ package pts_ref_pkg;
+@@ -533,6 +661,7 @@
          stream_start = now;
          stream_newest = newest_sent;
          replay_streams++;
@@ -184,7 +183,7 @@ diff --git a/tb/pts_ref.sv b/tb/pts_ref.sv
          // the first resent flits may have been cut by a PHY reset
          if (distance > 1 && distance <= in_flight()) begin
            if (distance - 1 <= stream_skip_allowance)
-@@ -623,6 +752,10 @@ package pts_ref_pkg;
+@@ -623,6 +752,10 @@
      //--------------------------------------------------------------
  
      function void take_event(logic [63:0] data, byte mode, logic [31:0] expected, bit in_reset);
@@ -195,7 +194,7 @@ diff --git a/tb/pts_ref.sv b/tb/pts_ref.sv
        events_taken++;
        if (in_reset)
          counters_exact = 0;
-@@ -641,6 +774,8 @@ package pts_ref_pkg;
+@@ -641,6 +774,8 @@
          end
          default: event_drops++;
        endcase
@@ -204,7 +203,7 @@ diff --git a/tb/pts_ref.sv b/tb/pts_ref.sv
      endfunction
  
      // An ack taken while its port was going into reset may have been lost
-@@ -672,6 +807,10 @@ package pts_ref_pkg;
+@@ -672,6 +807,10 @@
  
      function void take_write(logic [15:0] addr, logic [31:0] data);
        logic [31:0] mask;
@@ -215,7 +214,7 @@ diff --git a/tb/pts_ref.sv b/tb/pts_ref.sv
        case (addr)
          ADDR_CTRL: mask = 32'h1;
          ADDR_SEQ_NEXT: mask = link_enabled ? 32'h0 : 32'hfff;
-@@ -726,6 +865,8 @@ package pts_ref_pkg;
+@@ -726,6 +865,8 @@
          if (check && reads[i].must_answer)
            fail($sformatf("configuration read of %04x (tag %02x) got no response", reads[i].addr, reads[i].tag));
          reads_dropped++;
@@ -224,10 +223,9 @@ diff --git a/tb/pts_ref.sv b/tb/pts_ref.sv
        end
        if (stop > read_next)
          read_next = stop;
-diff --git a/tb/pts_tb.sv b/tb/pts_tb.sv
 --- a/tb/pts_tb.sv
 +++ b/tb/pts_tb.sv
-@@ -1168,6 +1168,20 @@ module pts_tb;
+@@ -1168,6 +1168,20 @@
      wait_core(200);
    endtask
  
@@ -248,7 +246,7 @@ diff --git a/tb/pts_tb.sv b/tb/pts_tb.sv
    task automatic check_counters();
      logic [31:0] value;
      if (!model.counters_exact) begin
-@@ -1180,13 +1194,15 @@ module pts_tb;
+@@ -1180,13 +1194,15 @@
      read_register(ADDR_FLIT_DROP_COUNT, value);
      if (model.drops_whole != model.drops_split)
        $display("NOTE FLIT_DROP_COUNT %0d: a flit with a wrong queue counts as %s", value,
@@ -270,7 +268,7 @@ diff --git a/tb/pts_tb.sv b/tb/pts_tb.sv
      expect_register(ADDR_ID, ID_VALUE, "ID");
    endtask
  
-@@ -2464,6 +2480,210 @@ module pts_tb;
+@@ -2464,6 +2480,286 @@
      check_counters();
    endtask
  
@@ -320,6 +318,8 @@ diff --git a/tb/pts_tb.sv b/tb/pts_tb.sv
 +  task automatic run_counter_clear();
 +    int          order[5];
 +    int unsigned before_clear[5];
++    int unsigned drops_before_stream;
++    int unsigned replays_before_stream;
 +    logic [31:0] value;
 +
 +    replay_timeout = 1500;
@@ -452,6 +452,42 @@ diff --git a/tb/pts_tb.sv b/tb/pts_tb.sv
 +        expect_counter(STATUS_ADDRESSES[i], counter, status_names[i], " after its clear in mid-traffic");
 +    end
 +
++    // Clears in a stream against flit drops and replays
++    // Neither event has a fixed timing against the event FIFO, so we keep
++    // each one frequent and write its counter's clear in most clk_rx cycles,
++    // which brings clear and event to one edge many times. Replays are the
++    // rarer, so their stream is the longer. Events that arrive back to back
++    // are taken on every second clk_core edge, always of the same phase, and
++    // drops can keep to the other phase. An owed ack now and then holds the
++    // decoder, so that the writes behind it are taken in consecutive cycles.
++    replay_timeout = 300;
++    cfg_write(ADDR_REPLAY_TIMEOUT, replay_timeout);
++    far_drop_percent = 25;
++    pcie_malformed_percent = 30;
++    start_traffic(10, 20, 5, 0);
++    wait_tx(500);
++    drops_before_stream = model.drops_whole;
++    replays_before_stream = model.replay_streams;
++    for (int round = 0; round < 14; round++) begin
++      repeat (400) begin
++        @(posedge clk_rx);
++        if (chance(8))
++          push_owed(random_range(0, 255));
++        else
++          cfg_write(round < 4 ? ADDR_FLIT_DROP_COUNT : ADDR_REPLAY_COUNT, random32());
++      end
++      events_settle();
++    end
++    $display("NOTE %0d flit drops and %0d replays during the streams of clears", model.drops_whole - drops_before_stream,
++             model.replay_streams - replays_before_stream);
++    wait_tx(800);
++    drain(8000);
++    read_register(ADDR_FLIT_DROP_COUNT, value);
++    if (!model.flit_drops_match(value))
++      model.fail($sformatf("FLIT_DROP_COUNT reads %0d after a stream of clears, expected %s (or %s)", value,
++                           counter_expected(COUNT_FLIT_WHOLE), counter_expected(COUNT_FLIT_SPLIT)));
++    expect_counter(ADDR_REPLAY_COUNT, COUNT_REPLAY, "REPLAY_COUNT", " after a stream of clears");
++
 +    // Writes one address bit of 15:6 away from a counter clear nothing, so
 +    // the counters keep what they hold for the last comparison
 +    foreach (STATUS_ADDRESSES[i])
@@ -476,28 +512,142 @@ diff --git a/tb/pts_tb.sv b/tb/pts_tb.sv
 +      push_far_ack(far_held_ack, 0);
 +    drain(6000);
 +    check_counters();
++    check_clear_edges();
 +  endtask
++
++  // Our own RTL runs bind a check of each of these counters into the design
++  // (tb/pts_clear_check.sv), which sets these flags and counts. A discarded
++  // read is counted two edges after it is taken, so it never meets the clear
++  // of a write, which the decoder takes in a cycle of its own.
++  localparam int CLEAR_CHECK_FLIT_DROP = 0;
++  localparam int CLEAR_CHECK_READ_DROP = 1;
++  localparam int CLEAR_CHECK_REPLAY = 2;
++  string       clear_check_names[3] = '{"FLIT_DROP_COUNT", "READ_DROP_COUNT", "REPLAY_COUNT"};
++  bit          clear_checks_bound[3] = '{0, 0, 0};
++  int unsigned clear_edge_hits[3] = '{0, 0, 0};
++
++  task automatic check_clear_edges();
++    if (!clear_checks_bound.and()) begin
++      $display("NOTE clear-edge checks not bound, as in the signoff command's runs and on netlists");
++      return;
++    end
++    foreach (clear_edge_hits[i])
++      $display("NOTE %s cleared and counted at one clk_core edge %0d times", clear_check_names[i], clear_edge_hits[i]);
++    if (clear_edge_hits[CLEAR_CHECK_FLIT_DROP] == 0)
++      model.fail("FLIT_DROP_COUNT was never cleared and counted at one clk_core edge");
++    if (clear_edge_hits[CLEAR_CHECK_REPLAY] == 0)
++      model.fail("REPLAY_COUNT was never cleared and counted at one clk_core edge");
++    if (clear_edge_hits[CLEAR_CHECK_READ_DROP] != 0)
++      model.fail("READ_DROP_COUNT was cleared and counted at one clk_core edge");
++  endtask
++
++  // A chained trial starts as from power-on. Every reset falls through the
++  // bench's own calls, so that the model follows, and rst_core_n falls last
++  // because it makes the counters exact again.
++  task automatic reset_for_next_trial();
++    drain(8000);
++    reset_fall(RESET_TX | RESET_PCIE | RESET_RX);
++    reset_fall(RESET_CORE);
++  endtask
++
++  string next_test;
 +
    //----------------------------------------------------------------
    // Main
    //----------------------------------------------------------------
-@@ -2530,6 +2750,7 @@ module pts_tb;
-       // The signoff command runs at most twelve bench items, so reset_min
-       // also runs the overlap trials, which start with its own.
-       "reset_min", "reset_overlap": run_reset_overlap();
+@@ -2517,6 +2813,7 @@
+     join_none
+ 
+     case (test_name)
 +      "counter_clear": run_counter_clear();
+       "workload": run_workload();
+       "random": run_random();
+       "replay": run_replay();
+@@ -2532,6 +2829,18 @@
+       "reset_min", "reset_overlap": run_reset_overlap();
        default: model.fail($sformatf("unknown test %s", test_name));
      endcase
++
++    // The signoff command runs at most twelve bench items, so an item can
++    // run a second trial after the first
++    if ($value$plusargs("then=%s", next_test)) begin
++      $display("NOTE test=%s ends at %0t, test=%s follows after every reset", test_name, $time, next_test);
++      reset_for_next_trial();
++      test_name = next_test;
++      case (test_name)
++        "counter_clear": run_counter_clear();
++        default: model.fail($sformatf("unknown test %s to follow", test_name));
++      endcase
++    end
      finish_run();
-diff --git a/design.json b/design.json
+   end
+ 
+--- /dev/null
++++ b/tb/pts_clear_check.sv
+@@ -0,0 +1,55 @@
++// Clear-edge checks of the status counters, bound into the RTL units
++
++// A clear and a counted event at one clk_core edge must leave the counter at
++// 1. The counter is read at the next edge, before that edge loads it again.
++module pts_clear_check #(
++  parameter int    CHECK = 0,
++  parameter string NAME = ""
++) (
++  input logic        clk,
++  input logic        rst_n,
++  input logic        clear,
++  input logic        counted,
++  input logic [15:0] count
++);
++  bit pending = 0;
++
++  initial
++    pts_tb.clear_checks_bound[CHECK] = 1;
++
++  always @(posedge clk) begin
++    if (pending && count != 16'd1)
++      pts_tb.model.fail($sformatf("%s reads %0d after a clear and an event at one clk_core edge, expected 1", NAME, count));
++    pending = rst_n && clear && counted;
++    if (pending)
++      pts_tb.clear_edge_hits[CHECK]++;
++  end
++endmodule
++
++// The signoff command's design check does not let its bench reach inside
++// the design, so this file is not one of the bench files of design.json.
++// tb/bench.mk adds it to our own RTL builds of the patched bench only. The
++// binds name RTL modules, which a flat netlist does not have either.
++bind pcie_ingress pts_clear_check #(.CHECK(0), .NAME("FLIT_DROP_COUNT")) u_clear_check (
++  .clk     (clk_core),
++  .rst_n   (rst_n),
++  .clear   (u_config.write_valid_q && u_config.addr_q == pts_ref_pkg::ADDR_FLIT_DROP_COUNT),
++  .counted (drop_count),
++  .count   (stat_flit_drop)
++);
++
++bind config_regs pts_clear_check #(.CHECK(1), .NAME("READ_DROP_COUNT")) u_read_clear_check (
++  .clk     (clk),
++  .rst_n   (rst_n),
++  .clear   (write_valid_q && addr_q == pts_ref_pkg::ADDR_READ_DROP_COUNT),
++  .counted (read_dropped),
++  .count   (read_drop_count)
++);
++
++bind config_regs pts_clear_check #(.CHECK(2), .NAME("REPLAY_COUNT")) u_replay_clear_check (
++  .clk     (clk),
++  .rst_n   (rst_n),
++  .clear   (write_valid_q && addr_q == pts_ref_pkg::ADDR_REPLAY_COUNT),
++  .counted (replay_start),
++  .count   (replay_count)
++);
 --- a/design.json
 +++ b/design.json
-@@ -91,7 +91,7 @@
+@@ -85,7 +85,7 @@
+       "+test=replay",
+       "+test=inflight",
+       "+test=owed",
+-      "+test=config",
++      "+test=config +then=counter_clear",
+       "+test=calendar",
+       "+test=banks",
        "+test=reset_each",
-       "+test=reset_fifo",
-       "+test=reset_min",
--      "+test=random +seed=2"
-+      "+test=counter_clear"
-     ]
-   },
-   "spec": "doc/spec.rst",
