@@ -16,7 +16,12 @@ tb_design   = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; design
 TB_RTL      := $(call tb_design,$(TB_DESIGN),design["files"])
 TB_SOURCES  := $(call tb_design,$(TB_DESIGN),design["bench"]["files"])
 TB_MODELS   := $(wildcard models/*.v)
-TB_TESTS    ?= $(call tb_design,$(TB_DESIGN),dict.fromkeys(word[6:] for entry in design["bench"]["plusargs"] for word in entry.split() if word.startswith("+test=")))
+# A trial that an item chains with +then= runs here as a test of its own
+TB_TESTS    ?= $(call tb_design,$(TB_DESIGN),dict.fromkeys(word[6:] for entry in design["bench"]["plusargs"] for word in entry.split() if word[:6] in ("+test=", "+then=")))
+
+# The patched bench's clear-edge checks reach inside the RTL, so they are not
+# a bench file of design.json and are added here to our own RTL builds only
+TB_BINDS    := $(wildcard $(dir $(TB_DESIGN))tb/pts_clear_check.sv)
 
 # The kit's sequential cell file is read as a library, so only the cells
 # that the RTL instantiates (the clock gate) are taken from it.
@@ -30,10 +35,10 @@ TB_BINARY   := $(TB_DIR)/obj/Vpts_tb
 
 tb-build: $(TB_BINARY)
 
-$(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_MODELS)
+$(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_BINDS) $(TB_MODELS)
 	mkdir -p $(TB_DIR)
 	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_DIR)/obj \
-	  $(TB_MODELS) $(TB_RTL) $(TB_SOURCES) > $(TB_DIR)/build.log 2>&1 || (tail -40 $(TB_DIR)/build.log; false)
+	  $(TB_MODELS) $(TB_RTL) $(TB_SOURCES) $(TB_BINDS) > $(TB_DIR)/build.log 2>&1 || (tail -40 $(TB_DIR)/build.log; false)
 
 # One run: make -f tb/bench.mk tb-run TEST=replay TB_SEED=3
 tb-run: $(TB_BINARY)
@@ -110,8 +115,9 @@ TB_ECO_DIR     ?= build/pts_counter_clear/tb
 TB_ECO_SRC     := $(patsubst %/,%,$(dir $(TB_ECO_DESIGN)))
 TB_ECO_RTL      = $(call tb_design,$(TB_ECO_DESIGN),design["files"])
 TB_ECO_SOURCES  = $(call tb_design,$(TB_ECO_DESIGN),design["bench"]["files"])
+TB_ECO_BINDS   := $(TB_ECO_SRC)/tb/pts_clear_check.sv
 TB_BASE_RTL    := $(call tb_design,design.json,design["files"])
-TB_ECO_CASES   := bench_clear_ignored bench_clear_drops_event
+TB_ECO_CASES   := bench_clear_ignored bench_clear_drops_event bench_clear_drops_flit bench_clear_drops_replay
 
 tb_eco_copy = $(TB_ECO_DIR)/eco_case_$(1)/$(notdir $(call tb_case_file,$(1)))
 
@@ -126,18 +132,20 @@ tb-selftest-eco: $(TB_ECO_DESIGN) $(TB_ECO_DIR)/eco_case_unpatched/obj/Vpts_tb \
 	$(call tb_eco_case_run,unpatched,EVENT_DROP_COUNT reads 4 after a clear with a malformed event at its edge)
 	$(call tb_eco_case_run,bench_clear_ignored,REPLAY_COUNT reads [0-9]* after its clear in mid-traffic)
 	$(call tb_eco_case_run,bench_clear_drops_event,EVENT_DROP_COUNT reads 0 after a clear with a malformed event at its edge)
+	$(call tb_eco_case_run,bench_clear_drops_flit,FLIT_DROP_COUNT reads 0 after a clear and an event at one clk_core edge)
+	$(call tb_eco_case_run,bench_clear_drops_replay,REPLAY_COUNT reads 0 after a clear and an event at one clk_core edge)
 
-$(TB_ECO_DIR)/eco_case_unpatched/obj/Vpts_tb: $(TB_BASE_RTL) $(TB_ECO_SOURCES) $(TB_MODELS)
+$(TB_ECO_DIR)/eco_case_unpatched/obj/Vpts_tb: $(TB_BASE_RTL) $(TB_ECO_SOURCES) $(TB_ECO_BINDS) $(TB_MODELS)
 	mkdir -p $(TB_ECO_DIR)/eco_case_unpatched
 	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_ECO_DIR)/eco_case_unpatched/obj \
-	  $(TB_MODELS) $(TB_BASE_RTL) $(TB_ECO_SOURCES) \
+	  $(TB_MODELS) $(TB_BASE_RTL) $(TB_ECO_SOURCES) $(TB_ECO_BINDS) \
 	  > $(TB_ECO_DIR)/eco_case_unpatched/build.log 2>&1 || (tail -40 $(TB_ECO_DIR)/eco_case_unpatched/build.log; false)
 
-$(TB_ECO_DIR)/eco_case_%/obj/Vpts_tb: tests/cases/%.patch $(TB_ECO_RTL) $(TB_ECO_SOURCES) $(TB_MODELS)
+$(TB_ECO_DIR)/eco_case_%/obj/Vpts_tb: tests/cases/%.patch $(TB_ECO_RTL) $(TB_ECO_SOURCES) $(TB_ECO_BINDS) $(TB_MODELS)
 	mkdir -p $(TB_ECO_DIR)/eco_case_$*
 	patch -s -o - $(TB_ECO_SRC)/$(call tb_case_file,$*) $< > $(call tb_eco_copy,$*)
 	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_ECO_DIR)/eco_case_$*/obj \
-	  $(TB_MODELS) $(patsubst $(TB_ECO_SRC)/$(call tb_case_file,$*),$(call tb_eco_copy,$*),$(TB_ECO_RTL)) $(TB_ECO_SOURCES) \
+	  $(TB_MODELS) $(patsubst $(TB_ECO_SRC)/$(call tb_case_file,$*),$(call tb_eco_copy,$*),$(TB_ECO_RTL)) $(TB_ECO_SOURCES) $(TB_ECO_BINDS) \
 	  > $(TB_ECO_DIR)/eco_case_$*/build.log 2>&1 || (tail -40 $(TB_ECO_DIR)/eco_case_$*/build.log; false)
 
 .PRECIOUS: $(TB_ECO_DIR)/eco_case_%/obj/Vpts_tb
