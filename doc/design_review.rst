@@ -7,8 +7,11 @@ of the plan, which looked at resets and the event path. Every case below
 failed on the plan as first written, and the fix is part of this design as
 given in :doc:`spec` and :doc:`interface`. No requirement was eased.
 
-Testbench runs are named by their +test argument. The status column gives
-the final status of each finding and the run that showed it.
+Testbench runs are named by their +test argument. In the bench of the
+counter-clear ECO the config item also runs counter_clear after the config
+trial, with a reset of every domain between them (``+test=config
++then=counter_clear``). The status column gives the final status of each
+finding and the run that showed it.
 
 .. list-table::
    :header-rows: 1

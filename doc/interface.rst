@@ -428,6 +428,13 @@ write, is counted before the clear and is not in the new count. A far-end
 ack taken at edge -1, right ahead of the write, is counted after the clear,
 so STALE_ACK_COUNT reads 1 if that ack was ignored.
 
+The testbench lines up a clear with an event from the ports only for
+EVENT_DROP_COUNT and STALE_ACK_COUNT. Flit drops and replays have no fixed
+timing against the event FIFO, so for FLIT_DROP_COUNT and REPLAY_COUNT the
+bench writes clears in most clk_rx cycles while those events are frequent,
+and a check bound into the RTL finds the edges where both meet (see
+:doc:`spec`, section Verification).
+
 Link start and restart
 ----------------------
 

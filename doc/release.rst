@@ -129,11 +129,17 @@ resets that overlap and release at different times (``reset_min`` runs
 * The clear-edge case was lined up from the ports for EVENT_DROP_COUNT and
   STALE_ACK_COUNT only. FLIT_DROP_COUNT and REPLAY_COUNT count events with
   no fixed timing, and READ_DROP_COUNT never counts at the clear edge.
+  Replaced in 1.2: clears of FLIT_DROP_COUNT and REPLAY_COUNT are written
+  in a stream against frequent drops and replays, and our RTL runs bind a
+  check that each counter reads 1 after an edge where clear and event meet
+  (:doc:`spec`, section Verification).
 * Two orderings depart from the event stream: a malformed event taken
   right behind a clearing write is cleared, and a far-end ack taken right
   ahead of it counts after the clear (:doc:`interface`).
 * The 1.1 bench runs counter_clear in place of the second random seed,
   since the signoff command takes twelve bench items.
+  Replaced in 1.2: the config item runs counter_clear after the config
+  trial, so the twelve items run every 1.0 trial again.
 
 
 Release 1.0

@@ -793,3 +793,27 @@ The RTL asserts the grant-to-lane bound of 12 core cycles, that flits in
 flight plus grants in the pipeline never exceed 128, and that a slot being
 read is never on the free list. The self-checking testbench and its runs are
 listed against the findings they cover in :doc:`design_review`.
+
+The bench of the counter-clear ECO keeps the twelve items of 1.0, and its
+config item runs the counter_clear trial after the config trial
+(``+test=config +then=counter_clear``). Between the two, every reset falls
+through the bench's reset calls, so that the model follows, and
+counter_clear starts as it would from power-on. The trial clears each
+status counter at an event from the ports where the timing allows it
+(EVENT_DROP_COUNT and STALE_ACK_COUNT) and in mid-traffic, and then writes
+clears of FLIT_DROP_COUNT and REPLAY_COUNT in most clk_rx cycles while
+drops and replays are frequent.
+
+The RTL runs of that bench which ``tb/bench.mk`` makes (``tb-all`` with the
+ECO's design.json, and ``tb-selftest-eco``) also bind a check into
+pcie_ingress and config_regs. Wherever a clear of FLIT_DROP_COUNT,
+READ_DROP_COUNT or REPLAY_COUNT meets an event of that counter at one
+clk_core edge, the counter must read 1 after the edge. The log gives how
+often each counter met its clear, and counter_clear fails if
+FLIT_DROP_COUNT or REPLAY_COUNT never did. READ_DROP_COUNT must never meet
+it, because a discarded read is counted two edges after the decoder takes
+it and the decoder takes the clearing write in a cycle of its own. The
+check reaches inside the design, which the signoff command's bench may not
+do, so it is not a bench file of design.json. It is not part of the
+signoff command's bench, mutant, coverage or gate-level runs, and it could
+not bind to a flat netlist, which has none of those modules.
