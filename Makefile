@@ -197,7 +197,7 @@ signoff-early: $(OUT_DIR)/6_place_detail.odb
 # CI: the testbench with mutants and coverage, of 1.0 and of the ECO's
 # patched design, beside the flow through detailed placement, then the early
 # constraint run and the floorplan checks
-.PHONY: ci ci-flow
+.PHONY: ci ci-flow ci-bench
 ci-flow:
 	$(MAKE) place
 	$(MAKE) flow_checks
@@ -205,16 +205,27 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
 
+# The bench's bad inputs, and the ECO bench with its clear-edge checks bound
+# into the RTL, which the signoff command's bench runs leave out
+ci-bench: eco-source
+	$(MAKE) tb-selftest
+	$(MAKE) tb-all TB_DESIGN=$(ECO_SRC)/design.json TB_DIR=$(ECO_OUT)/tb
+	$(MAKE) tb-selftest-eco
+
 ci:
 	@mkdir -p $(LOG_DIR)
+	$(MAKE) eco-source
 	$(MAKE) signoff-function > $(LOG_DIR)/ci_function.log 2>&1 & function=$$!; \
 	$(MAKE) signoff-function-eco > $(LOG_DIR)/ci_function_eco.log 2>&1 & function_eco=$$!; \
+	$(MAKE) ci-bench > $(LOG_DIR)/ci_bench.log 2>&1 & bench=$$!; \
 	$(MAKE) ci-flow > $(LOG_DIR)/ci_flow.log 2>&1; flow=$$?; \
 	wait $$function; function_status=$$?; \
 	wait $$function_eco; function_eco_status=$$?; \
-	tail -n 25 $(LOG_DIR)/ci_function.log; tail -n 25 $(LOG_DIR)/ci_function_eco.log; tail -n 40 $(LOG_DIR)/ci_flow.log; \
-	echo "function: $$function_status, function of $(ECO_NAME): $$function_eco_status, flow: $$flow"; \
-	test $$function_status -eq 0 -a $$function_eco_status -eq 0 -a $$flow -eq 0
+	wait $$bench; bench_status=$$?; \
+	tail -n 25 $(LOG_DIR)/ci_function.log; tail -n 25 $(LOG_DIR)/ci_function_eco.log; \
+	tail -n 25 $(LOG_DIR)/ci_bench.log; tail -n 40 $(LOG_DIR)/ci_flow.log; \
+	echo "function: $$function_status, function of $(ECO_NAME): $$function_eco_status, bench checks: $$bench_status, flow: $$flow"; \
+	test $$function_status -eq 0 -a $$function_eco_status -eq 0 -a $$bench_status -eq 0 -a $$flow -eq 0
 
 # Clock tree with the skew schedule, and global routing
 export SKEW_SCHEDULE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLOCK_GATE CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
