@@ -2293,9 +2293,345 @@ module pts_tb;
       #(random_range(0, 3200) / 1000.0);
       pulse_reset(sets[i], 64.0);
     end
+    table_clear_trials();
     wait_tx(300);
     drain(8000);
     check_counters();
+  endtask
+
+  //----------------------------------------------------------------
+  // Ready after a reset released alone
+  //----------------------------------------------------------------
+
+  // Resets by index (core, tx, pcie, rx) and ports (PCIe, receive, display).
+  // The window counts edges of the port's own clock from the release to the
+  // edge at which ready rises, for a reset released while every other reset
+  // has been high for RESET_QUIET_NS. A zero low bound means that the reset
+  // does not reach the port, and a zero high bound that only the low bound
+  // is checked. rst_tx_n leaves the display FIFO as it is, so after it
+  // disp_pkt_ready also waits for room, and its high bound is checked only
+  // where the FIFO is known to have room.
+  localparam realtime RESET_QUIET_NS = 200;
+  localparam int PORT_PCIE = 0;
+  localparam int PORT_RX = 1;
+  localparam int PORT_DISPLAY = 2;
+  localparam int MAX_WINDOW_EDGES = 32;
+
+  int      ready_edges_low[3][4] = '{'{4, 0, 4, 0}, '{4, 0, 0, 4}, '{10, 4, 0, 0}};
+  int      ready_edges_high[3][4] = '{'{7, 0, 7, 0}, '{7, 0, 0, 7}, '{11, 0, 0, 0}};
+  string   port_names[3] = '{"pcie_beat_ready", "rxt_event_ready", "disp_pkt_ready"};
+  string   reset_pins[4] = '{"rst_core_n", "rst_tx_n", "rst_pcie_n", "rst_rx_n"};
+  realtime reset_low_from[4] = '{0, 0, 0, 0};
+  realtime reset_high_from[4] = '{0, 0, 0, 0};
+  int      window_reset[3] = '{-1, -1, -1};
+  int      window_edges[3] = '{0, 0, 0};
+  int      window_seen[3][4][MAX_WINDOW_EDGES + 1];
+
+  function automatic bit reset_pin_high(int index);
+    return index == 0 ? rst_core_n : index == 1 ? rst_tx_n : index == 2 ? rst_pcie_n : rst_rx_n;
+  endfunction
+
+  function automatic void reset_pin_edge(int index, bit level);
+    bit alone;
+    if (!level) begin
+      reset_low_from[index] = $realtime;
+      for (int port = 0; port < 3; port++)
+        if (ready_edges_low[port][index] > 0)
+          window_reset[port] = -1;
+      return;
+    end
+    alone = 1;
+    for (int other = 0; other < 4; other++)
+      if (other != index && (!reset_pin_high(other) || reset_high_from[other] > reset_low_from[index] - RESET_QUIET_NS))
+        alone = 0;
+    reset_high_from[index] = $realtime;
+    if (alone)
+      for (int port = 0; port < 3; port++)
+        if (ready_edges_low[port][index] > 0) begin
+          window_reset[port] = index;
+          window_edges[port] = 0;
+        end
+  endfunction
+
+  always @(rst_core_n) reset_pin_edge(0, rst_core_n);
+  always @(rst_tx_n) reset_pin_edge(1, rst_tx_n);
+  always @(rst_pcie_n) reset_pin_edge(2, rst_pcie_n);
+  always @(rst_rx_n) reset_pin_edge(3, rst_rx_n);
+
+  // Ready is sampled before the edge updates it, so a 1 seen at edge n was
+  // loaded at edge n - 1
+  function automatic void ready_window(int port, bit ready);
+    int index;
+    int edges;
+    index = window_reset[port];
+    if (index < 0)
+      return;
+    window_edges[port]++;
+    edges = window_edges[port] - 1;
+    if (ready) begin
+      window_seen[port][index][edges > MAX_WINDOW_EDGES ? MAX_WINDOW_EDGES : edges]++;
+      if (edges < ready_edges_low[port][index] || (ready_edges_high[port][index] > 0 && edges > ready_edges_high[port][index]))
+        model.fail($sformatf("%s rose at edge %0d after %s was released alone, the window is %0d to %0d",
+                             port_names[port], edges, reset_pins[index], ready_edges_low[port][index],
+                             ready_edges_high[port][index]));
+      window_reset[port] = -1;
+    end else if (ready_edges_high[port][index] > 0 && edges >= ready_edges_high[port][index]) begin
+      model.fail($sformatf("%s still low at edge %0d after %s was released alone, the window is %0d to %0d",
+                           port_names[port], edges, reset_pins[index], ready_edges_low[port][index],
+                           ready_edges_high[port][index]));
+      window_reset[port] = -1;
+    end
+  endfunction
+
+  always @(posedge clk_pcie) ready_window(PORT_PCIE, pcie_beat_ready);
+  always @(posedge clk_rx) ready_window(PORT_RX, rxt_event_ready);
+  always @(posedge clk_core) ready_window(PORT_DISPLAY, disp_pkt_ready);
+
+  function automatic void report_ready_windows();
+    for (int port = 0; port < 3; port++)
+      for (int index = 0; index < 4; index++) begin
+        string text;
+        int    low;
+        int    high;
+        int    count;
+        low = -1;
+        high = -1;
+        count = 0;
+        for (int edges = 0; edges <= MAX_WINDOW_EDGES; edges++)
+          if (window_seen[port][index][edges] > 0) begin
+            if (low < 0)
+              low = edges;
+            high = edges;
+            count += window_seen[port][index][edges];
+          end
+        if (count > 0)
+          $display("NOTE %s rose %0d to %0d edges after %s released alone (%0d releases)", port_names[port], low, high,
+                   reset_pins[index], count);
+      end
+  endfunction
+
+  //----------------------------------------------------------------
+  // Core reset with events during the deferred-ack table clear
+  //----------------------------------------------------------------
+
+  // The core leaves reset 8 clk_core edges after rst_core_n rises, and the
+  // deferred-ack table then clears one record a cycle
+  localparam int TABLE_CLEAR_EDGES = 8 + 256;
+
+  // ready has 64 ns at most to return after the clear, for a few owed acks
+  // through the table and the FIFO pointers through their synchronizers
+  localparam int READY_AFTER_CLEAR_EDGES = 60;
+  localparam int EVENT_FIFO_DEPTH = 8;
+
+  bit     clear_watch = 0;
+  longint clear_end = 0;
+  int     clear_taken = 0;
+  int     clear_taken_at_fall = -1;
+  longint clear_ack_taken = -1;
+  longint clear_ready_fell = -1;
+  longint clear_ready_back = -1;
+
+  always @(posedge clk_rx)
+    if (clear_watch && rst_core_n) begin
+      if (rxt_event_valid && rxt_event_ready) begin
+        clear_taken++;
+        if (rxt_event_data[63:60] == 4'h1 && clear_ack_taken < 0)
+          clear_ack_taken = core_cycle;
+      end
+      if (clear_ack_taken >= 0 && clear_ready_fell < 0 && !rxt_event_ready && rxt_event_valid) begin
+        clear_ready_fell = core_cycle;
+        clear_taken_at_fall = clear_taken;
+      end
+      if (clear_ready_fell >= 0 && clear_ready_back < 0 && rxt_event_ready) begin
+        clear_ready_back = core_cycle;
+        if (core_cycle < clear_end)
+          model.fail($sformatf("rxt_event_ready rose again %0d core cycles after the release, before the table clear ended at %0d",
+                               core_cycle - (clear_end - TABLE_CLEAR_EDGES), TABLE_CLEAR_EDGES));
+      end
+    end
+
+  // One trial: rst_core_n alone for the minimum length while flits, display
+  // packets and owed acks are moving. From the first clk_rx cycle after the
+  // release the transport offers an owed ack for hop_held, the link restart,
+  // a second owed ack for hop_held and a write, then the far-end ack of the
+  // first new flit, a read of IN_FLIGHT, and owed acks until the clear ends.
+  // The first owed ack waits in the decoder for the clear, so the events
+  // ahead of the second are decoded at once. The second waits at the FIFO
+  // head and holds everything behind it until the clear ends.
+  task automatic table_clear_trial(int trial);
+    int          hop_held;
+    int          owed_before;
+    int unsigned cacks_before;
+    logic [31:0] quantum;
+    logic [7:0]  early_tag;
+    logic [7:0]  held_tag;
+    longint      release_cycle;
+    longint      early_answer;
+    longint      held_answer;
+    longint      held_cack;
+    longint      accepted_before;
+    int          taken_ahead;
+    int          waited;
+
+    // traffic on every port; events are offered only by the trial
+    pcie_queue_mode = 0;
+    pcie_malformed_percent = 0;
+    start_traffic(10, 16, 10, 0);
+    far_ack_delay_low = 4;
+    far_ack_delay_high = 8;
+    wait_tx(random_range(100, 200));
+    far_hold_acks = 1;
+    pcie_auto = 0;
+    wait_transport_idle();
+    while (pcie_pending.size() > 0)
+      @(posedge clk_pcie);
+    repeat (3)
+      push_owed(random_range(0, 255));
+    wait_events_sent();
+    #(trial * 0.29 + random_range(0, 999) / 1000.0);
+
+    reset_fall(RESET_CORE);
+    start_seq = random_range(0, 4095);
+    far_start(start_seq);
+    far_hold_acks = 0;
+    if (display_pending.size() == 0)
+      push_display();
+
+    // queued once ready has fallen, so that nothing of it is lost
+    #(10.0);
+    push_flit(4'(random_range(0, 15)));
+    push_flit(4'(random_range(0, 15)));
+    hop_held = random_range(128, 200);
+    owed_before = model.owed[hop_held].size();
+    cacks_before = model.cacks_seen[hop_held];
+    quantum = 32'(random_range(1, 16));
+    push_owed(hop_held);
+    cfg_write(ADDR_REPLAY_TIMEOUT, 32'(replay_timeout));
+    cfg_write(ADDR_SEQ_NEXT, 32'(start_seq));
+    early_tag = read_tag + 1;
+    response_seen[early_tag] = 0;
+    void'(cfg_read(ADDR_SEQ_NEXT));
+    cfg_write(ADDR_CTRL, 1);
+    push_owed(hop_held);
+    cfg_write(ADDR_ACK_QUANTUM, quantum);
+    push_owed(random_range(100, 127));
+    taken_ahead = 5;
+    clear_taken = 0;
+    clear_taken_at_fall = -1;
+    clear_ack_taken = -1;
+    clear_ready_fell = -1;
+    clear_ready_back = -1;
+    #(64.0 - 10.0);
+
+    reset_rise(RESET_CORE);
+    release_cycle = core_cycle;
+    clear_end = release_cycle + TABLE_CLEAR_EDGES;
+    clear_watch = 1;
+    accepted_before = far_accepted;
+    held_tag = 0;
+    early_answer = -1;
+    held_answer = -1;
+    held_cack = -1;
+
+    // the far-end ack of the first new flit, then hold the rest back
+    while (clear_ack_taken < 0 && core_cycle < clear_end) begin
+      @(posedge clk_core);
+      if (!far_hold_acks && far_accepted > accepted_before)
+        far_hold_acks = 1;
+      if (early_answer < 0 && response_seen[early_tag])
+        early_answer = core_cycle;
+    end
+    if (clear_ack_taken < 0)
+      model.fail("bench fault: no far-end ack was taken during the table clear");
+    held_tag = read_tag + 1;
+    response_seen[held_tag] = 0;
+    void'(cfg_read(ADDR_IN_FLIGHT, READ_EXPLICIT, 1));
+    repeat (12)
+      push_owed(random_range(40, 99));
+
+    // until the held events have come out
+    waited = 0;
+    while ((held_answer < 0 || model.owed_next[hop_held] < model.owed[hop_held].size()
+            || (clear_ready_fell >= 0 && clear_ready_back < 0)) && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+      if (early_answer < 0 && response_seen[early_tag])
+        early_answer = core_cycle;
+      if (held_answer < 0 && response_seen[held_tag])
+        held_answer = core_cycle;
+      if (held_cack < 0 && model.cacks_seen[hop_held] != cacks_before)
+        held_cack = core_cycle;
+    end
+    clear_watch = 0;
+
+    $display("NOTE table clear trial %0d: far-end ack taken at core cycle %0d, ready low at %0d with %0d events held, back at %0d; read answered at %0d and %0d, hop %0d acknowledged at %0d (clear ends at %0d)",
+             trial, clear_ack_taken - release_cycle, clear_ready_fell - release_cycle, clear_taken_at_fall - taken_ahead,
+             clear_ready_back - release_cycle, early_answer - release_cycle, held_answer - release_cycle, hop_held,
+             held_cack - release_cycle, TABLE_CLEAR_EDGES);
+    if (early_answer < 0 || early_answer >= clear_end)
+      model.fail($sformatf("read ahead of the held owed ack was answered %0d core cycles after the release, not during the table clear",
+                           early_answer - release_cycle));
+    if (clear_ready_fell < 0 || clear_ready_fell >= clear_end)
+      model.fail("rxt_event_ready did not fall with the event FIFO full during the table clear");
+    else if (clear_taken_at_fall - taken_ahead != EVENT_FIFO_DEPTH)
+      model.fail($sformatf("rxt_event_ready fell with %0d events held behind the owed ack, the event FIFO holds %0d",
+                           clear_taken_at_fall - taken_ahead, EVENT_FIFO_DEPTH));
+    else if (clear_ready_back < 0 || clear_ready_back > clear_end + READY_AFTER_CLEAR_EDGES)
+      model.fail($sformatf("rxt_event_ready still low %0d core cycles after the table clear ended",
+                           (clear_ready_back < 0 ? core_cycle : clear_ready_back) - clear_end));
+    if (held_answer < 0)
+      model.fail("read held behind an owed ack during the table clear got no response");
+    else if (held_answer < clear_end)
+      model.fail($sformatf("read held behind an owed ack was answered %0d core cycles after the release, before the table clear ended at %0d",
+                           held_answer - release_cycle, TABLE_CLEAR_EDGES));
+    if (held_cack >= 0 && held_cack < clear_end)
+      model.fail($sformatf("hop %0d was acknowledged %0d core cycles after the release, before the table clear ended at %0d",
+                           hop_held, held_cack - release_cycle, TABLE_CLEAR_EDGES));
+    if (model.owed_next[hop_held] < owed_before + 2)
+      model.fail($sformatf("owed ack %0d of 2 for hop %0d taken during the table clear was never coalesced",
+                           model.owed_next[hop_held] - owed_before + 1, hop_held));
+    else if (model.cacks_seen[hop_held] - cacks_before != 1)
+      model.fail($sformatf("two owed acks for hop %0d taken during the table clear left in %0d coalesced acks, not one",
+                           hop_held, model.cacks_seen[hop_held] - cacks_before));
+
+    // the held write landed, then traffic and acks as before
+    expect_register(ADDR_ACK_QUANTUM, quantum, "ACK_QUANTUM written during the table clear");
+    far_hold_acks = 0;
+    if (far_held_ack >= 0)
+      push_far_ack(far_held_ack, 0);
+    wait_events_sent();
+  endtask
+
+  // The other three resets alone, each at four phases of the port clocks.
+  // The display source is idle, so the display FIFO has room.
+  localparam int DISPLAY_TX_EDGES_HIGH = 5;
+
+  task automatic ready_window_trials();
+    int resets[3] = '{RESET_TX, RESET_PCIE, RESET_RX};
+    int waited;
+    for (int r = 0; r < 3; r++)
+      for (int phase = 0; phase < 4; phase++) begin
+        stop_traffic();
+        waited = 0;
+        while ((display_pending.size() > 0 || model.missing_displays() > 0) && waited < 2000) begin
+          @(posedge clk_tx);
+          waited++;
+        end
+        wait_tx(70);
+        #(phase * 0.55 + random_range(0, 500) / 1000.0);
+        if (resets[r] == RESET_TX)
+          ready_edges_high[PORT_DISPLAY][1] = DISPLAY_TX_EDGES_HIGH;
+        pulse_reset(resets[r], 64.0);
+        wait_tx(70);
+        ready_edges_high[PORT_DISPLAY][1] = 0;
+      end
+  endtask
+
+  task automatic table_clear_trials();
+    for (int trial = 0; trial < 6; trial++)
+      table_clear_trial(trial);
+    ready_window_trials();
+    report_ready_windows();
   endtask
 
   // Resets that overlap
