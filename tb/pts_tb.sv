@@ -2284,6 +2284,7 @@ module pts_tb;
     replay_timeout = 1500;
     power_on();
     restart_link();
+    table_clear_trials();
     for (int i = 0; i < 7; i++) begin
       pcie_malformed_percent = 3;
       pcie_queue_mode = 0;
@@ -2293,7 +2294,6 @@ module pts_tb;
       #(random_range(0, 3200) / 1000.0);
       pulse_reset(sets[i], 64.0);
     end
-    table_clear_trials();
     wait_tx(300);
     drain(8000);
     check_counters();
@@ -2325,6 +2325,7 @@ module pts_tb;
   realtime reset_high_from[4] = '{0, 0, 0, 0};
   int      window_reset[3] = '{-1, -1, -1};
   int      window_edges[3] = '{0, 0, 0};
+  realtime port_edge_at[3] = '{-1, -1, -1};
   int      window_seen[3][4][MAX_WINDOW_EDGES + 1];
 
   function automatic bit reset_pin_high(int index);
@@ -2345,11 +2346,14 @@ module pts_tb;
       if (other != index && (!reset_pin_high(other) || reset_high_from[other] > reset_low_from[index] - RESET_QUIET_NS))
         alone = 0;
     reset_high_from[index] = $realtime;
+
+    // A port edge in the same time step as the release may have sampled it
+    // already, so it counts as edge 1
     if (alone)
       for (int port = 0; port < 3; port++)
         if (ready_edges_low[port][index] > 0) begin
           window_reset[port] = index;
-          window_edges[port] = 0;
+          window_edges[port] = port_edge_at[port] == $realtime ? 1 : 0;
         end
   endfunction
 
@@ -2363,6 +2367,7 @@ module pts_tb;
   function automatic void ready_window(int port, bit ready);
     int index;
     int edges;
+    port_edge_at[port] = $realtime;
     index = window_reset[port];
     if (index < 0)
       return;
@@ -2449,6 +2454,10 @@ module pts_tb;
                                core_cycle - (clear_end - TABLE_CLEAR_EDGES), TABLE_CLEAR_EDGES));
       end
     end
+
+  function automatic string since_release(longint cycle, longint release_cycle);
+    return cycle < 0 ? "none" : $sformatf("%0d", cycle - release_cycle);
+  endfunction
 
   // One trial: rst_core_n alone for the minimum length while flits, display
   // packets and owed acks are moving. From the first clk_rx cycle after the
@@ -2564,10 +2573,11 @@ module pts_tb;
     end
     clear_watch = 0;
 
-    $display("NOTE table clear trial %0d: far-end ack taken at core cycle %0d, ready low at %0d with %0d events held, back at %0d; read answered at %0d and %0d, hop %0d acknowledged at %0d (clear ends at %0d)",
-             trial, clear_ack_taken - release_cycle, clear_ready_fell - release_cycle, clear_taken_at_fall - taken_ahead,
-             clear_ready_back - release_cycle, early_answer - release_cycle, held_answer - release_cycle, hop_held,
-             held_cack - release_cycle, TABLE_CLEAR_EDGES);
+    $display("NOTE table clear trial %0d in core cycles after the release: far-end ack taken at %s, ready low at %s with %0d events held and back at %s, reads answered at %s and %s, hop %0d acknowledged at %s, clear ends at %0d",
+             trial, since_release(clear_ack_taken, release_cycle), since_release(clear_ready_fell, release_cycle),
+             clear_taken_at_fall - taken_ahead, since_release(clear_ready_back, release_cycle),
+             since_release(early_answer, release_cycle), since_release(held_answer, release_cycle), hop_held,
+             since_release(held_cack, release_cycle), TABLE_CLEAR_EDGES);
     if (early_answer < 0 || early_answer >= clear_end)
       model.fail($sformatf("read ahead of the held owed ack was answered %0d core cycles after the release, not during the table clear",
                            early_answer - release_cycle));
@@ -2589,7 +2599,7 @@ module pts_tb;
                            hop_held, held_cack - release_cycle, TABLE_CLEAR_EDGES));
     if (model.owed_next[hop_held] < owed_before + 2)
       model.fail($sformatf("owed ack %0d of 2 for hop %0d taken during the table clear was never coalesced",
-                           model.owed_next[hop_held] - owed_before + 1, hop_held));
+                           model.owed_next[hop_held] > owed_before ? 2 : 1, hop_held));
     else if (model.cacks_seen[hop_held] - cacks_before != 1)
       model.fail($sformatf("two owed acks for hop %0d taken during the table clear left in %0d coalesced acks, not one",
                            hop_held, model.cacks_seen[hop_held] - cacks_before));
