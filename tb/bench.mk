@@ -76,7 +76,8 @@ $(TB_DIR)/bank%/obj/Vpts_tb: $(TB_RTL) $(TB_SOURCES) $(TB_MODELS)
 # Bad copies of the RTL: each patch in tests/cases is applied to a copy of
 # the one file it names, and the run beside it must fail with its own line.
 # make -f tb/bench.mk tb-selftest
-TB_CASES := bench_quantum_unclamped bench_calendar_lo_clock bench_fifo_read_clear
+TB_CASES := bench_quantum_unclamped bench_calendar_lo_clock bench_fifo_read_clear \
+            bench_table_early_pop bench_table_drops_owed bench_display_ready_early
 
 tb_case_file = $(shell sed -n 's|^+++ b/||p' tests/cases/$(1).patch)
 tb_case_copy = $(TB_DIR)/case_$(1)/$(notdir $(call tb_case_file,$(1)))
@@ -91,6 +92,9 @@ tb-selftest: $(foreach case,$(TB_CASES),$(TB_DIR)/case_$(case)/obj/Vpts_tb)
 	$(call tb_case_run,bench_quantum_unclamped,calendar,came where queue 5 with QUEUE_QUANTUM 15 was due)
 	$(call tb_case_run,bench_calendar_lo_clock,calendar,CALENDAR_LO cleared at the decision of a CTRL write two cycles later in 0 of 6)
 	$(call tb_case_run,bench_fifo_read_clear,reset_fifo,EVENT_DROP_COUNT after clk_core stopped reads)
+	$(call tb_case_run,bench_table_early_pop,reset_min,read held behind an owed ack was answered [0-9]* core cycles after the release)
+	$(call tb_case_run,bench_table_drops_owed,reset_min,but 2 owed acks up to it were expected)
+	$(call tb_case_run,bench_display_ready_early,reset_min,disp_pkt_ready rose at edge [0-9]* after rst_core_n was released alone)
 
 $(TB_DIR)/case_%/obj/Vpts_tb: tests/cases/%.patch $(TB_RTL) $(TB_SOURCES) $(TB_MODELS)
 	mkdir -p $(TB_DIR)/case_$*
