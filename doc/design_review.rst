@@ -29,9 +29,11 @@ the final status of each finding and the run that showed it.
        register falls before the logic behind it clears.
      - reset_each and reset_min, with the assertion that no transfer is
        taken while the logic behind the port is in reset; reset_min also
-       runs the overlapping-reset trials
-     - closed: reset_each and reset_min pass in run 12, and with the
-       overlap trials in run 13
+       runs the overlapping-reset trials, and the table-clear trials, in
+       which rst_core_n falls alone in mid-traffic and events are offered
+       through the deferred-ack table clear
+     - closed: reset_each and reset_min pass in run 12, with the overlap
+       trials in run 13, and with the table-clear trials in run 14
    * - R2
      - With both pointers at 6 (Gray 0101), rst_pcie_n alone clears the
        write pointer to 0000. Two bits change at once, and the core can read
@@ -170,9 +172,10 @@ the final status of each finding and the run that showed it.
      - Both reset edges are synchronized into each port's clock, ready
        falls from a register, and the logic clears only after ready is low.
        The minimum reset length includes these steps.
-     - reset_each and reset_min, with the ready assertion
-     - closed: reset_each and reset_min pass in run 12, and with the
-       overlap trials in run 13
+     - reset_each and reset_min, with the ready assertion and the window
+       in which each ready must rise after a reset released alone
+     - closed: reset_each and reset_min pass in run 12, with the overlap
+       trials in run 13, and with the ready windows in run 14
    * - S2
      - When one side of a FIFO is reset, its pointer bits can clear in
        different cycles as seen by the other side, so the running core reads

@@ -358,14 +358,21 @@ details, each in its section Resets.
      - everything in clk_core, the buffer contents and both FIFOs
      - clk_tx registers, which send idle words
 
-After rst_core_n, rxt_event_ready stays low until the deferred-ack table is
-clear (256 clk_core cycles) and pcie_beat_ready until the free list is full.
-The link also starts disabled. New flits are queued but not sent, and far-end
-acks are ignored. The far end must restart its receiver, wait until no flit
-sent before the reset can still arrive, write SEQ_NEXT with the sequence
-number it expects, and then set CTRL.link_enable. Without the wait, a late
-flit from before the reset would be taken under a number that the block
-gives again to a new flit.
+After rst_core_n every ready output returns within a few cycles of its own
+clock, long before the deferred-ack table has finished its clear of 256
+clk_core cycles. Owed acks, and the events behind the second of them, wait
+in the event FIFO until the clear ends, so rxt_event_ready can fall again
+while the table clears. :doc:`interface`, section Resets, gives the cycle
+counts. Releases 1.0 and 1.1 said instead that rxt_event_ready stays low
+until the table is clear and pcie_beat_ready until the free list is full,
+which the RTL never did.
+
+The link also starts disabled after rst_core_n. New flits are queued but not
+sent, and far-end acks are ignored. The far end must restart its receiver,
+wait until no flit sent before the reset can still arrive, write SEQ_NEXT
+with the sequence number it expects, and then set CTRL.link_enable. Without
+the wait, a late flit from before the reset would be taken under a number
+that the block gives again to a new flit.
 
 Port timing
 -----------

@@ -7,7 +7,9 @@ from the display source and events from the receive transport, and sends
 the ports, and the control-packet register map. The specification gives the
 reasons behind the figures. It describes release 1.1, which differs from
 release 1.0 only in that a configuration write clears a status counter (see
-Configuration registers below).
+Configuration registers below). Section Resets gives the return of the ready
+outputs after a reset as corrected for release 1.2, and the earlier wording
+beside it.
 
 Ports
 -----
@@ -444,9 +446,8 @@ Resets
 
 Each reset pin asserts asynchronously and must stay low for at least 64 ns
 with every clock running. No port accepts a transfer while the logic behind
-it is in reset or is clearing its tables: the ready output falls within three
-cycles of its own clock after the reset pin falls, before any logic behind
-it clears, and rises again only when that logic is ready. Ready falls from
+it is in reset. The ready output falls within three cycles of its own clock
+after the reset pin falls, before any logic behind it clears. Ready falls from
 a register that is clocked in the port's own clock, because a ready that
 fell asynchronously would reach the neighbouring block at any time in its
 clock cycle. A transfer taken in those first cycles is taken before the
@@ -485,3 +486,108 @@ complete a flit cut this way are lone beats.
 
 A coalesced ack or configuration response lost to a reset is the only case in
 which an owed ack is not covered or a read gets no response.
+
+Ready after a reset
+~~~~~~~~~~~~~~~~~~~
+
+After the release, ready rises as soon as the FIFO directly behind the port
+is out of reset, which can be well before the logic behind that FIFO has
+finished clearing. A transfer taken in that time waits in the FIFO, and
+nothing is lost.
+
+The table gives, for each port and each reset released alone, the rising
+edge of the port's own clock at which ready rises. Edge 1 is the first
+rising edge after the reset pin rises, and ready is 1 from that edge on.
+With the release in every phase of the clocks, simulation gives edges 4 and
+5 for pcie_beat_ready and rxt_event_ready, 10 for disp_pkt_ready after
+rst_core_n and 4 after rst_tx_n (reset_min in run 14). The rest of each
+range allows for synchronizers that sample the release one edge late. The
+FIFO ports have two of them in series, one in clk_core and one in the port's
+own clock, and the display port has one. A reset that is not listed against
+a port does not reach it, so rst_tx_n and rst_rx_n leave pcie_beat_ready as
+it is, rst_tx_n and rst_pcie_n leave rxt_event_ready, and rst_pcie_n and
+rst_rx_n leave disp_pkt_ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - reset released
+     - ready rises at
+     - a transfer taken before the logic behind the port has cleared
+   * - pcie_beat_ready
+     - rst_pcie_n
+     - clk_pcie edge 4 to 7
+     - waits for nothing, because the ingress FIFO is the only logic that
+       clears
+   * - pcie_beat_ready
+     - rst_core_n
+     - clk_pcie edge 4 to 7
+     - waits for nothing in practice. The core leaves reset at clk_core
+       edge 8 or 9 with the free list full and reserves a slot one edge
+       later, which is before the first beat can reach the clk_core side of
+       the FIFO. A beat that came earlier would wait at the FIFO head.
+   * - rxt_event_ready
+     - rst_rx_n
+     - clk_rx edge 4 to 7
+     - waits for nothing, because the event FIFO is the only logic that
+       clears
+   * - rxt_event_ready
+     - rst_core_n
+     - clk_rx edge 4 to 7
+     - an owed ack waits until the deferred-ack table clear ends at clk_core
+       edge 264 or 265 (8 or 9 edges of core reset, then 256 records at one
+       a cycle), and so does every event behind the second owed ack, as
+       described below
+   * - disp_pkt_ready
+     - rst_core_n
+     - clk_core edge 10 or 11
+     - waits for nothing, because the display FIFO leaves reset two edges
+       before ready rises
+   * - disp_pkt_ready
+     - rst_tx_n
+     - clk_core edge 4 or 5 if the display FIFO has room, else once a packet
+       has left it
+     - packets already in the display FIFO are kept, and they and the new
+       ones wait for the scheduler to grant again after the release
+
+After rst_core_n the event decoder hands the first owed ack to the table and
+holds it in its output register until the clear ends. Events behind it that
+are not owed acks are decoded as they arrive, during the clear, as in normal
+operation. The next owed ack waits at the head of the event FIFO and holds
+every event behind it until the clear ends, and those are then decoded in
+order. Once 8 events wait in the FIFO it is full and rxt_event_ready falls.
+It rises again about 10 clk_core cycles after the clear ends.
+
+For example, take these events offered from the first clk_rx cycle after the
+release: an owed ack for hop 150, writes of REPLAY_TIMEOUT and SEQ_NEXT, a
+read of SEQ_NEXT, a write of CTRL.link_enable, a second owed ack for hop 150,
+a write of ACK_QUANTUM and an owed ack for hop 110, and later the far-end ack
+of the first new flit, a read of IN_FLIGHT and more owed acks. The link
+starts during the clear, and the read of SEQ_NEXT is answered about 38
+clk_core cycles after the release. Everything from the second owed ack on
+waits. rxt_event_ready falls when the eighth of those is taken and rises
+again about 274 cycles after the release. The read of IN_FLIGHT is answered
+at about 291 cycles and shows the far-end ack applied, the ACK_QUANTUM write
+has landed, and both owed acks for hop 150 leave in one coalesced ack with a
+count of 2 when the sweep reaches the hop (run 14).
+
+Wording of releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 replaces the following. This document said that no port accepts
+a transfer "while the logic behind it is in reset or is clearing its
+tables", and that ready "rises again only when that logic is ready". The
+specification added that "rxt_event_ready stays low until the table is
+clear, and pcie_beat_ready until the free list is full", and the integration
+notes gave the clear as 256 clk_core cycles.
+
+That wording described ready as held until the clears ended. The RTL has
+always raised ready when the FIFO behind the port is out of reset, 6 to
+15 ns after the release, while the deferred-ack table clear ends about
+282 ns after it, and what was taken waits in the FIFO meanwhile. The free
+list takes no time to clear, because every slot is marked free in the first
+cycle of the core reset. The RTL is unchanged. No port accepts a transfer
+while the logic behind it is in reset, because the FIFO that takes the
+transfer is out of reset when ready rises, and the core reads the FIFO only
+once the core itself is out of reset.

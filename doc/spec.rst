@@ -701,10 +701,26 @@ clk_core cycles, five times the longest chain.
 
 Tables that take longer to clear don't lengthen the reset. After rst_core_n
 the deferred-ack table writes zero to its 256 records, one per core cycle,
-and the queue manager fills the free list with every slot. rxt_event_ready
-stays low until the table is clear, and pcie_beat_ready until the free list
-is full. The replay table needs no clear, because only entries in flight are
+and the queue manager marks every slot free in the first cycle of the
+reset. The replay table needs no clear, because only entries in flight are
 ever read.
+
+Ready does not wait for the table clear. Each ready output rises a few
+cycles of its own clock after the release, as soon as the FIFO directly
+behind its port is out of reset, and a transfer taken while the logic behind
+the FIFO is still clearing waits in the FIFO. PCIe beats do not wait,
+because the free list is full and a slot is reserved before the first beat
+reaches clk_core. An owed ack waits for the end of the table clear, the first in
+the event decoder and the next at the head of the event FIFO, and every
+event behind that second one waits with it. Events that are not owed acks
+and arrive ahead of it are decoded during the clear, as in normal operation.
+When the event FIFO fills, rxt_event_ready falls until the clear has ended
+and the FIFO drains. Nothing is lost, and events of one kind take effect in
+the order in which they were taken.
+
+Releases 1.0 and 1.1 said here that rxt_event_ready stays low until the table
+is clear and pcie_beat_ready until the free list is full. The RTL never did
+that, and release 1.2 replaces the sentence with this paragraph.
 
 Link start and restart
 ~~~~~~~~~~~~~~~~~~~~~~

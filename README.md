@@ -117,11 +117,14 @@ Open, with their causes (details in the release note):
   of the machine. The fix changes the 1.0 placement, so it is left for a
   release that may change it. The ECO's list of removed gates held for both
   run 12's and run 13's databases.
-- The specification says that rxt_event_ready stays low after rst_core_n
-  until the deferred-ack table is clear. The RTL raises it within about
-  13 ns of the release, while the clear takes about 273 ns, and owed acks
-  wait at the head of the event FIFO meanwhile. Nothing is lost, and no
-  check fails, but the document and the RTL disagree.
+- The documents of releases 1.0 and 1.1 say that rxt_event_ready stays low
+  after rst_core_n until the deferred-ack table is clear. The RTL raises it
+  6 to 15 ns after the release, while the clear ends about 282 ns after it,
+  and owed acks wait in the event FIFO meanwhile. The interface and the
+  specification now give the wording of release 1.2, which follows the RTL,
+  and `reset_min` holds every ready to its window after a reset and checks
+  that events taken during the clear wait and are not lost (run 14). Release
+  1.2 itself is not built yet.
 - Of the counter-clear edge cases, only EVENT_DROP_COUNT and
   STALE_ACK_COUNT can be lined up with the clear edge from the ports. The
   other three are checked in mid-traffic only.
