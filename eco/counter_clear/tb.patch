@@ -268,7 +268,7 @@
      expect_register(ADDR_ID, ID_VALUE, "ID");
    endtask
  
-@@ -2464,6 +2480,286 @@
+@@ -2810,6 +2826,286 @@
      check_counters();
    endtask
  
@@ -555,7 +555,7 @@
    //----------------------------------------------------------------
    // Main
    //----------------------------------------------------------------
-@@ -2517,6 +2813,7 @@
+@@ -2863,6 +3159,7 @@
      join_none
  
      case (test_name)
@@ -563,7 +563,7 @@
        "workload": run_workload();
        "random": run_random();
        "replay": run_replay();
-@@ -2532,6 +2829,18 @@
+@@ -2878,6 +3175,18 @@
        "reset_min", "reset_overlap": run_reset_overlap();
        default: model.fail($sformatf("unknown test %s", test_name));
      endcase
