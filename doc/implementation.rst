@@ -10,10 +10,14 @@ dates.
 
 Every stage runs at ``THREADS`` (8 by default) and gives the same database
 each time at a given thread count. The one exception we found was the
-mirroring pass after detailed placement, whose result depended on how its
-threads were scheduled, so it runs on one thread. Run 10 repeated the clock
-tree, global route and detailed route of run 9 and got the same databases
-(run 10 record).
+mirroring pass after detailed placement. It chooses between equal moves by
+the memory addresses of the nets, and in a session that had made repair
+buffers after 8-thread work those addresses changed from run to run. It
+now runs in a session of its own at one thread, which reads the saved
+legal placement before doing anything else. Run 10 repeated the clock
+tree, global route and detailed route of run 9 and got the same databases,
+and in run 14 two clean builds agreed at every stage that both built and
+gave run 13's databases of 1.0 and 1.1 (run 10 and run 14 records).
 
 Stages
 ------
@@ -46,9 +50,12 @@ Stages
      - ``5_scan_stitch.odb``
      - 16 chains stitched by location, one clock domain each
    * - ``place_detail``
-     - ``flow/place_detail.tcl``
-     - ``6_place_detail.odb``
-     - electrical and setup repair, legalization
+     - ``flow/place_detail.tcl``, ``flow/place_mirror.tcl``,
+       ``flow/place_check.tcl``
+     - ``6_place_legal.odb``, ``6_place_mirror.odb``,
+       ``6_place_detail.odb``
+     - electrical and setup repair, legalization; cell mirroring in a
+       session of its own; placement checks and report
    * - ``cts``
      - ``flow/cts.tcl``
      - ``7_cts.odb``

@@ -1,8 +1,129 @@
 Release notes
 =============
 
-Release 1.1 adds one function to release 1.0, and release 1.0 stands as
-it was released (its section follows).
+Release 1.2 changes no function and no cell of release 1.1. It makes the
+build repeat, corrects what the documents said about the ready outputs
+after a reset, and closes two test gaps of 1.1. Releases 1.1 and 1.0 stand
+as they were released (their sections follow).
+
+Release 1.2
+-----------
+
+Release 1.2 of ``pts`` is commit 48e5c9e, built and signed off in run 14.
+Its databases are those of release 1.1: the fixed flow rebuilt run 13's
+1.0 database and, from it, run 13's 1.1 database byte for byte. Every view
+of release 1.1's manifest came out with its hash again but the SPEF, whose
+date line follows the commit that writes it, so release 1.2 carries the
+same layout and views.
+
+What changed:
+
+* The mirroring pass after detailed placement runs in a session of its own
+  that reads the saved legal placement (``flow/place_mirror.tcl``). Its
+  choice between equal moves follows the addresses at which the nets lie
+  in memory, and in the old stage those followed the 8-thread repair
+  before it. ``flow/eco_cones.py`` takes the input ports in sorted order.
+  The run 14 record gives the cause and the experiments.
+* :doc:`interface` and :doc:`spec` give, for every port and every reset,
+  the cycles from the release to ready rising and what a transfer taken
+  before the logic behind the port has cleared waits for. The wording of
+  1.0 and 1.1 stands beside it, marked as replaced in 1.2. The RTL is
+  unchanged.
+* ``reset_min`` runs rst_core_n alone at its minimum length in mid-traffic
+  with events offered from the first clk_rx cycle after the release and
+  through the deferred-ack table clear, and holds every ready to its window
+  after a reset released alone. Three bad inputs in ``tb-selftest`` show it
+  failing.
+* The 1.1 bench runs every 1.0 trial again: its config item runs
+  counter_clear after the config trial. Our RTL runs of it bind a check
+  that a clear and an event of FLIT_DROP_COUNT, READ_DROP_COUNT or
+  REPLAY_COUNT at one clk_core edge leave the counter at 1, with the bad
+  inputs ``bench_clear_drops_flit`` and ``bench_clear_drops_replay``.
+* ``make ci`` also runs the bench self-tests and the 1.1 bench with that
+  check.
+
+Run 14 took a clean checkout with an empty build folder and ran, in turn:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record    (at fe521c2 and e445239)
+   make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record    (at 48e5c9e)
+   make eco-signoff-command SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release (at 48e5c9e)
+   make eco-handoff HANDOFF_RUN="run 14"
+
+The first built both releases' databases and was stopped after the 1.1
+views, since the testbench had changed after it began. The second kept
+every stage and judged both configurations with the new testbench:
+``SIGNOFF PASS pts: 28 passed`` and ``SIGNOFF PASS pts_counter_clear: 29
+passed``, with all ten own checks on both. The release run ended in
+``SIGNOFF PASS pts_counter_clear: 30 passed; not applicable: antenna,
+rebuilt, levels, faults`` (frozen 7 of 7, goals, equivalence and the record
+compared). A second clean checkout built the stages through global
+route beside the first, at other loads, and gave the same databases (run
+14 record).
+
+Every figure of the 1.1 configuration came out as in run 13 but the
+testbench's: the bench items now hold every 1.0 trial, counter_clear and
+the table-clear trials, and line and branch coverage are 99.6% and 98.8%
+against 99.8% and 99.1% (one replay-mode branch of the scheduler is no
+longer reached). Release 1.1's main figures, below, stand for 1.2.
+
+The 1.2 package
+~~~~~~~~~~~~~~~
+
+``make eco-handoff`` wrote ``build/handoff/pts_counter_clear/pts/`` from
+the database that the release run judged:
+
+.. code-block:: text
+
+   commit    48e5c9e0e84b84ffc18604ea839da5765b2044b0, tree clean
+   database  build/pts_counter_clear/repair/11_eco.odb, sha256 30010cad48c8521a1f20556df2fea12f5100d4b2d7b9878a8ac0f4992f2e910c
+
+   pts.gds                         75810470  9283e5c61509a40322d8bbcd07a35e7065709859b1dda06b32ddcbe80417e438
+   pts.lef                            97956  fe7afef11315ffe480eab47164e4d5a8680609ed2dadc7dfedc187cbd3064338
+   pts_ss.lib                        431025  5a25a00413f0958b597522196f5d474bab6f0bc8b6021010a2b34e749415c0e3
+   pts_tt.lib                        431006  1e0398fe021bd9788b9638bfc6b6c3d068d5287173b1533a0cb3dc86a264823a
+   pts_ff.lib                        431023  39d10903ccd0de749dc0308c8863d4de94d39eb9364f91356cacce4d6f520c2f
+   pts.v                            6744649  ce4923ab14f60d6ff734d3d6cf6d2c365b2a9a76aa5bee6137af587616e276c3
+   pts_pg.v                        15110130  f6ee075a5c7862e5a38bc47b9615c23d695c2dddd05cf13d508a17b8989b944f
+   pts.spef                        85528326  85b720eb6c5421b7b382eb06e5d6cb41348653864b59174ae13f5a4857487d02
+   pts_func.sdc                      271522  460cdfe9e2b9eca24b17fb15712d9460c199a24634f63c7b5a58c44c4299282d
+   pts_shift.sdc                     276677  8c72509e1f641521561fb7b3c9336b76081f4aef7064829f7e300b224793c321
+   pin_order.txt                        328  872a60838229bfc688b1a975bb44aa80f48d5bcd2ecf68f838e1407b759c64ac
+   skew_schedule.txt                    917  da4758f98acf2ba1f5e73966fb8fda2c7250dc31790612aa90d087c2eab7ab77
+   check_clock_SS_schedule.log         1717  8ad32cf37b4525f82393ddc1e023f436a54faae67c1fb110a5204ec400510d16
+   check_clock_FF_schedule.log         1715  51b4675c7470fa898e2db68fa12491e3e3dffdb2da6285fb88c043ef408daac0
+   scan_chains.txt                   357089  2b8d70176aecd22cd04425f4a0802636a3ccb17b80d5b60f00040fd71cf183f5
+
+Against the 1.1 package, only three files differ. The SPEF differs in its
+``*DATE`` line alone, and the two schedule logs in the line that gives the
+thread count of the session that wrote them (8 here, 4 in run 13).
+
+Known limits and open items of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The known limits of 1.0 and 1.1 below hold for 1.2, but for the items of
+1.1 marked as replaced. Open:
+
+* After rst_core_n, owed acks wait for the deferred-ack table clear while
+  other events ahead of the second of them are decoded during it, so an
+  owed ack can be applied after a configuration write or far-end ack that
+  was taken after it, by up to one clear. Nothing is lost, and no transfer
+  enters logic in reset. We judged it no fault; if the far end relies on
+  that order, it needs an ECO of its own.
+* The clear-edge check of FLIT_DROP_COUNT, READ_DROP_COUNT and
+  REPLAY_COUNT reaches inside the RTL, so it runs in our RTL runs only, not
+  in the signoff command's runs and not on the netlists.
+* The mirroring pass still chooses by memory addresses. On this machine's
+  tools the flow repeats; another C library or OpenROAD build may give
+  another legal placement.
+* The SPEF's ``*DATE`` line carries the commit date of the checkout that
+  wrote it, so the package's SPEF hash repeats only from the same commit
+  or with ``VIEWS_DATE`` set. Every other view repeats from the database.
+* One replay-mode branch of the scheduler, which the 1.1 bench reached, is
+  not reached by the 1.2 bench.
+* The upper ends of the ready windows come from reading the RTL. No bad
+  input shows a ready that rises late.
 
 Release 1.1
 -----------
@@ -122,10 +243,14 @@ resets that overlap and release at different times (``reset_min`` runs
   so a clean build of 1.0 need not give run 12's or run 13's database.
   Fixing it changes the 1.0 placement. The list of gates that the ECO
   removes rests on the 1.0 database and held for both.
+  Replaced in 1.2: the pass runs in a session of its own, and run 14
+  rebuilt run 13's 1.0 and 1.1 databases from clean checkouts.
 * The specification says rxt_event_ready stays low after rst_core_n until
   the deferred-ack table is clear. The RTL raises it about 13 ns after the
   release, during a clear of about 273 ns, and owed acks wait at the head
   of the event FIFO. Nothing is lost, but document and RTL disagree.
+  Replaced in 1.2: the documents give every ready after every reset as the
+  RTL behaves, and ``reset_min`` checks it.
 * The clear-edge case was lined up from the ports for EVENT_DROP_COUNT and
   STALE_ACK_COUNT only. FLIT_DROP_COUNT and REPLAY_COUNT count events with
   no fixed timing, and READ_DROP_COUNT never counts at the clear edge.

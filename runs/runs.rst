@@ -162,3 +162,14 @@ empty until the flow reaches clock tree and routing.
      - none; deck clean
      - 7,040.4 (1.0), 7,047.5 (1.1)
      - r13_counter_clear.rst
+   * - 14
+     - fe521c2 and e445239, then 48e5c9e
+     - 5
+     - release 1.2: mirroring in a session of its own; two clean builds agree, run 13's 1.0 and 1.1 databases rebuilt, SIGNOFF PASS for both with the new bench, --release for 1.1, make eco-handoff
+     - +24.1 (1.0), +22.7 (1.1) extracted
+     - 0
+     - +9.9 (1.0), +10.0 (1.1) at FF
+     - 0
+     - none; deck clean
+     - 7,040.4 (1.0), 7,047.5 (1.1)
+     - r14_repeat.rst

@@ -10,69 +10,80 @@ by a calendar and deficit round robin. It is SystemVerilog taken to ASAP7 at
 937.5 MHz by our own Yosys and OpenROAD flow, one flat level of about 51,000
 placed instances and 23 SRAM macros (BANK_COUNT 5).
 
-![Routed design, release 1.1, run 13](runs/pts_routed.png)
+![Routed design, releases 1.1 and 1.2 (one database), run 14](runs/pts_routed.png)
 
-Two releases stand. Release 1.0 is commit 8916029 (run 12). Release 1.1 is
-commit c25f62a (run 13): a configuration write now clears any of the five
+Three releases stand. Release 1.0 is commit 8916029 (run 12). Release 1.1
+is commit c25f62a (run 13): a configuration write now clears any of the five
 status counters, made as a functional ECO on the routed 1.0 database. The
 1.0 RTL and flow scripts are unchanged, the RTL and testbench change is a
 patch in `eco/counter_clear/` that make applies to a copy, and the ECO is
 the script `flow/eco_patch.tcl` followed by the 1.0 ECO stage's timing
 repair. Release 1.1 has its own sign-off configuration,
 `signoff/pts_counter_clear.toml`, with the same locked limits, a [frozen]
-table against the 1.0 database and the ECO's own goals.
+table against the 1.0 database and the ECO's own goals. Release 1.2 is
+commit 48e5c9e (run 14). It changes no function and no cell: the build now
+repeats, the documents give the ready outputs after each reset as the RTL
+behaves, and the testbench covers what 1.1 left out.
 
 On a clean checkout, `make signoff` builds 1.0 to its database, then the
 ECO, and runs the signoff command on both configurations and the project's
-own checks on both databases. In run 13 both ended in SIGNOFF PASS, the
+own checks on both databases. In run 14 both ended in SIGNOFF PASS, the
 1.1 configuration again with `--release`, all own checks passed on both,
-and `make eco-handoff` wrote the 1.1 package. The release note
-([doc/release.rst](doc/release.rst)) gives both packages' manifests and the
+and `make eco-handoff` wrote the 1.2 package. The release note
+([doc/release.rst](doc/release.rst)) gives the packages' manifests and the
 known limits, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) tell chip integration how to
 use the block. SRAM timing, power and IR figures rest on the kit's
 typical-only macro views and are estimates.
 
-Run 13's 1.0 database is not byte-equal to run 12's. The mirroring pass
-after detailed placement flipped 20,293 cells against run 12's 20,292, and
-the databases differ from there on (run 13 record). Run 13's 1.0 database
-passed sign-off as well, and release 1.1 is the ECO on it.
+A clean build now gives the same databases every time. The mirroring pass
+after detailed placement chooses between equal moves by the memory
+addresses of the nets, and in the old stage those followed the 8-thread
+repair before it, so runs 12 and 13 parted by one cell. The pass now runs
+in a session of its own that reads the saved placement
+(`flow/place_mirror.tcl`). Run 14 built the block twice from clean
+checkouts, and both builds gave the same database at every stage that both
+built. Build A gave run 13's 1.0 database (`9f5d1769...`) and run 13's 1.1
+database (`30010cad...`), so release 1.2 carries release 1.1's layout.
+Run 12's databases can't be rebuilt (run 14 record).
 
 ## Targets and results
 
-The 1.0 figures are from run 12, a clean checkout of 8916029, and the 1.1
-figures from run 13, whose release run was at c25f62a. The source column
+The 1.0 figures are from run 12, a clean checkout of 8916029, the 1.1
+figures from run 13, whose release run was at c25f62a, and the 1.2 figures
+from run 14 at 48e5c9e. Release 1.2's database is release 1.1's, and run
+14 measured every figure again: all but the testbench's came out the same. The source column
 names the signoff command's report, the project's own checks or the flow.
 
-| target | specification | release 1.0 (run 12) | release 1.1 (run 13) | source |
-|---|---|---|---|---|
-| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +24.6 / +237.3 / +292.3 ps | +22.7 / +237.9 / +293.3 ps | signoff |
-| hold, func mode, SS / TT / FF | met | +27.8 / +16.9 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | signoff |
-| setup and hold, shift mode at 100 MHz | met | +5172 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | signoff |
-| slew, capacitance, port buffers | Liberty and SDC limits | met | met | signoff |
-| PHY words per 1000 clk_tx cycles | 1000 | 1000 | 1000 | signoff |
-| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | 1000 | signoff |
-| testbench runs, RTL and gate level | all pass | 18 bench items, 24 of 24 gate level | 18 bench items (with overlapping resets and counter_clear), 24 of 24 gate level | signoff |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | 100%, 100% in control | signoff |
-| line and branch coverage | 90% | 99.6% and 98.8% | 99.8% and 99.1% | signoff |
-| equivalence of the layout with the synthesized RTL | proved | proved | proved against the patched RTL's netlist | signoff |
-| unchanged since 1.0: ports, pins, pin order, outline, clock tree, placement | frozen | \- | 7 of 7, 255 removed gates listed | signoff |
-| ECO goals: cells added, nets rerouted | at most 360, at most 1,500 | \- | 318, 1,339 | signoff |
-| die area | at most 42,926 um2 | 42,925 um2 (242.352 x 177.120 um) | 42,925 um2 | signoff |
-| placed instances | about 50,000 | 51,122 (6,866 taps) at placement; 47,804 logic cells routed | 47,845 logic cells routed | flow, signoff |
-| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.8% routed | 52.4%; 56.8% routed | own checks |
-| pins | 557 on the south edge in the frozen order | 557, order checked in the placed design and in every view | the same, and frozen | own checks, handoff |
-| SLVT share | at most 25% of cells | 1.13% | 1.13% | own checks |
-| insertion delay at SS | at most 350 ps | clk_core 280.4, clk_tx 243.4, clk_pcie 180.5, clk_rx 138.7 ps | 280.8, 243.8, 180.5, 138.8 ps | own checks |
-| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 63.2 ps worst domain at SS, 41.2 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | own checks |
-| scheduled offsets, SS and FF | within 20 ps | SRAM mean -75.7 against -75 at SS, worst pin 14.8 ps off; -54.8 against -50.8 at FF | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | own checks |
-| hold-buffer area | under 10% | 3.07% (2,964 buffers) | 3.04% (2,942 buffers) | own checks |
-| scan shift through all 16 chains | passes | 9,125 flops in order | 9,125 flops in order | own checks |
-| no control output unknown after reset | passes | RTL and routed netlist | RTL and routed netlist | own checks |
-| static IR drop at SS | at most 3% per rail | 1.44% (9.1 mV) | 1.44% (9.1 mV) | signoff |
-| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | signoff |
-| routing | no marker | no marker | no marker | signoff |
-| power at the workload | none set | 140.6 mW at SS, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | signoff |
+| target | specification | release 1.0 (run 12) | release 1.1 (run 13) | release 1.2 (run 14) | source |
+|---|---|---|---|---|---|
+| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +24.6 / +237.3 / +292.3 ps | +22.7 / +237.9 / +293.3 ps | +22.7 / +237.9 / +293.3 ps | signoff |
+| hold, func mode, SS / TT / FF | met | +27.8 / +16.9 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | signoff |
+| setup and hold, shift mode at 100 MHz | met | +5172 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | signoff |
+| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | signoff |
+| PHY words per 1000 clk_tx cycles | 1000 | 1000 | 1000 | 1000 | signoff |
+| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | 1000 | 1000 | signoff |
+| testbench runs, RTL and gate level | all pass | 18 bench items, 24 of 24 gate level | 18 bench items (with overlapping resets and counter_clear), 24 of 24 gate level | 18 bench items (all 1.0 trials, counter_clear, table-clear trials), 24 of 24 gate level | signoff |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | 100%, 100% in control | 100%, 100% in control | signoff |
+| line and branch coverage | 90% | 99.6% and 98.8% | 99.8% and 99.1% | 99.6% and 98.8% | signoff |
+| equivalence of the layout with the synthesized RTL | proved | proved | proved against the patched RTL's netlist | proved against the patched RTL's netlist | signoff |
+| unchanged since 1.0: ports, pins, pin order, outline, clock tree, placement | frozen | \- | 7 of 7, 255 removed gates listed | 7 of 7, as 1.1 | signoff |
+| ECO goals: cells added, nets rerouted | at most 360, at most 1,500 | \- | 318, 1,339 | 318, 1,339 (the 1.1 database) | signoff |
+| die area | at most 42,926 um2 | 42,925 um2 (242.352 x 177.120 um) | 42,925 um2 | 42,925 um2 | signoff |
+| placed instances | about 50,000 | 51,122 (6,866 taps) at placement; 47,804 logic cells routed | 47,845 logic cells routed | 47,845 logic cells routed | flow, signoff |
+| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.8% routed | 52.4%; 56.8% routed | 52.4%; 56.8% routed | own checks |
+| pins | 557 on the south edge in the frozen order | 557, order checked in the placed design and in every view | the same, and frozen | the same, and frozen | own checks, handoff |
+| SLVT share | at most 25% of cells | 1.13% | 1.13% | 1.13% | own checks |
+| insertion delay at SS | at most 350 ps | clk_core 280.4, clk_tx 243.4, clk_pcie 180.5, clk_rx 138.7 ps | 280.8, 243.8, 180.5, 138.8 ps | 280.8, 243.8, 180.5, 138.8 ps | own checks |
+| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 63.2 ps worst domain at SS, 41.2 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | own checks |
+| scheduled offsets, SS and FF | within 20 ps | SRAM mean -75.7 against -75 at SS, worst pin 14.8 ps off; -54.8 against -50.8 at FF | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | own checks |
+| hold-buffer area | under 10% | 3.07% (2,964 buffers) | 3.04% (2,942 buffers) | 3.04% (2,942 buffers) | own checks |
+| scan shift through all 16 chains | passes | 9,125 flops in order | 9,125 flops in order | 9,125 flops in order | own checks |
+| no control output unknown after reset | passes | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | own checks |
+| static IR drop at SS | at most 3% per rail | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | signoff |
+| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | signoff |
+| routing | no marker | no marker | no marker | no marker | signoff |
+| power at the workload | none set | 140.6 mW at SS, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | signoff |
 
 Worst func-mode paths by class on the 1.1 database
 (`scripts/report_path_classes.tcl`), setup at SS: into the SRAMs +22.7 ps
@@ -84,6 +95,28 @@ run 13's 1.0 database the same classes were +24.1, +35.6, +300.5, +337.5,
 +78.9, +365.6 and +438.7 ps, and +9.9 ps worst hold (run 13 record).
 
 ## What is closed and what is open
+
+Closed in release 1.2:
+
+- A clean build repeats. The mirroring pass runs in a session of its own,
+  and the ECO plan takes its ports in sorted order. Two clean builds at
+  `THREADS=8`, at different machine loads, agreed through global route,
+  and one of them gave run 13's databases of 1.0 and 1.1 and its views
+  (run 14 record). Allocator probes of every stage through global route,
+  the fill and the ECO extraction moved only the mirroring pass.
+- The ready outputs after each reset: the interface document and the
+  specification give, for every port and every reset, the clock edge at
+  which ready rises and what a transfer taken before the logic behind the
+  port has cleared waits for. The earlier wording, that rxt_event_ready
+  stays low until the deferred-ack table is clear, stands beside it as
+  replaced in 1.2; the RTL never did that. `reset_min` runs rst_core_n
+  alone in mid-traffic with events through the table clear and holds every
+  ready to its window, with three bad inputs in `tb-selftest`.
+- The 1.1 bench runs every 1.0 trial: its config item runs counter_clear
+  after the config trial. Our RTL runs of it check the clear edge of
+  FLIT_DROP_COUNT, READ_DROP_COUNT and REPLAY_COUNT through a bound check,
+  with two more bad inputs in `tb-selftest-eco`. `make ci` runs both
+  self-tests.
 
 Closed in release 1.1:
 
@@ -110,26 +143,19 @@ Closed in release 1.1:
 
 Open, with their causes (details in the release note):
 
-- A clean build of 1.0 does not always give run 12's database. The
-  mirroring pass after detailed placement gave 20,293 flips in run 13 and
-  20,292 in run 12, on one thread in both. Its result depends on what the
-  8-thread steps before it leave in the same session, and so on the load
-  of the machine. The fix changes the 1.0 placement, so it is left for a
-  release that may change it. The ECO's list of removed gates held for both
-  run 12's and run 13's databases.
-- The documents of releases 1.0 and 1.1 say that rxt_event_ready stays low
-  after rst_core_n until the deferred-ack table is clear. The RTL raises it
-  6 to 15 ns after the release, while the clear ends about 282 ns after it,
-  and owed acks wait in the event FIFO meanwhile. The interface and the
-  specification now give the wording of release 1.2, which follows the RTL,
-  and `reset_min` holds every ready to its window after a reset and checks
-  that events taken during the clear wait and are not lost (run 14). Release
-  1.2 itself is not built yet.
-- Of the counter-clear edge cases, only EVENT_DROP_COUNT and
-  STALE_ACK_COUNT can be lined up with the clear edge from the ports. The
-  other three are checked in mid-traffic only.
-- The 1.1 bench runs `counter_clear` in place of the second random seed,
-  since the signoff command takes twelve bench items.
+- Owed acks taken after rst_core_n wait for the deferred-ack table clear,
+  while other events ahead of the second of them are decoded during the
+  clear. An owed ack can therefore be applied after a configuration write
+  or far-end ack taken later, by up to one clear. We judged this no fault,
+  since nothing is lost and no transfer enters logic in reset (run 14
+  record).
+- The clear-edge check of FLIT_DROP_COUNT, READ_DROP_COUNT and
+  REPLAY_COUNT reaches inside the RTL, which the signoff command's bench
+  may not do. It runs in our own RTL runs only, not on the netlists, and
+  only EVENT_DROP_COUNT and STALE_ACK_COUNT are lined up with the clear
+  from the ports.
+- The mirroring pass still depends on the allocator, so another C library
+  or OpenROAD build may give another, equally legal placement.
 - SRAM timing, power and IR drop rest on the kit's typical-only fakeram
   views, and the fakeram GDS cells are empty. The chip must merge real
   SRAM layout.
@@ -146,7 +172,7 @@ Open, with their causes (details in the release note):
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst).
 `runs/signoff.csv` holds the main figures of both configurations from
-run 13, written by its `--record` run, and the next whole run is compared
+run 14, written by its `--record` run, and the next whole run is compared
 against it.
 
 ## RTL freeze
@@ -173,17 +199,20 @@ The test command, which `.ci/run` runs on a clean checkout:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on
 `signoff/pts.toml` and on `signoff/pts_counter_clear.toml` (the patched
-copy of the RTL and testbench) beside the flow through detailed placement,
-then the flow's own bad-input checks, `signoff run --early` on the placed
-database, and `scripts/check_floorplan.tcl` with its bad inputs. It took
-12.5 minutes on a clean checkout of 7841017 while a sign-off run shared
-the machine.
+copy of the RTL and testbench), and beside them the bench self-tests
+(`tb-selftest`, `tb-selftest-eco`) and our RTL runs of the 1.1 bench with
+its bound clear-edge check (`make ci-bench`), and the flow through
+detailed placement, then the flow's own bad-input checks, `signoff run
+--early` on the placed database, and `scripts/check_floorplan.tcl` with
+its bad inputs. It took 53 minutes on a clean checkout of 48e5c9e while
+the release run shared the machine, most of it in the bench builds of
+`ci-bench`, which run one after another on four cores.
 
 The release, outside CI, on a clean checkout:
 
     make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
     make eco-signoff-command SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
-    make eco-handoff HANDOFF_RUN="run 13"
+    make eco-handoff HANDOFF_RUN="run 14"
 
 The first line writes the main figures of both configurations to
 `runs/signoff.csv`, which is committed before the `--release` run, since
@@ -199,10 +228,11 @@ with its bad-input target) beside the 1.1 build under
 synthesis script, `flow/eco_cones.py` and `flow/eco_patch.tcl` (the patch
 and its incremental route, `10_patch.odb`), and the 1.0 ECO stage's
 scripts on that database (`repair/11_eco.odb`). Then it writes the 1.1
-views and runs the signoff command and the own checks on 1.1. In run 13
-the 1.0 build and its checks took 2 hours 19 minutes on a machine shared with other runs
-(51 minutes in detailed routing at 23.2 GB), the 1.1 patch 21
-minutes and its timing repair 32. `make handoff` (1.0) and
+views and runs the signoff command and the own checks on 1.1. In run 14
+the 1.0 build to its views took 1 hour 48 minutes on a machine shared
+with a second build and testbench work (53 minutes in detailed routing at
+22.9 GB, 37 in the ECO stage at 26.5 GB), the 1.1 patch 36 minutes and its
+timing repair 30, beside the 1.0 sign-off run. `make handoff` (1.0) and
 `make eco-handoff` (1.1) collect the views of the database that the last
 sign-off run judged, with a manifest, and stop unless that run passed.
 `make handoff-selftest`, `make -f tb/bench.mk tb-selftest` and
