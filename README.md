@@ -36,7 +36,7 @@ known limits, and the integration notes
 use the block. SRAM timing, power and IR figures rest on the kit's
 typical-only macro views and are estimates.
 
-A clean build now gives the same databases every time. The mirroring pass
+A clean build now repeats with this machine's tools. The mirroring pass
 after detailed placement chooses between equal moves by the memory
 addresses of the nets, and in the old stage those followed the 8-thread
 repair before it, so runs 12 and 13 parted by one cell. The pass now runs
@@ -101,8 +101,8 @@ Closed in release 1.2:
 - A clean build repeats. The mirroring pass runs in a session of its own,
   and the ECO plan takes its ports in sorted order. Two clean builds at
   `THREADS=8`, at different machine loads, agreed through global route,
-  and one of them gave run 13's databases of 1.0 and 1.1 and its views
-  (run 14 record). Allocator probes of every stage through global route,
+  and one of them gave run 13's databases of 1.0 and 1.1 and its views,
+  but for the SPEF's date line (run 14 record). Allocator probes of every stage through global route,
   the fill and the ECO extraction moved only the mirroring pass.
 - The ready outputs after each reset: the interface document and the
   specification give, for every port and every reset, the clock edge at
