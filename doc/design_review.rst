@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work began by working concrete cases
 through it. R1 to R14 come from that review and S1 to S5 from a second review
-of the plan, which looked at resets and the event path. Every case below
+of the plan, which looked at resets and the event path. P1 is the case that
+the spare cell plan of release 1.3 answers. Every case below
 failed on the plan as first written, and the fix is part of this design as
 given in :doc:`spec` and :doc:`interface`. No requirement was eased.
 
@@ -216,6 +217,19 @@ finding and the run that showed it.
        the event FIFO always advances.
      - config
      - closed: config passes in run 12
+   * - P1
+     - A one-gate fix found after tape-out, such as the QUEUE_QUANTUM floor
+       (a zero test of four bits and a select per entry), needs new cells.
+       Release 1.2 has no free cell, so every base-layer mask would be made
+       again.
+     - moderate
+     - 64 clusters of 13 spare cells (a flop and twelve gates) and two tie
+       cells each, placed on free sites by unit and beside the registers
+       that a fix is likeliest to touch, inputs tied low, outputs open, the
+       spare flops clocked (Spare cells in :doc:`spec`).
+     - scripts/check_spares.tcl on the routed database, and the signoff
+       command on signoff/pts_spares.toml with its [frozen] table and goals
+     - open until the release 1.3 run
 
 The workload, random and banks runs cover no single finding. They check
 throughput, ordering and bank conflicts across the whole block.
