@@ -144,6 +144,7 @@ include flow/handoff.mk
 
 # Functional ECOs on the signed-off database
 include eco/eco.mk
+include eco/spares.mk
 
 # Protocol models, outside CI
 .PHONY: model
@@ -323,18 +324,27 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-clocks check-clocks
 four-state-netlist:
 	$(MAKE) four-state FOUR_STATE_NETLIST=1
 # The 1.0 checks run beside the ECO's build, which needs only the 1.0
-# database; the ECO's checks follow.
+# database; the ECO's checks then run beside the spares' build, and the
+# spares' checks follow.
 signoff:
 	$(MAKE) eco
 	$(MAKE) views
 	$(MAKE) -j 2 signoff-base eco-build
-	-$(MAKE) eco-signoff-command
-	-$(MAKE) eco-own
+	$(MAKE) -j 2 eco-signoff-base spares-build
+	-$(MAKE) spares-signoff-command
+	-$(MAKE) spares-own
 	@echo "1.0:"; cat $(LOG_DIR)/signoff_status.txt $(LOG_DIR)/own_status.txt
 	@echo "1.1 ($(ECO_NAME)):"; cat $(ECO_LOG_DIR)/signoff_status.txt $(ECO_LOG_DIR)/own_status.txt
-	@! grep -q -v '^ok' $(LOG_DIR)/own_status.txt $(ECO_LOG_DIR)/own_status.txt
+	@echo "1.3 (spares):"; cat $(SPARES_LOG_DIR)/signoff_status.txt $(SPARES_LOG_DIR)/own_status.txt
+	@! grep -q -v '^ok' $(LOG_DIR)/own_status.txt $(ECO_LOG_DIR)/own_status.txt $(SPARES_LOG_DIR)/own_status.txt
 	@grep -q 'SIGNOFF PASS' $(LOG_DIR)/signoff_status.txt
 	@grep -q 'SIGNOFF PASS' $(ECO_LOG_DIR)/signoff_status.txt
+	@grep -q 'SIGNOFF PASS' $(SPARES_LOG_DIR)/signoff_status.txt
+
+.PHONY: eco-signoff-base
+eco-signoff-base:
+	-$(MAKE) eco-signoff-command
+	-$(MAKE) eco-own
 
 .PHONY: signoff-base
 signoff-base:

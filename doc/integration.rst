@@ -499,6 +499,48 @@ pins in phase, any chaining or compression of the 32 scan ports, and the
 capture cycle. The block has no capture mode of its own, so capture timing
 and pattern generation are the chip's.
 
+Spare cells
+-----------
+
+Release 1.3 holds 832 spare cells in 64 clusters, each of a DFFHQNx2 flop
+and twelve gates, with two TIELOx1 cells (see Spare cells in :doc:`spec`).
+``make spares-handoff`` puts ``spares.txt`` into the package beside the
+views. It has a line for every spare and tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - instance
+     - name in the netlist and the DEF, ``spare_NN_FUNCTION`` or
+       ``spare_NN_tieK``
+   * - cell
+     - library cell
+   * - x_um, y_um
+     - lower left corner of the placed cell
+   * - cluster
+     - ``spare_NN``, whose window and planned clock net are in
+       ``eco/spares/clusters.txt``
+   * - unit
+     - the unit whose region the cluster serves
+   * - tie_nets
+     - the tie nets (``spare_NN_loK``) that hold the cell's inputs low, or
+       for a tie cell its own net
+   * - clock_net
+     - for a spare flop, the clock net that already drives its clock pin
+
+A chip team that fixes the block in metal picks spares from the clusters
+nearest the logic to change, and for a new state bit the flop of that unit's
+cluster, which is already on a clock of the unit's domain. Each input that
+the fix uses is taken off its tie net and joined to the design's net. The
+rest of the cluster stays tied. Only signal wires and vias from V1 to M7
+may change, and every cell, the fill and the power grid must stay as they
+are, which the signoff command's [frozen] ``base_layers`` shows. A used
+spare flop adds a register that is in no scan chain. The block's own check
+(``make check-spares SPARES_USED=FILE``) must then be run with the list of
+the spares that the fix took, one instance a line.
+
 Views and their limits
 ----------------------
 

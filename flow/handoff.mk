@@ -8,6 +8,7 @@ HANDOFF_VIEWS ?= $(VIEWS_DIR)
 HANDOFF_REPORT ?= $(SIGNOFF_DIR)/report.json
 HANDOFF_STATUS ?= $(LOG_DIR)
 HANDOFF_THREADS ?= 4
+HANDOFF_EXTRA_FILES ?=
 handoff_root = $(patsubst %/,%,$(dir $(HANDOFF_DIR)))
 HANDOFF_LOG_DIR ?= $(handoff_root)/logs
 HANDOFF_CASES ?= $(handoff_root)/cases
@@ -16,9 +17,9 @@ handoff_views = $(addprefix $(HANDOFF_VIEWS)/,$(VIEW_FILES))
 handoff_schedule_logs = $(HANDOFF_STATUS)/check_clock_SS_schedule.log $(HANDOFF_STATUS)/check_clock_FF_schedule.log
 handoff_inputs = $(HANDOFF_ODB) $(handoff_views) $(HANDOFF_REPORT) $(HANDOFF_STATUS)/signoff_status.txt \
   $(HANDOFF_STATUS)/own_status.txt $(handoff_schedule_logs) floorplan/pin_order.txt $(SKEW_SCHEDULE) rtl/pts.sv \
-  $(OUT_DIR)/scan_chains.txt
+  $(OUT_DIR)/scan_chains.txt $(HANDOFF_EXTRA_FILES)
 handoff_files = $(VIEW_FILES) pin_order.txt skew_schedule.txt check_clock_SS_schedule.log check_clock_FF_schedule.log \
-  scan_chains.txt
+  scan_chains.txt $(notdir $(HANDOFF_EXTRA_FILES))
 handoff_modes := func shift
 handoff_corners := SS TT FF
 
@@ -84,6 +85,7 @@ handoff:
 	cp $(SKEW_SCHEDULE) $(HANDOFF_DIR)/skew_schedule.txt
 	cp $(handoff_schedule_logs) $(HANDOFF_DIR)/
 	cp $(OUT_DIR)/scan_chains.txt $(HANDOFF_DIR)/scan_chains.txt
+	$(if $(HANDOFF_EXTRA_FILES),cp $(HANDOFF_EXTRA_FILES) $(HANDOFF_DIR)/)
 
 # Ports of every view against the RTL and the pin order
 	$(check_ports) --rtl rtl/pts.sv --pin-order $(HANDOFF_DIR)/pin_order.txt --lef $(HANDOFF_DIR)/pts.lef \
