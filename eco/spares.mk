@@ -8,7 +8,7 @@ SPARES_LIST := $(SPARES_OUT)/spares.txt
 SPARES_LOG_DIR := $(SPARES_OUT)/logs
 SPARES_STAMPS := $(SPARES_OUT)/stamps
 SPARES_SIGNOFF_DIR := build/signoff/pts_spares
-SPARES_THREADS ?= $(THREADS)
+SPARES_THREADS ?= 4
 
 spares_run = /usr/bin/time -f '$(1): %e s elapsed, %M KB peak' -o $(SPARES_LOG_DIR)/$(1).time \
   $(2) > $(SPARES_LOG_DIR)/$(1).log 2>&1 || { tail -30 $(SPARES_LOG_DIR)/$(1).log; exit 1; }; \
