@@ -749,6 +749,7 @@ module pts_tb;
   bit            response_seen[256];
   int            last_replay_seqs[$];
   int            last_replay_queues[$];
+  longint        last_replay_starts[$];
   int            new_flit_queues[$];
 
   function automatic void check_header(logic [31:0] header);
@@ -786,6 +787,7 @@ module pts_tb;
           model.link_replay_flit(seq, packet_header[27:24], packet_data);
           last_replay_seqs.push_back(seq);
           last_replay_queues.push_back(int'(packet_header[27:24]));
+          last_replay_starts.push_back(packet_start);
         end else begin
           model.link_new_flit(seq, packet_header[27:24], packet_data);
           queue_sent[packet_header[27:24]]++;
@@ -1511,7 +1513,73 @@ module pts_tb;
     replay_timeout = 1500;
     cfg_write(ADDR_REPLAY_TIMEOUT, 32'(replay_timeout));
     drain(3000);
+
+    idle_replay_trial();
+    replay_timeout = 1500;
+    cfg_write(ADDR_REPLAY_TIMEOUT, 32'(replay_timeout));
+    drain(3000);
     check_counters();
+  endtask
+
+  // Replays on an idle link. One flit with its ack withheld is resent each
+  // time REPLAY_TIMEOUT runs out, which for these timeouts comes after the
+  // flit before has left the lane. Each step of the timeout moves the start
+  // of the replay by one core cycle against the clk_tx period. In one phase
+  // a decision falls before the replay entry has been read, grants nothing,
+  // and the flit goes at the next decision, so over four steps the resend
+  // interval grows by exactly one clk_tx cycle.
+  localparam int IDLE_REPLAY_TIMEOUT = 57;
+  localparam int IDLE_REPLAY_STEPS = 4;
+  localparam int IDLE_REPLAY_INTERVALS = 3;
+
+  task automatic idle_replay_trial();
+    longint interval[IDLE_REPLAY_STEPS];
+    longint gap;
+    int     timeout;
+    int     waited;
+
+    far_hold_acks = 1;
+    push_flit(12);
+    wait_sent(int'(model.new_flits_sent) + 1);
+    for (int step = 0; step < IDLE_REPLAY_STEPS; step++) begin
+      timeout = IDLE_REPLAY_TIMEOUT + step;
+      interval[step] = 0;
+      cfg_write(ADDR_REPLAY_TIMEOUT, 32'(timeout));
+      wait_events_sent();
+
+      // the first replay seen may have started under the timeout before
+      last_replay_starts.delete();
+      waited = 0;
+      while (last_replay_starts.size() < IDLE_REPLAY_INTERVALS + 2 && waited < 1000) begin
+        @(posedge clk_tx);
+        waited++;
+      end
+      if (last_replay_starts.size() < IDLE_REPLAY_INTERVALS + 2) begin
+        model.fail($sformatf("%0d replays in 1000 clk_tx cycles with REPLAY_TIMEOUT %0d and the ack withheld",
+                             last_replay_starts.size(), timeout));
+        continue;
+      end
+      interval[step] = last_replay_starts[2] - last_replay_starts[1];
+      for (int k = 2; k <= IDLE_REPLAY_INTERVALS; k++) begin
+        gap = last_replay_starts[k + 1] - last_replay_starts[k];
+        if (gap < interval[step])
+          interval[step] = gap;
+      end
+      if (interval[step] < timeout)
+        model.fail($sformatf("flit resent %0d core cycles after its last send, REPLAY_TIMEOUT is %0d",
+                             interval[step], timeout));
+    end
+    $display("NOTE idle-link replays every %0d, %0d, %0d and %0d core cycles at REPLAY_TIMEOUT %0d to %0d",
+             interval[0], interval[1], interval[2], interval[3], IDLE_REPLAY_TIMEOUT,
+             IDLE_REPLAY_TIMEOUT + IDLE_REPLAY_STEPS - 1);
+    if (interval[IDLE_REPLAY_STEPS - 1] - interval[0] != 3)
+      model.fail($sformatf("idle-link replay interval grew by %0d core cycles from REPLAY_TIMEOUT %0d to %0d, not by one clk_tx cycle",
+                           interval[IDLE_REPLAY_STEPS - 1] - interval[0], IDLE_REPLAY_TIMEOUT,
+                           IDLE_REPLAY_TIMEOUT + IDLE_REPLAY_STEPS - 1));
+
+    far_hold_acks = 0;
+    if (far_held_ack >= 0)
+      push_far_ack(far_held_ack, 0);
   endtask
 
   // ingress FIFO of 8 beats plus the port register
