@@ -83,7 +83,7 @@ $(TB_DIR)/bank%/obj/Vpts_tb: $(TB_RTL) $(TB_SOURCES) $(TB_MODELS)
 # make -f tb/bench.mk tb-selftest
 TB_CASES := bench_quantum_unclamped bench_calendar_lo_clock bench_fifo_read_clear \
             bench_table_early_pop bench_table_drops_owed bench_display_ready_early \
-            bench_replay_timeout_coarse
+            bench_display_ready_late bench_pcie_ready_late bench_replay_timeout_coarse
 
 tb_case_file = $(shell sed -n 's|^+++ b/||p' tests/cases/$(1).patch)
 tb_case_copy = $(TB_DIR)/case_$(1)/$(notdir $(call tb_case_file,$(1)))
@@ -101,6 +101,8 @@ tb-selftest: $(foreach case,$(TB_CASES),$(TB_DIR)/case_$(case)/obj/Vpts_tb)
 	$(call tb_case_run,bench_table_early_pop,reset_min,read held behind an owed ack was answered [0-9]* core cycles after the release)
 	$(call tb_case_run,bench_table_drops_owed,reset_min,but 2 owed acks up to it were expected)
 	$(call tb_case_run,bench_display_ready_early,reset_min,disp_pkt_ready rose at edge [0-9]* after rst_core_n was released alone)
+	$(call tb_case_run,bench_display_ready_late,reset_min,disp_pkt_ready still low at edge 11 after rst_core_n was released alone)
+	$(call tb_case_run,bench_pcie_ready_late,reset_min,pcie_beat_ready still low at edge 7 after rst_[a-z]*_n was released alone)
 	$(call tb_case_run,bench_replay_timeout_coarse,replay,flit resent [0-9]* core cycles after its last send)
 	$(call tb_case_run,bench_replay_timeout_coarse,replay,idle-link replay interval grew by 0 core cycles)
 
