@@ -225,7 +225,7 @@
          read_next = stop;
 --- a/tb/pts_tb.sv
 +++ b/tb/pts_tb.sv
-@@ -1168,6 +1168,20 @@
+@@ -1170,6 +1170,20 @@
      wait_core(200);
    endtask
  
@@ -246,7 +246,7 @@
    task automatic check_counters();
      logic [31:0] value;
      if (!model.counters_exact) begin
-@@ -1180,13 +1194,15 @@
+@@ -1182,13 +1196,15 @@
      read_register(ADDR_FLIT_DROP_COUNT, value);
      if (model.drops_whole != model.drops_split)
        $display("NOTE FLIT_DROP_COUNT %0d: a flit with a wrong queue counts as %s", value,
@@ -268,7 +268,7 @@
      expect_register(ADDR_ID, ID_VALUE, "ID");
    endtask
  
-@@ -2810,6 +2826,286 @@
+@@ -2878,6 +2894,286 @@
      check_counters();
    endtask
  
@@ -555,7 +555,7 @@
    //----------------------------------------------------------------
    // Main
    //----------------------------------------------------------------
-@@ -2863,6 +3159,7 @@
+@@ -2931,6 +3227,7 @@
      join_none
  
      case (test_name)
@@ -563,7 +563,7 @@
        "workload": run_workload();
        "random": run_random();
        "replay": run_replay();
-@@ -2878,6 +3175,18 @@
+@@ -2946,6 +3243,18 @@
        "reset_min", "reset_overlap": run_reset_overlap();
        default: model.fail($sformatf("unknown test %s", test_name));
      endcase
