@@ -85,7 +85,8 @@ finding and the run that showed it.
      - During a replay the PCIe queues are masked and their share goes to
        a replay stream in sequence order. The ack requester keeps its share,
        the round-robin state holds, and entries are read ahead of the grant.
-     - replay, the link model, and the 12-cycle assertion
+     - replay (also with replays that start on an idle link in each core
+       cycle of a clk_tx period), the link model, and the 12-cycle assertion
      - closed: replay passes in run 12; the link model passed before and was
        not run again
    * - R7
@@ -176,7 +177,9 @@ finding and the run that showed it.
        falls from a register, and the logic clears only after ready is low.
        The minimum reset length includes these steps.
      - reset_each and reset_min, with the ready assertion and the window
-       in which each ready must rise after a reset released alone
+       in which each ready must rise after a reset released alone, which
+       the bench self-test breaks with a ready that rises early and with
+       one that rises late
      - closed: reset_each and reset_min pass in run 12, with the overlap
        trials in run 13, and with the ready windows in run 14
    * - S2
