@@ -3,10 +3,10 @@ Design review
 
 The plan was reviewed before design work began by working concrete cases
 through it. R1 to R14 come from that review and S1 to S5 from a second review
-of the plan, which looked at resets and the event path. P1 is the case that
-the spare cell plan of release 1.3 answers. Every case below
+of the plan, which looked at resets and the event path. Every R and S case
 failed on the plan as first written, and the fix is part of this design as
-given in :doc:`spec` and :doc:`interface`. No requirement was eased.
+given in :doc:`spec` and :doc:`interface`. P1 is the case that the spare
+cell plan of release 1.3 answers. No requirement was eased.
 
 Testbench runs are named by their +test argument. In the bench of the
 counter-clear ECO the config item also runs counter_clear after the config
