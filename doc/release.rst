@@ -1,10 +1,51 @@
 Release notes
 =============
 
-Release 1.2 changes no function and no cell of release 1.1. It makes the
-build repeat, corrects what the documents said about the ready outputs
-after a reset, and closes two test gaps of 1.1. Releases 1.1 and 1.0 stand
-as they were released (their sections follow).
+Release 1.3 adds spare cells to release 1.2, so that a fix found after
+tape-out can be made in the metal layers alone. It changes no function.
+Release 1.2 changed no function and no cell of release 1.1. It made the
+build repeat, corrected what the documents said about the ready outputs
+after a reset, and closed two test gaps of 1.1. Releases 1.2, 1.1 and 1.0
+stand as they were released (their sections follow).
+
+Release 1.3
+-----------
+
+Release 1.3 of ``pts`` is commit RELEASE_COMMIT, built and signed off in run
+15. It is release 1.2's database (the 1.1 function, ``30010cad...``) with
+832 spare cells and 128 tie cells added as a placement ECO by
+``flow/spares.tcl``. The plan is in the specification (Spare cells), and
+``eco/spares/clusters.txt`` is its cluster table.
+
+What changed:
+
+* 64 clusters, each of DFFHQNx2, XOR2x2, NAND2x2, NOR2x2, AO22x2,
+  AOI21x1, OAI21x1, BUFx4, AO21x2, OA21x2, AND2x2, OR2x2 and INVx2, with
+  two TIELOx1 cells. 52 clusters are shared among the units by cell count
+  and 12 stand beside the configuration registers, the five status
+  counters, the scheduler's deficit and calendar registers and the ack
+  unit. They take 1.5% of the logic cell area.
+* Each cell went on free sites inside its cluster's window, where only
+  fill stood. No start cell moved, and only the fill under a spare was
+  removed (834 cells). Every spare input is tied low, every output is
+  open, and the spare flops are out of the scan chains.
+* Each spare flop's clock pin is on the clock net of the nearest ungated
+  register of its unit (58 clock nets gain one or two sinks), so a
+  metal-only change that uses one does not touch the clock tree.
+* ``spares.txt`` in the package lists every spare and tie cell with its
+  place, cluster, unit, tie nets and clock net. ``make check-spares``
+  holds the routed database to the plan and the list, with eight bad
+  inputs in ``make check-spares-selftest``, and takes the spares that a
+  later fix used (``SPARES_USED``).
+* The signoff configuration ``signoff/pts_spares.toml`` has the same
+  locked limits, a [frozen] table against release 1.2 (ports, pins, pin
+  order, outline, placement, netlist and clock tree, with the spares as
+  the only exception) and the goals that the specification set before the
+  run.
+* The testbench reaches the scheduler's replay-mode branch again, with
+  replays on an idle link in the replay run, and shows each ready window
+  failing above its upper bound too (``bench_display_ready_late``,
+  ``bench_pcie_ready_late``).
 
 Release 1.2
 -----------

@@ -51,11 +51,13 @@ $(SPARES_ODB): $(SPARES_STAMPS)/spares.hash
 	  --list $(SPARES_LIST) --area $$(cat $(SPARES_OUT)/reports/12_spares_plain.png.area)
 	cp $(ECO_OUT)/scan_chains.txt $(SPARES_OUT)/scan_chains.txt
 
-# Views, sign-off and own checks of the spares database, as for release 1.1
+# Views, sign-off and own checks of the spares database, as for release 1.1.
+# The floorplan check compares with the 1.1 netlist, which the spares keep.
 spares_make = $(MAKE) OUT_DIR=$(SPARES_OUT) FINAL_ODB=$(SPARES_ODB) FINAL_GDS=$(SPARES_GDS) SIGNOFF_DIR=$(SPARES_SIGNOFF_DIR) \
   NETLIST=$(SPARES_OUT)/views/pts.v SCAN_CHAINS=$(SPARES_OUT)/scan_chains.txt \
   FLOORPLAN_CHECK_ODB=$(SPARES_ODB) SIM_DESIGN=$(ECO_SRC)/design.json SIM_DIR=$(SPARES_OUT)/sim \
-  SIGNOFF_CONFIG=signoff/pts_spares.toml OWN_CHECKS="$(OWN_CHECKS) check-spares check-spares-selftest"
+  SIGNOFF_CONFIG=signoff/pts_spares.toml OWN_CHECKS="$(OWN_CHECKS) check-spares check-spares-selftest" \
+  FLOORPLAN_INPUTS="CHECK_SYNTH=$(ECO_OUT)/1_synth.v CHECK_INSTANCES=$(ECO_OUT)/1_synth.instances.txt"
 
 spares-views: $(SPARES_ODB)
 	$(spares_make) views
