@@ -169,15 +169,15 @@ check-floorplan-selftest: $(FLOORPLAN_CHECK_ODB)
 	! CHECK_ODB=$< $(FLOORPLAN_INPUTS) CHECK_CONFIG=tests/cases/routing_to_m9.mk $(FLOORPLAN_CHECK) | tee $(FLOORPLAN_CASES)/layers.log
 	grep -q '^FAIL  layers' $(FLOORPLAN_CASES)/layers.log
 	CASE_IN=$< CASE_OUT=$(FLOORPLAN_CASES)/narrow_channel.odb openroad -no_init -no_splash -exit tests/cases/narrow_channel.tcl
-	! CHECK_ODB=$(FLOORPLAN_CASES)/narrow_channel.odb CHECK_SYNTH=$(OUT_DIR)/1_synth.v CHECK_INSTANCES=$(OUT_DIR)/1_synth.instances.txt \
+	! CHECK_ODB=$(FLOORPLAN_CASES)/narrow_channel.odb $(FLOORPLAN_INPUTS) \
 	  $(FLOORPLAN_CHECK) | tee $(FLOORPLAN_CASES)/keepouts.log
 	grep -q '^FAIL  keepouts' $(FLOORPLAN_CASES)/keepouts.log
 	CASE_IN=$< CASE_OUT=$(FLOORPLAN_CASES)/flip_macro.odb openroad -no_init -no_splash -exit tests/cases/flip_macro.tcl
-	! CHECK_ODB=$(FLOORPLAN_CASES)/flip_macro.odb CHECK_SYNTH=$(OUT_DIR)/1_synth.v CHECK_INSTANCES=$(OUT_DIR)/1_synth.instances.txt \
+	! CHECK_ODB=$(FLOORPLAN_CASES)/flip_macro.odb $(FLOORPLAN_INPUTS) \
 	  $(FLOORPLAN_CHECK) | tee $(FLOORPLAN_CASES)/orientation.log
 	grep -q '^FAIL  orientation' $(FLOORPLAN_CASES)/orientation.log
 	CASE_IN=$< CASE_OUT=$(FLOORPLAN_CASES)/cut_chain.odb openroad -no_init -no_splash -exit tests/cases/cut_chain.tcl
-	! CHECK_ODB=$(FLOORPLAN_CASES)/cut_chain.odb CHECK_SYNTH=$(OUT_DIR)/1_synth.v CHECK_INSTANCES=$(OUT_DIR)/1_synth.instances.txt \
+	! CHECK_ODB=$(FLOORPLAN_CASES)/cut_chain.odb $(FLOORPLAN_INPUTS) \
 	  $(FLOORPLAN_CHECK) | tee $(FLOORPLAN_CASES)/scan.log
 	grep -q '^FAIL  scan .*chain 5 splits or stops' $(FLOORPLAN_CASES)/scan.log
 
