@@ -35,3 +35,21 @@ pts_counter_clear,setup_slack_ns,0.022675
 pts_counter_clear,synth_cells,40693
 pts_counter_clear,timed_endpoints,40098
 pts_counter_clear,wire_length_um,408042
+pts_spares,bench_cycles,5591
+pts_spares,bench_freed_room_cycles,1269
+pts_spares,bench_full_buffer_beats,1289
+pts_spares,bench_ingress_beats_per_kcycle,1000
+pts_spares,bench_tx_words_per_kcycle,1000
+pts_spares,cell_area_um2,7160.41
+pts_spares,core_area_um2,39375.8
+pts_spares,die_area_um2,42925.4
+pts_spares,excepted_endpoints,1840
+pts_spares,exceptions,28
+pts_spares,hold_slack_ns,0.006323
+pts_spares,max_delays_ns,11.0667
+pts_spares,period_ns,1.06667
+pts_spares,power_mw,140.661
+pts_spares,setup_slack_ns,0.023251
+pts_spares,synth_cells,40693
+pts_spares,timed_endpoints,40098
+pts_spares,wire_length_um,408727
