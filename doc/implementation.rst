@@ -81,6 +81,12 @@ Stages
      - ``flow/views.tcl``, ``flow/gds.py``
      - ``views/``
      - GDS, LEF, Liberty, netlists, SPEF, SDC
+   * - ``spares``
+     - ``flow/spares.tcl``
+     - ``build/pts_spares/12_spares.odb``, ``spares.txt``
+     - release 1.3: the spare clusters of ``eco/spares/clusters.txt`` on
+       free sites of the 1.1 database, ties, spare flop clocks, an
+       incremental route of the changed nets, fill again; 4 threads
 
 Clock trees
 -----------

@@ -11,8 +11,7 @@ stand as they were released (their sections follow).
 Release 1.3
 -----------
 
-Release 1.3 of ``pts`` is commit RELEASE_COMMIT, built and signed off in run
-15. It is release 1.2's database (the 1.1 function, ``30010cad...``) with
+Release 1.3 of ``pts`` is commit 0f96db4, built and signed off in run 15. It is release 1.2's database (the 1.1 function, ``30010cad...``) with
 832 spare cells and 128 tie cells added as a placement ECO by
 ``flow/spares.tcl``. The plan is in the specification (Spare cells), and
 ``eco/spares/clusters.txt`` is its cluster table.
@@ -46,6 +45,137 @@ What changed:
   replays on an idle link in the replay run, and shows each ready window
   failing above its upper bound too (``bench_display_ready_late``,
   ``bench_pcie_ready_late``).
+
+Run 15 took a clean checkout with the 1.0 and 1.1 build folders of run 14,
+whose stage stamps matched it, so make rebuilt no 1.0 or 1.1 stage, and
+ran, in turn:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+   make spares-signoff-command SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
+   make spares-handoff HANDOFF_RUN="run 15"
+
+The first ran the signoff command at 75e678d for 1.0 and at 79ffc07 for
+1.1 and the spares, whose stamps and inputs were the same, and wrote the
+record: ``SIGNOFF PASS pts: 28 passed``, ``SIGNOFF PASS
+pts_counter_clear: 29 passed`` and ``SIGNOFF PASS pts_spares: 29
+passed``, each with the record written, not compared. All ten own checks
+passed on 1.0 and on 1.1. On the spares database the floorplan check's
+self-test could not find the synthesized netlist in the spares folder, so
+its cases read it as the check itself does since ed1035b, and the twelve
+own checks then passed at 0f96db4, ``check-spares`` and its self-test
+among them. The run stopped ``make signoff`` before its own step for the
+spares and ran that step beside the signoff command by hand, to save time.
+The spares stage ran as in its trial, at 4 threads, and gave the trial's
+database, ``50954949...``.
+
+The ``--release`` run at 0f96db4 ended in ``SIGNOFF PASS pts_spares: 30
+passed; not applicable: antenna, rebuilt, levels, faults`` (frozen 7 of 7,
+goals, equivalence and the record compared), and ``make spares-handoff
+HANDOFF_RUN="run 15"`` wrote the package.
+
+.. list-table:: Main figures, release 1.2 (run 14) and 1.3 (run 15)
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 1.3
+   * - setup slack, func, SS / TT / FF
+     - +22.7 / +237.9 / +293.3 ps
+     - +23.3 / +237.9 / +293.3 ps
+   * - hold slack, func, SS / TT / FF
+     - +28.1 / +17.0 / +10.0 ps
+     - +28.2 / +16.3 / +6.3 ps
+   * - shift mode at 100 MHz
+     - +5176.5 ps setup at SS, +10.0 ps hold at FF
+     - +5176.5 ps setup at SS, +6.3 ps hold at FF
+   * - insertion at SS, clk_core / clk_tx / clk_pcie / clk_rx
+     - 280.8 / 243.8 / 180.5 / 138.8 ps
+     - 274.7 / 243.7 / 180.8 / 140.8 ps
+   * - skew at SS (clk_core), boundary at FF
+     - 61.8 ps, 41.1 ps
+     - 55.7 ps, 40.5 ps
+   * - hold buffers, SLVT share
+     - 3.04% of cell area, 1.13% of cells
+     - 3.00%, 1.11%
+   * - placed cells, cell area, utilization
+     - 47,845, 7,047.5 um2, 56.8%
+     - 48,805, 7,160.4 um2, 57.1%
+   * - static IR drop at SS, power at the workload
+     - 1.44%, 140.6 mW, estimates
+     - 1.44%, 140.7 mW, estimates
+   * - DRC, LVS, routing
+     - pass, pass, no marker
+     - pass, pass, no marker
+   * - mutants, coverage
+     - 100% and 100% in control, 99.6% lines, 98.8% branches
+     - 100% and 100% in control, 99.8% lines, 99.1% branches
+   * - frozen against 1.2
+     - \-
+     - ports, pins, pin order, outline, placement, netlist and clock tree
+       unchanged, the spares excepted
+   * - cells added, removed, resized, moved; nets rerouted
+     - \-
+     - 960, 0, 0, 0; 413 (goals at most 960, 0, 0, 0 and 1,146)
+
+Hold at FF lost 3.7 ps, because the 58 clock nets that gained a spare flop
+were routed again and their sinks' arrivals moved. Equivalence proved the
+9,137 registers of the 1.1 netlist. The 64 spare flops drive nothing and
+are outside every compared cone.
+
+The 1.3 package
+~~~~~~~~~~~~~~~
+
+``make spares-handoff`` wrote ``build/handoff/pts_spares/pts/`` from the
+database that the release run judged:
+
+.. code-block:: text
+
+   commit    0f96db49790359d09a324f1d2536a20b0cfc895e, tree clean
+   database  build/pts_spares/12_spares.odb, sha256 5095494909400cbad060aa0fd0857c5c21d47043bad1895e2753b85bb4a3b6da
+
+   pts.gds                         76468446  7f6a8967312074a035f7e5b8ecda428713b429c833dadf78836157036916c2df
+   pts.lef                            97956  fe7afef11315ffe480eab47164e4d5a8680609ed2dadc7dfedc187cbd3064338
+   pts_ss.lib                        431021  07d7dfeea6bfd7bc616841ff5e268fca0fcc985b71e7a54e7e12d579719e84d7
+   pts_tt.lib                        430995  120ddb6e9b636eb12159321dd7eb4b30338e2c0174173138421833bea5cf4d83
+   pts_ff.lib                        431021  80bbf79f14666e6d14385f0478216da7d454f539e19003192308b09a1580061a
+   pts.v                            6825019  1cb9523e76deec6ac46266a04350f4be56017f53b53705f64b57045b6d032a61
+   pts_pg.v                        15226346  f17bb3c893d57f69b9d3033d97a6d80f0ff3797760b9ed8c20a96ccc9961eb75
+   pts.spef                        86232337  d4e9352a1e6b96c72ec532d062a38d5413c840eb79e1543a0dd47c56c278cfe5
+   pts_func.sdc                      270994  ddd29fa5dd4e11bf874aae4f11925ef69c1913adf7229b056e2ba68527f46a22
+   pts_shift.sdc                     275645  073c5dafba97fc33989cbe243afdfa4179ec6f51545809d1d8c50686e9499a35
+   pin_order.txt                        328  872a60838229bfc688b1a975bb44aa80f48d5bcd2ecf68f838e1407b759c64ac
+   skew_schedule.txt                    917  da4758f98acf2ba1f5e73966fb8fda2c7250dc31790612aa90d087c2eab7ab77
+   check_clock_SS_schedule.log         1718  919e1b261fdfe5bc146aa8a282365b7d4db9f63985bc47ee5c2272d8d2500e2e
+   check_clock_FF_schedule.log         1715  80495c6aa13766d50d09a3927a834d2e57b93738d8df5e7c632d8dd58ecef954
+   scan_chains.txt                   357089  2b8d70176aecd22cd04425f4a0802636a3ccb17b80d5b60f00040fd71cf183f5
+   spares.txt                         83897  4e89f13bd6098c3ddbd160fcc3a2cf806dcaef671cf6cc4fd26921c0ec64848d
+
+Against the 1.2 package, the LEF, the pin order, the skew schedule and the
+scan chains are the same files. ``spares.txt`` is new, and the package SDC
+read back on the package netlist and SPEF gave the signoff command's worst
+slacks within 0.3 ps at every mode and corner.
+
+Known limits and open items of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The known limits of 1.0 to 1.2 hold for 1.3, but for the two test items
+of 1.2 that 1.3 closed (the scheduler's replay-mode branch, and a ready
+that rises late). Open:
+
+* A spare flop that a fix uses adds a register that scan cannot load or
+  observe.
+* No metal-only fix has been made with the spares. ``SPARES_USED`` is
+  shown failing on a bad input only.
+* The scheduler's lines 183 and 184 and three branches are not reached,
+  and a mutant that removed the replay-mode branch would survive, because
+  the order of a replay and an ack is free at the ports.
+* The bad input ``bench_display_ready_late`` also reports "replayed seq
+  2266 was never sent" twice, in the overlapping-reset trials, and the
+  cause in the planted copy was not traced.
+* The 1.0 and 1.1 databases of run 15 are run 14's, kept by their stage
+  stamps. Run 14 built them from a clean checkout.
 
 Release 1.2
 -----------

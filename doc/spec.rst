@@ -675,8 +675,9 @@ clusters are sized for fixes of the second kind.
 
 Every cell is LVT, as the logic around it, and at drive 2 or more where the
 kit allows it. AOI21 and OAI21 come at drive 1, because the smaller drives
-are not used in this design. Drive 2 is enough for a net to the next
-cluster, 15 to 20 um away.
+are not used in this design. Half of the clusters have another within 16
+um and all within 52 um (Manhattan, between centres). Drive 2 serves a net
+to the nearest cluster, and a longer one takes the BUFx4.
 
 The block gets 64 clusters: 832 spare cells of 107.3 um2, which is 1.7% of
 the logic cells and 1.5% of their area, and 128 tie cells of 5.6 um2. That

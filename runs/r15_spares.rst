@@ -187,11 +187,58 @@ the 960 that the goal allowed.
 Release run
 -----------
 
-RELEASE_RUN
+The release run took a clean checkout of 75e678d into a new folder, whose
+``build`` held copies of run 14's ``build/pts`` and
+``build/pts_counter_clear``, and ran ``make signoff THREADS=8
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``. The stage stamps matched, so make
+rebuilt no 1.0 or 1.1 stage and wrote only the views again. The checkout
+was brought to 79ffc07 (the floorplan check's netlist for the spares)
+before the spares stage began.
+
+.. code-block:: text
+
+   SIGNOFF PASS pts: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pts_counter_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   spares: 1785.53 s elapsed, 25633292 KB peak
+   SIGNOFF PASS pts_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The spares stage gave ``50954949...`` again, the trial's database. With
+the bench of this release, line and branch coverage are 99.8% and 99.1% on
+all three configurations (99.6% and 98.8% in run 14), mutants 100% and
+100% in control.
+
+All ten own checks passed on 1.0 and on 1.1. On the spares database
+``check-floorplan-selftest`` failed, because three of its cases named the
+synthesized netlist in the output folder directly:
+
+.. code-block:: text
+
+   FAIL  utilization  could not run: couldn't open "build/pts_spares/1_synth.v": no such file or directory
+
+ed1035b gives them ``FLOORPLAN_INPUTS``, as the check itself has. The
+record of the spares configuration was committed as 0f96db4, and at that
+commit ``make spares-own`` ran again beside
+``make spares-signoff-command SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``.
+
+.. code-block:: text
+
+   SIGNOFF PASS pts_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   ok    check-floorplan ... ok    check-spares-selftest     (12 of 12)
+
+``make spares-handoff HANDOFF_RUN="run 15"`` then wrote the package from
+``50954949...`` with a clean tree at 0f96db4. Its LEF, pin order, skew
+schedule and scan chains have the hashes of the 1.2 package, and the SDC
+read back on the package netlist and SPEF gave the signoff command's worst
+slacks within 0.3 ps.
 
 Not checked
 -----------
 
+* The 1.0 and 1.1 stages were not built again in run 15. A clean build of
+  them was started and stopped in its detailed route, since it and the
+  spares trial (23 GB each) did not fit in the machine's 48 GB together.
+  Run 14 built both from a clean checkout, and their stamps and database
+  hashes here are run 14's.
 * The stage was not run at another thread count. Its trial and the
   release run both ran at 4 threads, which ``SPARES_THREADS`` pins.
 * No metal-only change has been made with the spares yet. The check's

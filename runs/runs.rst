@@ -173,3 +173,14 @@ empty until the flow reaches clock tree and routing.
      - none; deck clean
      - 7,040.4 (1.0), 7,047.5 (1.1)
      - r14_repeat.rst
+   * - 15
+     - 79ffc07, then 0f96db4, with run 14's 1.0 and 1.1 stages
+     - 5
+     - release 1.3: 832 spare cells and 128 ties on the 1.2 database, no cell moved; the stage twice gives one database; SIGNOFF PASS for 1.0, 1.1 and the spares, --release for the spares, make spares-handoff
+     - +23.3 (1.3) extracted
+     - 0
+     - +6.3 (1.3) at FF
+     - 0 for the 186 rerouted nets
+     - none; deck clean
+     - 7,160.4 (1.3)
+     - r15_spares.rst

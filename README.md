@@ -10,9 +10,7 @@ by a calendar and deficit round robin. It is SystemVerilog taken to ASAP7 at
 937.5 MHz by our own Yosys and OpenROAD flow, one flat level of about 51,000
 placed instances and 23 SRAM macros (BANK_COUNT 5).
 
-![Routed design, releases 1.1 and 1.2 (one database), run 14](runs/pts_routed.png)
-
-Three releases stand. Release 1.0 is commit 8916029 (run 12). Release 1.1
+Four releases stand. Release 1.0 is commit 8916029 (run 12). Release 1.1
 is commit c25f62a (run 13): a configuration write now clears any of the five
 status counters, made as a functional ECO on the routed 1.0 database. The
 1.0 RTL and flow scripts are unchanged, the RTL and testbench change is a
@@ -23,20 +21,27 @@ repair. Release 1.1 has its own sign-off configuration,
 table against the 1.0 database and the ECO's own goals. Release 1.2 is
 commit 48e5c9e (run 14). It changes no function and no cell: the build now
 repeats, the documents give the ready outputs after each reset as the RTL
-behaves, and the testbench covers what 1.1 left out.
+behaves, and the testbench covers what 1.1 left out. Release 1.3 (run 15)
+adds 832 spare cells in 64 clusters, with their tie cells, to the 1.2
+database as a placement ECO (`flow/spares.tcl`), so that a later fix can be
+made in metal alone. It changes no function and moves no cell, and it is
+signed off as `signoff/pts_spares.toml` against the 1.2 database.
+
+![Spare cells of release 1.3 marked in red, run 15](runs/pts_spares.png)
 
 On a clean checkout, `make signoff` builds 1.0 to its database, then the
-ECO, and runs the signoff command on both configurations and the project's
-own checks on both databases. In run 14 both ended in SIGNOFF PASS, the
-1.1 configuration again with `--release`, all own checks passed on both,
-and `make eco-handoff` wrote the 1.2 package. The release note
+ECO, then the spares, and runs the signoff command on the three
+configurations and the project's own checks on the three databases.
+In run 15 all three ended in SIGNOFF PASS, the spares configuration again
+with `--release`, all own checks passed on all three, and `make
+spares-handoff` wrote the 1.3 package with its spare list. The release note
 ([doc/release.rst](doc/release.rst)) gives the packages' manifests and the
 known limits, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) tell chip integration how to
-use the block. SRAM timing, power and IR figures rest on the kit's
-typical-only macro views and are estimates.
+use the block and its spares. SRAM timing, power and IR figures rest on
+the kit's typical-only macro views and are estimates.
 
-A clean build now repeats with this machine's tools. The mirroring pass
+A clean build repeats with this machine's tools. The mirroring pass
 after detailed placement chooses between equal moves by the memory
 addresses of the nets, and in the old stage those followed the 8-thread
 repair before it, so runs 12 and 13 parted by one cell. The pass now runs
@@ -45,45 +50,50 @@ in a session of its own that reads the saved placement
 checkouts, and both builds gave the same database at every stage that both
 built. Build A gave run 13's 1.0 database (`9f5d1769...`) and run 13's 1.1
 database (`30010cad...`), so release 1.2 carries release 1.1's layout.
-Run 12's databases can't be rebuilt (run 14 record).
+Run 12's databases can't be rebuilt (run 14 record). The spares stage,
+pinned at 4 threads, gave the same database twice in run 15.
 
 ## Targets and results
 
 The 1.0 figures are from run 12, a clean checkout of 8916029, the 1.1
-figures from run 13, whose release run was at c25f62a, and the 1.2 figures
-from run 14 at 48e5c9e. Release 1.2's database is release 1.1's, and run
-14 measured every figure again: all but the testbench's came out the same. The source column
-names the signoff command's report, the project's own checks or the flow.
+figures from run 13, whose release run was at c25f62a, the 1.2 figures
+from run 14 at 48e5c9e, and the 1.3 figures from run 15. Release 1.2's
+database is release 1.1's, and run 14 measured every figure again: all but
+the testbench's came out the same. Release 1.3's database is release 1.2's
+with the spares, and every target was measured again on it. The source
+column names the signoff command's report, the project's own checks or the
+flow.
 
-| target | specification | release 1.0 (run 12) | release 1.1 (run 13) | release 1.2 (run 14) | source |
-|---|---|---|---|---|---|
-| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +24.6 / +237.3 / +292.3 ps | +22.7 / +237.9 / +293.3 ps | +22.7 / +237.9 / +293.3 ps | signoff |
-| hold, func mode, SS / TT / FF | met | +27.8 / +16.9 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | signoff |
-| setup and hold, shift mode at 100 MHz | met | +5172 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | signoff |
-| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | signoff |
-| PHY words per 1000 clk_tx cycles | 1000 | 1000 | 1000 | 1000 | signoff |
-| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | 1000 | 1000 | signoff |
-| testbench runs, RTL and gate level | all pass | 18 bench items, 24 of 24 gate level | 18 bench items (with overlapping resets and counter_clear), 24 of 24 gate level | 18 bench items (all 1.0 trials, counter_clear, table-clear trials), 24 of 24 gate level | signoff |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | 100%, 100% in control | 100%, 100% in control | signoff |
-| line and branch coverage | 90% | 99.6% and 98.8% | 99.8% and 99.1% | 99.6% and 98.8% | signoff |
-| equivalence of the layout with the synthesized RTL | proved | proved | proved against the patched RTL's netlist | proved against the patched RTL's netlist | signoff |
-| unchanged since 1.0: ports, pins, pin order, outline, clock tree, placement | frozen | \- | 7 of 7, 255 removed gates listed | 7 of 7, as 1.1 | signoff |
-| ECO goals: cells added, nets rerouted | at most 360, at most 1,500 | \- | 318, 1,339 | 318, 1,339 (the 1.1 database) | signoff |
-| die area | at most 42,926 um2 | 42,925 um2 (242.352 x 177.120 um) | 42,925 um2 | 42,925 um2 | signoff |
-| placed instances | about 50,000 | 51,122 (6,866 taps) at placement; 47,804 logic cells routed | 47,845 logic cells routed | 47,845 logic cells routed | flow, signoff |
-| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.8% routed | 52.4%; 56.8% routed | 52.4%; 56.8% routed | own checks |
-| pins | 557 on the south edge in the frozen order | 557, order checked in the placed design and in every view | the same, and frozen | the same, and frozen | own checks, handoff |
-| SLVT share | at most 25% of cells | 1.13% | 1.13% | 1.13% | own checks |
-| insertion delay at SS | at most 350 ps | clk_core 280.4, clk_tx 243.4, clk_pcie 180.5, clk_rx 138.7 ps | 280.8, 243.8, 180.5, 138.8 ps | 280.8, 243.8, 180.5, 138.8 ps | own checks |
-| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 63.2 ps worst domain at SS, 41.2 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | own checks |
-| scheduled offsets, SS and FF | within 20 ps | SRAM mean -75.7 against -75 at SS, worst pin 14.8 ps off; -54.8 against -50.8 at FF | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | own checks |
-| hold-buffer area | under 10% | 3.07% (2,964 buffers) | 3.04% (2,942 buffers) | 3.04% (2,942 buffers) | own checks |
-| scan shift through all 16 chains | passes | 9,125 flops in order | 9,125 flops in order | 9,125 flops in order | own checks |
-| no control output unknown after reset | passes | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | own checks |
-| static IR drop at SS | at most 3% per rail | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | signoff |
-| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | signoff |
-| routing | no marker | no marker | no marker | no marker | signoff |
-| power at the workload | none set | 140.6 mW at SS, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | signoff |
+| target | specification | release 1.0 (run 12) | release 1.1 (run 13) | release 1.2 (run 14) | release 1.3 (run 15) | source |
+|---|---|---|---|---|---|---|
+| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +24.6 / +237.3 / +292.3 ps | +22.7 / +237.9 / +293.3 ps | +22.7 / +237.9 / +293.3 ps | +23.3 / +237.9 / +293.3 ps | signoff |
+| hold, func mode, SS / TT / FF | met | +27.8 / +16.9 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | +28.2 / +16.3 / +6.3 ps | signoff |
+| setup and hold, shift mode at 100 MHz | met | +5172 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | +5176 ps at SS, +6.3 ps at FF | signoff |
+| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | signoff |
+| PHY words per 1000 clk_tx cycles | 1000 | 1000 | 1000 | 1000 | 1000 | signoff |
+| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | 1000 | 1000 | 1000 | signoff |
+| testbench runs, RTL and gate level | all pass | 18 bench items, 24 of 24 gate level | 18 bench items (with overlapping resets and counter_clear), 24 of 24 gate level | 18 bench items (all 1.0 trials, counter_clear, table-clear trials), 24 of 24 gate level | 18 bench items (with the idle-link replays), 24 of 24 gate level | signoff |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | 100%, 100% in control | 100%, 100% in control | 100%, 100% in control | signoff |
+| line and branch coverage | 90% | 99.6% and 98.8% | 99.8% and 99.1% | 99.6% and 98.8% | 99.8% and 99.1% | signoff |
+| equivalence of the layout with the synthesized RTL | proved | proved | proved against the patched RTL's netlist | proved against the patched RTL's netlist | proved against the 1.1 netlist | signoff |
+| unchanged since 1.0: ports, pins, pin order, outline, clock tree, placement | frozen | \- | 7 of 7, 255 removed gates listed | 7 of 7, as 1.1 | 7 of 7 against 1.2, the netlist too, the spares excepted | signoff |
+| ECO goals: cells added, nets rerouted | at most 360, at most 1,500 | \- | 318, 1,339 | 318, 1,339 (the 1.1 database) | 960, 413 (goals at most 960 and 1,146); 0 moved, removed or resized | signoff |
+| spare cells, tied, open, out of scan, in their windows | the plan in the specification | \- | \- | \- | 832 spares and 128 ties in 64 clusters, 1.5% of logic area | own checks |
+| die area | at most 42,926 um2 | 42,925 um2 (242.352 x 177.120 um) | 42,925 um2 | 42,925 um2 | 42,925 um2 | signoff |
+| placed instances | about 50,000 | 51,122 (6,866 taps) at placement; 47,804 logic cells routed | 47,845 logic cells routed | 47,845 logic cells routed | 48,805 logic cells routed (960 new) | flow, signoff |
+| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.8% routed | 52.4%; 56.8% routed | 52.4%; 56.8% routed | 52.4%; 57.1% routed | own checks |
+| pins | 557 on the south edge in the frozen order | 557, order checked in the placed design and in every view | the same, and frozen | the same, and frozen | the same, and frozen | own checks, handoff |
+| SLVT share | at most 25% of cells | 1.13% | 1.13% | 1.13% | 1.11% | own checks |
+| insertion delay at SS | at most 350 ps | clk_core 280.4, clk_tx 243.4, clk_pcie 180.5, clk_rx 138.7 ps | 280.8, 243.8, 180.5, 138.8 ps | 280.8, 243.8, 180.5, 138.8 ps | 274.7, 243.7, 180.8, 140.8 ps | own checks |
+| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 63.2 ps worst domain at SS, 41.2 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | 55.7 ps at SS, 40.5 ps boundary at FF | own checks |
+| scheduled offsets, SS and FF | within 20 ps | SRAM mean -75.7 against -75 at SS, worst pin 14.8 ps off; -54.8 against -50.8 at FF | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | -76.1 against -75, worst pin 14.5 ps off; -54.9 against -50.8 at FF; merge, grant, deficit within 11.0 ps | own checks |
+| hold-buffer area | under 10% | 3.07% (2,964 buffers) | 3.04% (2,942 buffers) | 3.04% (2,942 buffers) | 3.00% (2,942 buffers) | own checks |
+| scan shift through all 16 chains | passes | 9,125 flops in order | 9,125 flops in order | 9,125 flops in order | 9,125 flops in order, spare flops in no chain | own checks |
+| no control output unknown after reset | passes | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | own checks |
+| static IR drop at SS | at most 3% per rail | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | signoff |
+| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass | signoff |
+| routing | no marker | no marker | no marker | no marker | no marker | signoff |
+| power at the workload | none set | 140.6 mW at SS, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | 140.7 mW, 125.6 mW in the macros | signoff |
 
 Worst func-mode paths by class on the 1.1 database
 (`scripts/report_path_classes.tcl`), setup at SS: into the SRAMs +22.7 ps
@@ -95,6 +105,23 @@ run 13's 1.0 database the same classes were +24.1, +35.6, +300.5, +337.5,
 +78.9, +365.6 and +438.7 ps, and +9.9 ps worst hold (run 13 record).
 
 ## What is closed and what is open
+
+Closed in release 1.3:
+
+- Spare cells for a metal-only fix: 64 clusters of a DFFHQNx2 flop and
+  twelve gates (XOR2, NAND2, NOR2, AO22, AOI21, OAI21, BUFx4, AO21, OA21,
+  AND2, OR2, INV), 832 cells and 1.5% of the logic area, spread by unit and
+  denser at the configuration registers, the five status counters, the
+  scheduler's deficit and calendar state and the ack unit. Their inputs are
+  tied low through two TIELO cells a cluster, their outputs are open, and
+  each spare flop is clocked from the nearest ungated clock net of its unit,
+  so a fix that uses it leaves the clock tree alone. The stage moved no
+  cell and removed only the fill under the spares. `make check-spares`
+  holds the routed database to the plan and the spare list, which the
+  package carries, and fails on eight bad inputs (run 15 record).
+- The testbench reaches the scheduler's replay-mode branch again with
+  replays on an idle link, and the ready windows after a reset fail on
+  bad inputs above their upper bounds as well as below their lower ones.
 
 Closed in release 1.2:
 
@@ -169,10 +196,26 @@ Open, with their causes (details in the release note):
 - The scan shift simulation has no delays beyond 10 ps at each flop, so it
   shows chain order and connection only. Shift timing is the signoff
   command's shift mode.
+- A spare flop that a fix uses is a register that scan cannot load or
+  observe, since the spare flops have no scan input. Hold at FF fell from
+  +10.0 to +6.3 ps in 1.3, because the 58 clock nets that gained a spare
+  flop were routed again.
+- No metal-only fix has been made with the spares yet, so the way the
+  spare list and `SPARES_USED` serve one is shown only by the check's bad
+  inputs.
+- Beside its own failure, the bad input `bench_display_ready_late` also
+  reports "replayed seq 2266 was never sent" twice in the overlapping-reset
+  trials. The unmodified bench passes reset_min with seeds 1 to 9, and the
+  cause in the planted copy was not traced.
+- The scheduler's lines 183 and 184 (an ack already waiting at an empty
+  replay decision) are still not reached, nor three branches that were not
+  reached before, and a mutant that removed the replay-mode branch that
+  the idle-link replays reach would survive, since the order of a replay
+  and an ack is free at the ports.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst).
-`runs/signoff.csv` holds the main figures of both configurations from
-run 14, written by its `--record` run, and the next whole run is compared
+`runs/signoff.csv` holds the main figures of the three configurations from
+run 15, written by its `--record` run, and the next whole run is compared
 against it.
 
 ## RTL freeze
@@ -204,17 +247,18 @@ copy of the RTL and testbench), and beside them the bench self-tests
 its bound clear-edge check (`make ci-bench`), and the flow through
 detailed placement, then the flow's own bad-input checks, `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl` with
-its bad inputs. It took 53 minutes on a clean checkout of 48e5c9e while
-the release run shared the machine, most of it in the bench builds of
-`ci-bench`, which run one after another on four cores.
+its bad inputs. It took 79 minutes on a clean checkout of 79ffc07 while
+the release run shared the machine, most of it in the bench builds of `ci-bench`,
+which run one after another on four cores. The spares checks need the
+routed database, so they run in `make signoff`, not in CI.
 
 The release, outside CI, on a clean checkout:
 
     make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
-    make eco-signoff-command SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
-    make eco-handoff HANDOFF_RUN="run 14"
+    make spares-signoff-command SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
+    make spares-handoff HANDOFF_RUN="run 15"
 
-The first line writes the main figures of both configurations to
+The first line writes the main figures of the three configurations to
 `runs/signoff.csv`, which is committed before the `--release` run, since
 the signoff command compares a release run with the record and does not
 record in one.
@@ -227,21 +271,30 @@ with its bad-input target) beside the 1.1 build under
 `build/pts_counter_clear/`: `make eco-source` (patched copies), the same
 synthesis script, `flow/eco_cones.py` and `flow/eco_patch.tcl` (the patch
 and its incremental route, `10_patch.odb`), and the 1.0 ECO stage's
-scripts on that database (`repair/11_eco.odb`). Then it writes the 1.1
-views and runs the signoff command and the own checks on 1.1. In run 14
-the 1.0 build to its views took 1 hour 48 minutes on a machine shared
-with a second build and testbench work (53 minutes in detailed routing at
-22.9 GB, 37 in the ECO stage at 26.5 GB), the 1.1 patch 36 minutes and its
-timing repair 30, beside the 1.0 sign-off run. `make handoff` (1.0) and
-`make eco-handoff` (1.1) collect the views of the database that the last
-sign-off run judged, with a manifest, and stop unless that run passed.
+scripts on that database (`repair/11_eco.odb`). It writes the 1.1 views and
+runs the signoff command and the own checks on 1.1 beside the spares stage
+(`flow/spares.tcl` on the 1.1 database, `build/pts_spares/12_spares.odb`,
+with `spares.txt` and the pictures), then writes the 1.3 views and runs the
+signoff command and the own checks, `check-spares` with its bad inputs
+among them, on 1.3. In run 14 the 1.0 build to its views took 1 hour 48
+minutes on a machine shared with a second build and testbench work (53
+minutes in detailed routing at 22.9 GB, 37 in the ECO stage at 26.5 GB),
+the 1.1 patch 36 minutes and its timing repair 30, beside the 1.0 sign-off
+run. The spares stage took 44 minutes at 4 threads and 23.7 GB in its run
+15 trial. `make handoff` (1.0), `make eco-handoff` (1.1) and
+`make spares-handoff` (1.3, with `spares.txt`) collect the views of the
+database that the last sign-off run judged, with a manifest, and stop
+unless that run passed. `make spares-plan` writes the committed cluster
+table `eco/spares/clusters.txt` again from a start database.
 `make handoff-selftest`, `make -f tb/bench.mk tb-selftest` and
 `make eco-source && make -f tb/bench.mk tb-selftest-eco` show the port,
 read-back and bench checks failing on their bad inputs in `tests/cases/`.
 
 Other targets: `make place`, `make cts`, `make route_global`,
 `make route_detail`, `make final`, `make eco`, `make gds`, `make eco-patch`,
-`make eco-repair`, `make eco-views`, `make check-clocks` (`CLOCK_CHECK_ODB`
+`make eco-repair`, `make eco-views`, `make spares`, `make spares-views`,
+`make check-spares` (`SPARES_USED` lists the spares that a fix took),
+`make check-clocks` (`CLOCK_CHECK_ODB`
 and `CLOCK_CHECK_SPEF` pick the database), `make model` (the Murphi
 protocol models, outside CI), and `make -f tb/bench.mk tb-all` for quick
 bench runs (`TB_DESIGN=build/pts_counter_clear/src/design.json` for 1.1).
