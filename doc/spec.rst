@@ -674,8 +674,8 @@ clusters are sized for fixes of the second kind.
      - polarity
 
 Every cell is LVT, as the logic around it, and at drive 2 or more where the
-kit allows it. AOI21 and OAI21 come at drive 1, because the smaller drives
-are not used in this design. Half of the clusters have another within 16
+kit allows it. AOI21 and OAI21 come at drive 1, the largest that the kit
+has for them. Half of the clusters have another within 16
 um and all within 52 um (Manhattan, between centres). Drive 2 serves a net
 to the nearest cluster, and a longer one takes the BUFx4.
 
@@ -869,7 +869,7 @@ for two reasons. A metal-only change that uses a spare flop then adds no
 sink to a clock net, so the clock tree, insertion, skew and the skew
 schedule signed off here still hold, and only the flop's D and Q nets
 change. And a flop whose clock pin is tied is reported by the timer's
-setup check as an unclocked register, which sign-off does not accept. The
+check_setup as an unclocked register, which sign-off does not accept. The
 cost is 64 more clock sinks, a little more clock power, and a clock tree
 that changes in this release, so insertion, skew and the schedule are
 measured again on the new database.
