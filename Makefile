@@ -323,16 +323,17 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-clocks check-clocks
 .PHONY: signoff signoff-command signoff-own four-state-netlist
 four-state-netlist:
 	$(MAKE) four-state FOUR_STATE_NETLIST=1
-# The 1.0 checks run beside the ECO's build, which needs only the 1.0
-# database; the ECO's checks then run beside the spares' build, and the
-# spares' checks follow.
+# The routing stages run one at a time and alone: each detailed route takes
+# up to 26 GB, and a signoff run beside one would not fit in 48 GB. Once
+# every database is built, two streams run side by side: the signoff
+# command on each release in turn (one at a time, so that --record writes
+# runs/signoff.csv from one run only), and the own checks of each in turn.
 signoff:
 	$(MAKE) eco
 	$(MAKE) views
-	$(MAKE) -j 2 signoff-base eco-build
-	$(MAKE) -j 2 eco-signoff-base spares-build
-	-$(MAKE) spares-signoff-command
-	-$(MAKE) spares-own
+	$(MAKE) eco-build
+	$(MAKE) spares-build
+	$(MAKE) -j 2 signoff-commands signoff-owns
 	@echo "1.0:"; cat $(LOG_DIR)/signoff_status.txt $(LOG_DIR)/own_status.txt
 	@echo "1.1 ($(ECO_NAME)):"; cat $(ECO_LOG_DIR)/signoff_status.txt $(ECO_LOG_DIR)/own_status.txt
 	@echo "1.3 (spares):"; cat $(SPARES_LOG_DIR)/signoff_status.txt $(SPARES_LOG_DIR)/own_status.txt
@@ -340,6 +341,18 @@ signoff:
 	@grep -q 'SIGNOFF PASS' $(LOG_DIR)/signoff_status.txt
 	@grep -q 'SIGNOFF PASS' $(ECO_LOG_DIR)/signoff_status.txt
 	@grep -q 'SIGNOFF PASS' $(SPARES_LOG_DIR)/signoff_status.txt
+
+# A failing part does not stop the next one
+.PHONY: signoff-commands signoff-owns
+signoff-commands:
+	-$(MAKE) signoff-command
+	-$(MAKE) eco-signoff-command
+	-$(MAKE) spares-signoff-command
+
+signoff-owns:
+	-$(MAKE) signoff-own
+	-$(MAKE) eco-own
+	-$(MAKE) spares-own
 
 .PHONY: eco-signoff-base
 eco-signoff-base:
