@@ -145,6 +145,7 @@ include flow/handoff.mk
 # Functional ECOs on the signed-off database
 include eco/eco.mk
 include eco/spares.mk
+include eco/event_ready.mk
 
 # Protocol models, outside CI
 .PHONY: model
@@ -216,17 +217,21 @@ ci-bench: eco-source
 ci:
 	@mkdir -p $(LOG_DIR)
 	$(MAKE) eco-source
+	$(MAKE) event-source
 	$(MAKE) signoff-function > $(LOG_DIR)/ci_function.log 2>&1 & function=$$!; \
 	$(MAKE) signoff-function-eco > $(LOG_DIR)/ci_function_eco.log 2>&1 & function_eco=$$!; \
+	$(MAKE) signoff-function-event > $(LOG_DIR)/ci_function_event.log 2>&1 & function_event=$$!; \
 	$(MAKE) ci-bench > $(LOG_DIR)/ci_bench.log 2>&1 & bench=$$!; \
 	$(MAKE) ci-flow > $(LOG_DIR)/ci_flow.log 2>&1; flow=$$?; \
 	wait $$function; function_status=$$?; \
 	wait $$function_eco; function_eco_status=$$?; \
+	wait $$function_event; function_event_status=$$?; \
 	wait $$bench; bench_status=$$?; \
 	tail -n 25 $(LOG_DIR)/ci_function.log; tail -n 25 $(LOG_DIR)/ci_function_eco.log; \
+	tail -n 25 $(LOG_DIR)/ci_function_event.log; \
 	tail -n 25 $(LOG_DIR)/ci_bench.log; tail -n 40 $(LOG_DIR)/ci_flow.log; \
-	echo "function: $$function_status, function of $(ECO_NAME): $$function_eco_status, bench checks: $$bench_status, flow: $$flow"; \
-	test $$function_status -eq 0 -a $$function_eco_status -eq 0 -a $$bench_status -eq 0 -a $$flow -eq 0
+	echo "function: $$function_status, function of $(ECO_NAME): $$function_eco_status, function of event_ready: $$function_event_status, bench checks: $$bench_status, flow: $$flow"; \
+	test $$function_status -eq 0 -a $$function_eco_status -eq 0 -a $$function_event_status -eq 0 -a $$bench_status -eq 0 -a $$flow -eq 0
 
 # Clock tree with the skew schedule, and global routing
 export SKEW_SCHEDULE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLOCK_GATE CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
@@ -333,14 +338,18 @@ signoff:
 	$(MAKE) views
 	$(MAKE) eco-build
 	$(MAKE) spares-build
+	$(MAKE) event-build
 	$(MAKE) -j 2 signoff-commands signoff-owns
 	@echo "1.0:"; cat $(LOG_DIR)/signoff_status.txt $(LOG_DIR)/own_status.txt
 	@echo "1.1 ($(ECO_NAME)):"; cat $(ECO_LOG_DIR)/signoff_status.txt $(ECO_LOG_DIR)/own_status.txt
 	@echo "1.3 (spares):"; cat $(SPARES_LOG_DIR)/signoff_status.txt $(SPARES_LOG_DIR)/own_status.txt
-	@! grep -q -v '^ok' $(LOG_DIR)/own_status.txt $(ECO_LOG_DIR)/own_status.txt $(SPARES_LOG_DIR)/own_status.txt
+	@echo "1.4 (event_ready):"; cat $(EVENT_LOG_DIR)/signoff_status.txt $(EVENT_LOG_DIR)/own_status.txt
+	@! grep -q -v '^ok' $(LOG_DIR)/own_status.txt $(ECO_LOG_DIR)/own_status.txt $(SPARES_LOG_DIR)/own_status.txt \
+	  $(EVENT_LOG_DIR)/own_status.txt
 	@grep -q 'SIGNOFF PASS' $(LOG_DIR)/signoff_status.txt
 	@grep -q 'SIGNOFF PASS' $(ECO_LOG_DIR)/signoff_status.txt
 	@grep -q 'SIGNOFF PASS' $(SPARES_LOG_DIR)/signoff_status.txt
+	@grep -q 'SIGNOFF PASS' $(EVENT_LOG_DIR)/signoff_status.txt
 
 # A failing part does not stop the next one
 .PHONY: signoff-commands signoff-owns
@@ -348,11 +357,13 @@ signoff-commands:
 	-$(MAKE) signoff-command
 	-$(MAKE) eco-signoff-command
 	-$(MAKE) spares-signoff-command
+	-$(MAKE) event-signoff-command
 
 signoff-owns:
 	-$(MAKE) signoff-own
 	-$(MAKE) eco-own
 	-$(MAKE) spares-own
+	-$(MAKE) event-own
 
 .PHONY: eco-signoff-base
 eco-signoff-base:

@@ -6,7 +6,8 @@ through it. R1 to R14 come from that review and S1 to S5 from a second review
 of the plan, which looked at resets and the event path. Every R and S case
 failed on the plan as first written, and the fix is part of this design as
 given in :doc:`spec` and :doc:`interface`. P1 is the case that the spare
-cell plan of release 1.3 answers. No requirement was eased.
+cell plan of release 1.3 answers, and P2 the one that the metal-only fix of
+release 1.4 answers. No requirement was eased.
 
 Testbench runs are named by their +test argument. In the bench of the
 counter-clear ECO the config item also runs counter_clear after the config
@@ -232,7 +233,23 @@ finding and the run that showed it.
        spare flops clocked (Spare cells in :doc:`spec`).
      - scripts/check_spares.tcl on the routed database, and the signoff
        command on signoff/pts_spares.toml with its [frozen] table and goals
-     - open until the release 1.3 run
+     - closed: SIGNOFF PASS on pts_spares in run 15, check_spares passes
+   * - P2
+     - After rst_core_n, an owed ack is offered at the first clk_rx edge at
+       which releases 1.2 and 1.3 raise rxt_event_ready (edge 4 to 7), while
+       the deferred-ack table clear still runs until clk_core edge 264 or
+       265. The port takes it, although the logic behind the port is still
+       clearing, and it can be applied after an event taken later.
+     - moderate
+     - The event FIFO's read side waits for the end of the clear, so ready
+       rises only after it (Metal-only fix of release 1.4 in :doc:`spec`),
+       made with three spare cells in the metal layers.
+     - the 1.4 bench's ready window after rst_core_n in reset_each,
+       reset_min and the overlapping-reset trials, with an owed ack offered
+       at the first edge at which ready is high; it fails on the 1.3 RTL and
+       on a bad input whose ready rises one clk_rx edge early
+       (tb-selftest-event)
+     - open until the release 1.4 run
 
 The workload, random and banks runs cover no single finding. They check
 throughput, ordering and bank conflicts across the whole block.

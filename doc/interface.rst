@@ -498,9 +498,9 @@ Ready after a reset
 ~~~~~~~~~~~~~~~~~~~
 
 After the release, ready rises as soon as the FIFO directly behind the port
-is out of reset, which can be well before the logic behind that FIFO has
-finished clearing. A transfer taken in that time waits in the FIFO, and
-nothing is lost.
+is out of reset. The one exception is rxt_event_ready after rst_core_n,
+which from release 1.4 waits until the deferred-ack table clear has ended,
+so that no event is taken while the table is clearing.
 
 The table gives, for each port and each reset released alone, the rising
 edge of the port's own clock at which ready rises. Edge 1 is the first
@@ -541,11 +541,11 @@ rst_rx_n leave disp_pkt_ready.
        clears
    * - rxt_event_ready
      - rst_core_n
-     - clk_rx edge 4 to 7
-     - an owed ack waits until the deferred-ack table clear ends at clk_core
-       edge 264 or 265 (8 or 9 edges of core reset, then 256 records at one
-       a cycle), and so does every event behind the second owed ack, as
-       described below
+     - clk_rx edge 4 or 5 after clk_core edge 266 or 267
+     - none is taken before the clear ends. The clear ends at clk_core edge
+       264 or 265 (8 or 9 edges of core reset, then 256 records at one a
+       cycle), and the event FIFO's read side opens two clk_core edges
+       later.
    * - disp_pkt_ready
      - rst_core_n
      - clk_core edge 10 or 11
@@ -558,26 +558,34 @@ rst_rx_n leave disp_pkt_ready.
      - packets already in the display FIFO are kept, and they and the new
        ones wait for the scheduler to grant again after the release
 
-After rst_core_n the event decoder hands the first owed ack to the table and
-holds it in its output register until the clear ends. Events behind it that
-are not owed acks are decoded as they arrive, during the clear, as in normal
-operation. The next owed ack waits at the head of the event FIFO and holds
-every event behind it until the clear ends, and those are then decoded in
-order. Once 8 events wait in the FIFO it is full and rxt_event_ready falls.
-It rises again about 10 clk_core cycles after the clear ends.
+After rst_core_n, rxt_event_ready rises about 295 ns after the release
+(clk_core edge 266 or 267, then four or five clk_rx edges), and an owed ack
+taken at the first edge at which it is high goes to a clear table and is
+applied in order with the events that follow it. Events offered before then
+simply wait at the port. For example, take an owed ack for hop 150 offered
+from the first clk_rx cycle after the release, followed by a write of
+SEQ_NEXT and a second owed ack for hop 150. None is taken until ready rises
+after the clear, all three are then taken in order, and both owed acks
+leave in one coalesced ack with a count of 2 when the sweep reaches the
+hop.
 
-For example, take these events offered from the first clk_rx cycle after the
-release: an owed ack for hop 150, writes of REPLAY_TIMEOUT and SEQ_NEXT, a
-read of SEQ_NEXT, a write of CTRL.link_enable, a second owed ack for hop 150,
-a write of ACK_QUANTUM and an owed ack for hop 110, and later the far-end ack
-of the first new flit, a read of IN_FLIGHT and more owed acks. The link
-starts during the clear, and the read of SEQ_NEXT is answered about 38
-clk_core cycles after the release. Everything from the second owed ack on
-waits. rxt_event_ready falls when the eighth of those is taken and rises
-again about 274 cycles after the release. The read of IN_FLIGHT is answered
-at about 291 cycles and shows the far-end ack applied, the ACK_QUANTUM write
-has landed, and both owed acks for hop 150 leave in one coalesced ack with a
-count of 2 when the sweep reaches the hop (run 14).
+Wording of releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 replaces the following. The row for rxt_event_ready after
+rst_core_n gave "clk_rx edge 4 to 7", with "an owed ack waits until the
+deferred-ack table clear ends at clk_core edge 264 or 265 [...], and so does
+every event behind the second owed ack". The text below the table said:
+"After rst_core_n the event decoder hands the first owed ack to the table
+and holds it in its output register until the clear ends. Events behind it
+that are not owed acks are decoded as they arrive, during the clear, as in
+normal operation. The next owed ack waits at the head of the event FIFO and
+holds every event behind it until the clear ends, and those are then decoded
+in order. Once 8 events wait in the FIFO it is full and rxt_event_ready
+falls. It rises again about 10 clk_core cycles after the clear ends." Those
+releases took events while the table was still clearing, so an owed ack
+could be applied after an event that was taken later. Release 1.4 takes
+nothing before the clear has ended.
 
 Wording of releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -430,6 +430,41 @@ FIFOs (Gray pointers, two-stage synchronizers) and through the reset
 handshake flags. Each crossing is bounded by set_max_delay of one clk_core
 period with set_false_path -hold beside it. No clock groups are used.
 
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - from
+     - to
+     - through
+     - carries
+   * - reset pins (rst_core_n, rst_tx_n, rst_pcie_n, rst_rx_n)
+     - each domain that they reset
+     - the core reset delay line, the tx reset synchronizers, each port's
+       ready synchronizer and each FIFO side's run synchronizer
+     - the reset as a level
+   * - FIFO write pointers (clk_pcie, clk_rx)
+     - clk_core
+     - ``u_wr_gray_sync``, two stages a bit
+     - Gray-coded pointer
+   * - FIFO read pointers (clk_core)
+     - clk_pcie, clk_rx
+     - ``u_rd_gray_sync``, two stages a bit
+     - Gray-coded pointer
+   * - write side run flags (``u_wr_run_sync`` stage 2)
+     - clk_core
+     - ``u_rd_peer_sync``
+     - the write side runs
+   * - read side run flags (``u_rd_run_sync`` stage 2, clk_core)
+     - clk_pcie, clk_rx
+     - ``u_wr_peer_sync``
+     - the read side runs. For the event FIFO it also carries the end of
+       the deferred-ack table clear from release 1.4, which the read side
+       waits for.
+   * - FIFO words (``mem_q``)
+     - clk_core
+     - none, qualified by the synchronized write pointer
+     - event and beat data
+
 Skew schedule
 ~~~~~~~~~~~~~
 
@@ -914,6 +949,101 @@ placement, the netlist and the clock tree of release 1.2. The spares and
 their ties are its only exception. Fill cells are not placed cells there,
 so the fill removed under the spares needs no exception.
 
+Metal-only fix of release 1.4
+-----------------------------
+
+Release 1.4 makes rxt_event_ready wait for the deferred-ack table clear
+after rst_core_n (Resets, below) with three spare cells of release 1.3 and
+new wires, and no other change to the release 1.3 database. This section is
+the plan, written before the run. The RTL change is ``eco/event_ready/rtl.patch``
+on top of the release 1.1 copy, and ``eco/event_ready/connections.txt`` lists
+the pin moves in the layout.
+
+Logic
+~~~~~
+
+The event FIFO's read side runs once its run synchronizer
+(``u_rx_events.u_fifo.u_rd_run_sync``, in clk_core) has seen the port reset
+released. In 1.4 its first stage takes the port reset AND table_clear_done,
+so the read side also waits for the clear, and the write side, whose peer
+synchronizer (``u_wr_peer_sync``, in clk_rx) watches the read side's run
+flag, opens two clk_rx edges later. The port's ready synchronizer is held
+clear while the write side is closed, so ready rises two clk_rx edges after
+the write side opens. table_clear_done is the complement of
+``u_deferred_ack.init_active_q``, a register output. No new crossing is
+made: the table clear reaches clk_rx through the existing crossing from the
+read side's run flag into ``u_wr_peer_sync`` (Clocking, crossings table).
+The new path from ``init_active_q`` to the first synchronizer stage lies in
+clk_core and is timed at one period, with no exception.
+
+Spares used
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cluster (unit)
+     - connection
+     - why
+   * - spare_50_inv (INVx2)
+     - spare_50 (u_deferred_ack)
+     - A from ``u_deferred_ack.g_0/Y`` (init_active_q), Y gives
+       table_clear_done
+     - the nearest cluster to the flop, 17.5 um away. The flop's own output
+       net, which already carries table_clear_done, runs on M5, and a new
+       load would have to route it again. The net of g_0, which inverts it,
+       lies on M1 to M3.
+   * - spare_50_buf (BUFx4)
+     - spare_50 (u_deferred_ack)
+     - drives table_clear_done to spare_04, 143 um away (Manhattan)
+     - a net of that length needs the strongest spare driver, beside its
+       source
+   * - spare_04_and2 (AND2x2)
+     - spare_04 (u_rx_events)
+     - A from ``u_rx_events.u_fifo.u_rd_run_sync.g_2/Y`` (the port reset),
+       B table_clear_done, Y to the first stage's D
+     - the nearest cluster to the synchronizer, 14.7 um away
+
+Seven nets change pins: the three new nets between the spares and the
+flop, the tie nets spare_50_lo1 and spare_04_lo0, each of which loses a
+spare input, the net of ``g_0`` with its new load, and the AND gate
+``g_2``'s output, whose load moves from the flop to the spare AND gate.
+
+Layers
+~~~~~~
+
+The fix may change M1 (only where a via lands on a cell pin and where tie
+wires are taken off), V1, M2, V2, M3, V3 and M4. It must leave V4, M5, V5,
+M6, V6, M7, V7, M8, V8 and M9, every cell and the cells' own layers as in
+1.3. The stage therefore routes only on M2 to M4. Every changed net must
+have its 1.3 wires on M4 or below, or the stage stops, since it routes
+those nets again from scratch. The router works on a scratch copy of the
+design in which every other net is held as special wiring, so it can
+neither rip up nor move any other net, and the changed nets' wires are
+then copied into the 1.3 database.
+
+Goals of the fix's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - basis
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     - 0
+     - a metal-only change, fill and tie cells included
+   * - nets_rerouted
+     - at most 7
+     - the seven changed nets. Every other net is held during the route,
+       so no allowance is needed.
+
+The signoff command's [frozen] table keeps ports, pins, pin order, outline,
+placement, the base layers and the clock tree of release 1.3, and lists V4
+and every layer above under layers. Nothing is excepted.
+
 Resets
 ------
 
@@ -1016,22 +1146,41 @@ and the queue manager marks every slot free in the first cycle of the
 reset. The replay table needs no clear, because only entries in flight are
 ever read.
 
-Ready does not wait for the table clear. Each ready output rises a few
-cycles of its own clock after the release, as soon as the FIFO directly
-behind its port is out of reset, and a transfer taken while the logic behind
-the FIFO is still clearing waits in the FIFO. PCIe beats do not wait,
-because the free list is full and a slot is reserved before the first beat
-reaches clk_core. An owed ack waits for the end of the table clear, the first in
-the event decoder and the next at the head of the event FIFO, and every
-event behind that second one waits with it. Events that are not owed acks
-and arrive ahead of it are decoded during the clear, as in normal operation.
-When the event FIFO fills, rxt_event_ready falls until the clear has ended
-and the FIFO drains. Nothing is lost, and events of one kind take effect in
-the order in which they were taken.
+Each ready output rises a few cycles of its own clock after the release, as
+soon as the FIFO directly behind its port is out of reset, with one
+exception. After rst_core_n, rxt_event_ready waits for the deferred-ack table
+clear (release 1.4). The read side of the event FIFO opens only once the
+clear has ended, and the write side, which drives ready, opens two clk_rx
+edges after the read side, as it always does. No event is therefore taken
+while the table is clearing, and an owed ack taken at the first edge at
+which ready is high finds the table clear. PCIe beats do not wait, because
+the free list is full and a slot is reserved before the first beat reaches
+clk_core.
 
-Releases 1.0 and 1.1 said here that rxt_event_ready stays low until the table
-is clear and pcie_beat_ready until the free list is full. The RTL never did
-that, and release 1.2 replaces the sentence with this paragraph.
+The timing after rst_core_n rises is as follows. The core leaves reset at
+clk_core edge 8 or 9 and the clear ends at edge 264 or 265. The FIFO's read
+side opens two edges later, at edge 266 or 267, and rxt_event_ready rises at
+the fourth clk_rx edge after that, or the fifth if a synchronizer samples
+the change one edge late. That is about 292 ns after the release. If
+rst_rx_n is released later, ready follows the rst_rx_n rule instead and
+rises 4 to 7 clk_rx edges after it. :doc:`interface` gives the ready table.
+
+Wording of releases 1.2 and 1.3. Release 1.4 replaces the following
+paragraph. "Ready does not wait for the table clear. Each ready output
+rises a few cycles of its own clock after the release, as soon as the FIFO
+directly behind its port is out of reset, and a transfer taken while the
+logic behind the FIFO is still clearing waits in the FIFO. [...] An owed ack
+waits for the end of the table clear, the first in the event decoder and the
+next at the head of the event FIFO, and every event behind that second one
+waits with it. Events that are not owed acks and arrive ahead of it are
+decoded during the clear, as in normal operation. When the event FIFO fills,
+rxt_event_ready falls until the clear has ended and the FIFO drains." Those
+releases took events during the clear, against the requirement that no port
+accepts a transfer while the logic behind it is in reset, and an owed ack
+taken then could be applied after a later event. Releases 1.0 and 1.1 said
+that rxt_event_ready stays low until the table is clear, which release 1.4
+now does, and that pcie_beat_ready stays low until the free list is full,
+which holds because the free list is full from the first cycle of the reset.
 
 Link start and restart
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -114,6 +114,10 @@ check-spares-selftest:
 	! $(call spares_check,$(SPARES_LIST),$(SPARES_OUT)/scan_chains.txt,,tests/cases/spares_used_tied.txt) \
 	  > $(SPARES_CASES)/used.log 2>&1
 	grep 'spare_00_inv is listed as used, but every input is still tied' $(SPARES_CASES)/used.log
+	awk -F'\t' 'BEGIN { OFS = "\t" } /^#/ { print; next } { print $$0, ($$1 == "spare_00_inv" ? "used 1.4" : "free") }' \
+	  $(SPARES_LIST) > $(SPARES_CASES)/list_marked.txt
+	! $(call spares_check,$(SPARES_CASES)/list_marked.txt,$(SPARES_OUT)/scan_chains.txt,) > $(SPARES_CASES)/marked.log 2>&1
+	grep 'spare_00_inv is marked used in the spare list but not listed as used' $(SPARES_CASES)/marked.log
 	@for entry in $(SPARES_CASE_LINES); do \
 	  case=$${entry%%:*}; line=$${entry#*:}; log=$(SPARES_CASES)/$$case.log; \
 	  $(call spares_check,$(SPARES_LIST),$(SPARES_OUT)/scan_chains.txt,tests/cases/$$case.tcl) > $$log 2>&1 && \

@@ -48,19 +48,24 @@ if {[dict size $windows] == 0 || [dict size $functions] == 0 || $tie_count == 0}
   exit 1
 }
 
-# Spare list: instance, cell, x, y, cluster, unit, tie nets, clock net
+# Spare list: instance, cell, x, y, cluster, unit, tie nets, clock net, and
+# from release 1.4 on a state (free, or "used" and the release)
 set listed {}
+set marked_used {}
 set stream [open $::env(CHECK_LIST)]
 while {[gets $stream line] >= 0} {
   if {[string match "#*" $line]} {
     continue
   }
   set fields [split $line \t]
-  if {[llength $fields] != 8} {
+  if {[llength $fields] ni {8 9} || ([llength $fields] == 9 && ![regexp {^(free|used \S+)$} [lindex $fields 8]])} {
     puts "FAIL  spares: cannot read spare list line: $line"
     exit 1
   }
   dict set listed [lindex $fields 0] $fields
+  if {[string match "used *" [lindex $fields 8]]} {
+    dict set marked_used [lindex $fields 0] 1
+  }
 }
 close $stream
 
@@ -130,6 +135,14 @@ dict for {name fields} $listed {
 dict for {name flag} $used {
   if {![dict exists $found $name]} {
     fault "$name is listed as used but not in the database"
+  }
+  if {[dict exists $listed $name] && [llength [dict get $listed $name]] == 9 && ![dict exists $marked_used $name]} {
+    fault "$name is listed as used but marked free in the spare list"
+  }
+}
+dict for {name flag} $marked_used {
+  if {![dict exists $used $name]} {
+    fault "$name is marked used in the spare list but not listed as used"
   }
 }
 
