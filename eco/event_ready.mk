@@ -94,7 +94,7 @@ $(EVENT_ODB): $(EVENT_STAMPS)/event.hash
 event_make = $(MAKE) OUT_DIR=$(EVENT_OUT) FINAL_ODB=$(EVENT_ODB) FINAL_GDS=$(EVENT_GDS) SIGNOFF_DIR=$(EVENT_SIGNOFF_DIR) \
   NETLIST=$(EVENT_OUT)/views/pts.v SCAN_CHAINS=$(EVENT_OUT)/scan_chains.txt \
   FLOORPLAN_CHECK_ODB=$(EVENT_ODB) SIM_DESIGN=$(EVENT_SRC)/design.json SIM_DIR=$(EVENT_OUT)/sim \
-  SIGNOFF_CONFIG=signoff/pts_event_ready.toml OWN_CHECKS="$(OWN_CHECKS) event-check-spares" \
+  SIGNOFF_CONFIG=signoff/pts_event_ready.toml OWN_CHECKS="$(OWN_CHECKS) event-check-spares event-layers event-layers-selftest" \
   FLOORPLAN_INPUTS="CHECK_SYNTH=$(ECO_OUT)/1_synth.v CHECK_INSTANCES=$(ECO_OUT)/1_synth.instances.txt"
 
 .PHONY: event-views event-build event-signoff event-signoff-command event-own event-handoff event-check-spares
@@ -128,3 +128,21 @@ event-check-spares:
 	env CHECK_ODB=$(EVENT_ODB) CHECK_PLAN=$(SPARES_PLAN) CHECK_LIST=$(EVENT_OUT)/spares.txt \
 	  CHECK_SCAN_CHAINS=$(EVENT_OUT)/scan_chains.txt CHECK_USED=$(EVENT_OUT)/spares_used.txt \
 	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
+
+# Layers of the GDS that differ from release 1.3, for the masks that the fix
+# changes. V4 and up must not differ.
+EVENT_HELD_LAYERS := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+event_layer_diff = python3 scripts/gds_layer_diff.py --old $(SPARES_GDS) --new $(EVENT_GDS) \
+  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --held $(1)
+
+.PHONY: event-layers event-layers-selftest
+event-layers:
+	@mkdir -p $(EVENT_OUT)/reports
+	$(call event_layer_diff,$(EVENT_HELD_LAYERS)) > $(EVENT_OUT)/reports/13_layers.txt
+	grep -v '^same' $(EVENT_OUT)/reports/13_layers.txt
+
+# The same comparison with M2 held, which the fix changes, must fail
+event-layers-selftest:
+	@mkdir -p $(EVENT_OUT)/cases
+	! $(call event_layer_diff,M2) > $(EVENT_OUT)/cases/layers_held_m2.txt
+	grep -q '^FAIL  held layers differ: M2$$' $(EVENT_OUT)/cases/layers_held_m2.txt
