@@ -123,11 +123,10 @@ event-signoff:
 event-handoff:
 	$(event_make) handoff HANDOFF_DIR=build/handoff/pts_event_ready/pts HANDOFF_EXTRA_FILES=$(EVENT_OUT)/spares.txt
 
-# The spare check on the 1.4 database, with the spares that the fix took
+# make check-spares on the 1.4 database, with the spares that the fix took
 event-check-spares:
-	env CHECK_ODB=$(EVENT_ODB) CHECK_PLAN=$(SPARES_PLAN) CHECK_LIST=$(EVENT_OUT)/spares.txt \
-	  CHECK_SCAN_CHAINS=$(EVENT_OUT)/scan_chains.txt CHECK_USED=$(EVENT_OUT)/spares_used.txt \
-	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
+	$(MAKE) check-spares SPARES_OUT=$(EVENT_OUT) SPARES_ODB=$(EVENT_ODB) SPARES_LIST=$(EVENT_OUT)/spares.txt \
+	  SPARES_USED=$(EVENT_OUT)/spares_used.txt
 
 # Layers of the GDS that differ from release 1.3, for the masks that the fix
 # changes. V4 and up must not differ.

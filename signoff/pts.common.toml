@@ -67,7 +67,13 @@ reason = "the core reset delay lines, the port ready registers and both sides of
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pcie_ingress.u_fifo.wr_gray_q[*]_reg", "u_pcie_ingress.u_fifo.rd_gray_q[*]_reg", "u_rx_events.u_fifo.wr_gray_q[*]_reg", "u_rx_events.u_fifo.rd_gray_q[*]_reg"]
-reason = "Gray-coded FIFO pointers, each bit through a two-stage synchronizer on the other side"
+gated_by = [
+  "u_pcie_ingress.u_fifo.u_wr_run_sync.stage2_q_reg", "u_pcie_ingress.u_fifo.u_wr_peer_sync.stage2_q_reg",
+  "u_pcie_ingress.u_fifo.u_rd_run_sync.stage2_q_reg", "u_pcie_ingress.u_fifo.u_rd_peer_sync.stage2_q_reg",
+  "u_rx_events.u_fifo.u_wr_run_sync.stage2_q_reg", "u_rx_events.u_fifo.u_wr_peer_sync.stage2_q_reg",
+  "u_rx_events.u_fifo.u_rd_run_sync.stage2_q_reg", "u_rx_events.u_fifo.u_rd_peer_sync.stage2_q_reg",
+]
+reason = "Gray-coded FIFO pointers, each bit through a two-stage synchronizer on the other side. Each pointer synchronizer is cleared in its own clock while both FIFO sides have stopped, as its side's run flag and the synchronized peer flag show, so those registers are listed as its clear. From release 1.4 the event FIFO's read-side run flag also waits for the deferred-ack table clear."
 
 [[crossing]]
 scheme = "synchroniser"
