@@ -529,6 +529,9 @@ views. It has a line for every spare and tie cell:
        for a tie cell its own net
    * - clock_net
      - for a spare flop, the clock net that already drives its clock pin
+   * - state
+     - from release 1.4: ``free``, or ``used`` and the release whose fix
+       took the cell
 
 A chip team that fixes the block in metal picks spares from the clusters
 nearest the logic to change, and for a new state bit the flop of that unit's
@@ -540,6 +543,12 @@ are, which the signoff command's [frozen] ``base_layers`` shows. A used
 spare flop adds a register that is in no scan chain. The block's own check
 (``make check-spares SPARES_USED=FILE``) must then be run with the list of
 the spares that the fix took, one instance a line.
+
+Release 1.4 took three spares: spare_50_inv and spare_50_buf in the
+deferred-ack unit and spare_04_and2 in the receive-event unit (Metal-only
+fix of release 1.4 in :doc:`spec`). Its package carries the spare list with
+those three marked ``used 1.4``, and 829 spares stay free. Its masks differ
+from release 1.3 only on M1, V1, M2, V2, M3, V3 and M4.
 
 Views and their limits
 ----------------------

@@ -605,4 +605,6 @@ list takes no time to clear, because every slot is marked free in the first
 cycle of the core reset. The RTL is unchanged. No port accepts a transfer
 while the logic behind it is in reset, because the FIFO that takes the
 transfer is out of reset when ready rises, and the core reads the FIFO only
-once the core itself is out of reset.
+once the core itself is out of reset. Release 1.4 changes the RTL so that rxt_event_ready
+after rst_core_n does stay low until the table is clear, as the first
+wording said.

@@ -49,14 +49,17 @@ EVENT_THREADS ?= 4
 # and up, keep the 1.3 masks.
 EVENT_BOTTOM_LAYER ?= M2
 EVENT_TOP_LAYER ?= M4
+# Rounds of route and check; each marker on a changed net becomes a routing
+# blockage for the next
+EVENT_ROUNDS := 1 2 3 4
 
 event_run = /usr/bin/time -f '$(1): %e s elapsed, %M KB peak' -o $(EVENT_LOG_DIR)/$(1).time \
   $(2) > $(EVENT_LOG_DIR)/$(1).log 2>&1 || { tail -30 $(EVENT_LOG_DIR)/$(1).log; exit 1; }; \
   cat $(EVENT_LOG_DIR)/$(1).time
 
 event_inputs := flow/common.tcl flow/event_patch.tcl flow/event_hold.py flow/event_route.tcl flow/event_splice.py \
-  flow/event_final.tcl flow/image_spares.tcl flow/mark_spares.py flow/mark_event.py $(EVENT_CONNECTIONS)
-event_settings := EVENT_THREADS EVENT_BOTTOM_LAYER EVENT_TOP_LAYER FILL_CELLS
+  flow/event_check.tcl flow/event_final.tcl flow/image_spares.tcl flow/mark_spares.py flow/mark_event.py $(EVENT_CONNECTIONS)
+event_settings := EVENT_THREADS EVENT_BOTTOM_LAYER EVENT_TOP_LAYER EVENT_ROUNDS FILL_CELLS
 
 .PHONY: event
 $(EVENT_STAMPS)/event.hash: FORCE
@@ -70,14 +73,22 @@ event: $(EVENT_ODB)
 $(EVENT_ODB): $(EVENT_STAMPS)/event.hash
 	$(call event_run,event_patch,env OUT_DIR=$(EVENT_OUT) EVENT_START_ODB=$(EVENT_START) \
 	  EVENT_CONNECTIONS=$(EVENT_CONNECTIONS) EVENT_TOP_LAYER=$(EVENT_TOP_LAYER) THREADS=$(EVENT_THREADS) openroad -no_init -no_splash -exit flow/event_patch.tcl)
-	python3 flow/event_hold.py --def $(EVENT_OUT)/13_patch.def --lef $(TECH_LEF) --changed $(EVENT_OUT)/changed_nets.txt \
-	  --out $(EVENT_OUT)/13_hold.def
-	$(call event_run,event_route,env OUT_DIR=$(EVENT_OUT) THREADS=$(EVENT_THREADS) \
-	  EVENT_BOTTOM_LAYER=$(EVENT_BOTTOM_LAYER) EVENT_TOP_LAYER=$(EVENT_TOP_LAYER) \
-	  openroad -no_init -no_splash -exit flow/event_route.tcl)
-	$(call event_run,event_splice,openroad -python -no_init -no_splash -exit flow/event_splice.py \
-	  --patch $(EVENT_OUT)/13_patch.odb --routed-def $(EVENT_OUT)/13_route.def \
-	  --changed $(EVENT_OUT)/changed_nets.txt --out $(EVENT_OUT)/13_splice.odb)
+	rm -f $(EVENT_OUT)/blockages.txt $(EVENT_OUT)/check_*.txt; touch $(EVENT_OUT)/blockages.txt
+	for round in $(EVENT_ROUNDS); do \
+	  python3 flow/event_hold.py --def $(EVENT_OUT)/13_patch.def --lef $(TECH_LEF) --changed $(EVENT_OUT)/changed_nets.txt \
+	    --blockages $(EVENT_OUT)/blockages.txt --out $(EVENT_OUT)/13_hold.def || exit 1; \
+	  $(call event_run,event_route_$$round,env OUT_DIR=$(EVENT_OUT) THREADS=$(EVENT_THREADS) \
+	    EVENT_BOTTOM_LAYER=$(EVENT_BOTTOM_LAYER) EVENT_TOP_LAYER=$(EVENT_TOP_LAYER) \
+	    openroad -no_init -no_splash -exit flow/event_route.tcl); \
+	  $(call event_run,event_splice_$$round,openroad -python -no_init -no_splash -exit flow/event_splice.py \
+	    --patch $(EVENT_OUT)/13_patch.odb --routed-def $(EVENT_OUT)/13_route.def \
+	    --changed $(EVENT_OUT)/changed_nets.txt --out $(EVENT_OUT)/13_splice.odb); \
+	  $(call event_run,event_check_$$round,env OUT_DIR=$(EVENT_OUT) EVENT_ROUND=$$round THREADS=$(EVENT_THREADS) \
+	    openroad -no_init -no_splash -exit flow/event_check.tcl); \
+	  grep EVENT_CHECK $(EVENT_LOG_DIR)/event_check_$$round.log; \
+	  test "$$(cat $(EVENT_OUT)/check_$$round.txt)" = 0 && break; \
+	  test $$round = $(lastword $(EVENT_ROUNDS)) && { echo "markers left after round $$round"; exit 1; }; \
+	done
 	$(call event_run,event_final,env OUT_DIR=$(EVENT_OUT) EVENT_SPARE_LIST=$(SPARES_LIST) THREADS=$(EVENT_THREADS) \
 	  openroad -no_init -no_splash -exit flow/event_final.tcl)
 	$(call event_run,event_image,env IMAGE_ODB=$@ IMAGE_PNG=$(EVENT_OUT)/reports/13_event_plain.png \

@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_in", required=True)
 parser.add_argument("--lef", required=True, help="technology LEF, for the wire widths")
 parser.add_argument("--changed", required=True)
+parser.add_argument("--blockages", help="routing blockages from earlier rounds: layer x1 y1 x2 y2 per line")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -132,5 +133,25 @@ text = (text[:special_match.start()] + f"SPECIALNETS {special_count} ;\n" + spec
 nets_match = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS\n", text, re.M | re.S)
 text = (text[:nets_match.start()] + f"NETS {len(kept)} ;\n" + "\n".join(kept) + "\nEND NETS\n"
         + text[nets_match.end():])
+# Routing blockages where an earlier round came too close to a held shape
+blockages = []
+if args.blockages:
+    for line in open(args.blockages):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) < 5 or fields[0] not in widths:
+            fail(f"unreadable blockage: {line.strip()}")
+        blockages.append(f"    - LAYER {fields[0]} RECT ( {fields[1]} {fields[2]} ) ( {fields[3]} {fields[4]} ) ;")
+if blockages:
+    section = re.search(r"^BLOCKAGES (\d+) ;\n(.*?)^END BLOCKAGES\n", text, re.M | re.S)
+    if section:
+        text = (text[:section.start()] + f"BLOCKAGES {int(section.group(1)) + len(blockages)} ;\n" + section.group(2)
+                + "\n".join(blockages) + "\nEND BLOCKAGES\n" + text[section.end():])
+    else:
+        nets_start = re.search(r"^SPECIALNETS ", text, re.M).start()
+        text = (text[:nets_start] + f"BLOCKAGES {len(blockages)} ;\n" + "\n".join(blockages) + "\nEND BLOCKAGES\n\n"
+                + text[nets_start:])
+
 open(args.out, "w").write(text)
-print(f"{len(held)} nets held as special wiring, {len(kept)} nets left to route")
+print(f"{len(held)} nets held as special wiring, {len(kept)} nets left to route, {len(blockages)} routing blockages")
