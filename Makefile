@@ -328,18 +328,18 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-clocks check-clocks
 .PHONY: signoff signoff-command signoff-own four-state-netlist
 four-state-netlist:
 	$(MAKE) four-state FOUR_STATE_NETLIST=1
-# The routing stages run one at a time and alone: each detailed route takes
-# up to 26 GB, and a signoff run beside one would not fit in 48 GB. Once
-# every database is built, two streams run side by side: the signoff
-# command on each release in turn (one at a time, so that --record writes
-# runs/signoff.csv from one run only), and the own checks of each in turn.
+# Each release's database is built, then signed off beside the next one's
+# build. So no two routing stages ever run together: a detailed route takes
+# up to 26 GB, and one signoff run with its own checks about 10 GB beside
+# it, which fits in 48 GB. The signoff runs follow one another, so --record
+# writes runs/signoff.csv from one run at a time.
 signoff:
 	$(MAKE) eco
 	$(MAKE) views
-	$(MAKE) eco-build
-	$(MAKE) spares-build
-	$(MAKE) event-build
-	$(MAKE) -j 2 signoff-commands signoff-owns
+	$(MAKE) -j 2 signoff-base eco-build
+	$(MAKE) -j 2 eco-signoff-base spares-build
+	$(MAKE) -j 2 spares-signoff-base event-build
+	$(MAKE) event-signoff-base
 	@echo "1.0:"; cat $(LOG_DIR)/signoff_status.txt $(LOG_DIR)/own_status.txt
 	@echo "1.1 ($(ECO_NAME)):"; cat $(ECO_LOG_DIR)/signoff_status.txt $(ECO_LOG_DIR)/own_status.txt
 	@echo "1.3 (spares):"; cat $(SPARES_LOG_DIR)/signoff_status.txt $(SPARES_LOG_DIR)/own_status.txt
@@ -352,17 +352,13 @@ signoff:
 	@grep -q 'SIGNOFF PASS' $(EVENT_LOG_DIR)/signoff_status.txt
 
 # A failing part does not stop the next one
-.PHONY: signoff-commands signoff-owns
-signoff-commands:
-	-$(MAKE) signoff-command
-	-$(MAKE) eco-signoff-command
+.PHONY: spares-signoff-base event-signoff-base
+spares-signoff-base:
 	-$(MAKE) spares-signoff-command
-	-$(MAKE) event-signoff-command
-
-signoff-owns:
-	-$(MAKE) signoff-own
-	-$(MAKE) eco-own
 	-$(MAKE) spares-own
+
+event-signoff-base:
+	-$(MAKE) event-signoff-command
 	-$(MAKE) event-own
 
 .PHONY: eco-signoff-base

@@ -87,6 +87,16 @@ Stages
      - release 1.3: the spare clusters of ``eco/spares/clusters.txt`` on
        free sites of the 1.1 database, ties, spare flop clocks, an
        incremental route of the changed nets, fill again; 4 threads
+   * - ``event``
+     - ``flow/event_patch.tcl``, ``flow/event_hold.py``,
+       ``flow/event_route.tcl``, ``flow/event_splice.py``,
+       ``flow/event_check.tcl``, ``flow/event_final.tcl``
+     - ``build/pts_event_ready/13_event.odb``, ``spares.txt``
+     - release 1.4: the pin moves of ``eco/event_ready/connections.txt`` on
+       the 1.3 database, then up to four rounds of a scratch route of the
+       changed nets on M2 to M4, with every other net held as special
+       wiring, the wires copied back, and the router's checker over them;
+       4 threads
 
 Clock trees
 -----------
