@@ -209,10 +209,11 @@ ci-flow:
 
 # The bench's bad inputs, and the ECO bench with its clear-edge checks bound
 # into the RTL, which the signoff command's bench runs leave out
-ci-bench: eco-source
+ci-bench: eco-source event-source
 	$(MAKE) tb-selftest
 	$(MAKE) tb-all TB_DESIGN=$(ECO_SRC)/design.json TB_DIR=$(ECO_OUT)/tb
 	$(MAKE) tb-selftest-eco
+	$(MAKE) tb-selftest-event
 
 ci:
 	@mkdir -p $(LOG_DIR)

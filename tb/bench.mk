@@ -31,7 +31,7 @@ TB_VERILATOR = verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps 
 
 TB_BINARY   := $(TB_DIR)/obj/Vpts_tb
 
-.PHONY: tb-build tb-run tb-all tb-selftest tb-selftest-eco tb-clean
+.PHONY: tb-build tb-run tb-all tb-selftest tb-selftest-eco tb-selftest-event tb-clean
 
 tb-build: $(TB_BINARY)
 
@@ -159,5 +159,48 @@ $(TB_ECO_DIR)/eco_case_%/obj/Vpts_tb: tests/cases/%.patch $(TB_ECO_RTL) $(TB_ECO
 
 .PRECIOUS: $(TB_ECO_DIR)/eco_case_%/obj/Vpts_tb
 
+# The 1.4 bench against bad designs: the 1.1 copy's RTL, whose receive port
+# still has the 1.3 function, and the 1.4 copy with a case of tests/cases on
+# top, whose paths are those of the copy. Commas in the expected lines are
+# written as dots, because they would split the arguments of call.
+# make eco-source event-source && make -f tb/bench.mk tb-selftest-event
+TB_EVENT_DESIGN  ?= build/pts_event_ready/src/design.json
+TB_EVENT_DIR     ?= build/pts_event_ready/tb_selftest
+TB_EVENT_SRC     := $(patsubst %/,%,$(dir $(TB_EVENT_DESIGN)))
+TB_EVENT_RTL      = $(call tb_design,$(TB_EVENT_DESIGN),design["files"])
+TB_EVENT_SOURCES  = $(call tb_design,$(TB_EVENT_DESIGN),design["bench"]["files"])
+TB_EVENT_BINDS   := $(TB_EVENT_SRC)/tb/pts_clear_check.sv
+TB_EVENT_CASES   := bench_event_ready_early bench_event_ready_late
+
+tb_event_copy = $(TB_EVENT_DIR)/event_case_$(1)/$(notdir $(call tb_case_file,$(1)))
+
+define tb_event_case_run
+	$(TB_EVENT_DIR)/event_case_$(1)/obj/Vpts_tb +test=$(2) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_EVENT_DIR)/event_case_$(1)/$(2).log 2>&1
+	grep -q '^BENCH FAIL' $(TB_EVENT_DIR)/event_case_$(1)/$(2).log
+	grep -m 1 '^BENCH ERROR .*$(3)' $(TB_EVENT_DIR)/event_case_$(1)/$(2).log
+endef
+
+tb-selftest-event: $(TB_EVENT_DESIGN) $(TB_ECO_DESIGN) $(TB_EVENT_DIR)/event_case_unpatched/obj/Vpts_tb \
+                   $(foreach case,$(TB_EVENT_CASES),$(TB_EVENT_DIR)/event_case_$(case)/obj/Vpts_tb)
+	$(call tb_event_case_run,unpatched,event_ready,rxt_event_ready rose at clk_rx edge [0-9]* after rst_core_n rose. before the event FIFO opens at clk_core edge 266)
+	$(call tb_event_case_run,unpatched,reset_min,event taken [0-9]* core cycles after the release. before the table clear ended at 264)
+	$(call tb_event_case_run,bench_event_ready_early,event_ready,rxt_event_ready rose at clk_rx edge 3 after clk_core edge 266 of the rst_core_n release. the window is 4 to 5)
+	$(call tb_event_case_run,bench_event_ready_late,event_ready,rxt_event_ready still low at clk_rx edge 5 after clk_core edge 266 of the rst_core_n release. the window is 4 to 5)
+
+$(TB_EVENT_DIR)/event_case_unpatched/obj/Vpts_tb: $(TB_ECO_RTL) $(TB_EVENT_SOURCES) $(TB_EVENT_BINDS) $(TB_MODELS)
+	mkdir -p $(TB_EVENT_DIR)/event_case_unpatched
+	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_EVENT_DIR)/event_case_unpatched/obj \
+	  $(TB_MODELS) $(TB_ECO_RTL) $(TB_EVENT_SOURCES) $(TB_EVENT_BINDS) \
+	  > $(TB_EVENT_DIR)/event_case_unpatched/build.log 2>&1 || (tail -40 $(TB_EVENT_DIR)/event_case_unpatched/build.log; false)
+
+$(TB_EVENT_DIR)/event_case_%/obj/Vpts_tb: tests/cases/%.patch $(TB_EVENT_RTL) $(TB_EVENT_SOURCES) $(TB_EVENT_BINDS) $(TB_MODELS)
+	mkdir -p $(TB_EVENT_DIR)/event_case_$*
+	patch -s -o - $(TB_EVENT_SRC)/$(call tb_case_file,$*) $< > $(call tb_event_copy,$*)
+	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_EVENT_DIR)/event_case_$*/obj \
+	  $(TB_MODELS) $(patsubst $(TB_EVENT_SRC)/$(call tb_case_file,$*),$(call tb_event_copy,$*),$(TB_EVENT_RTL)) $(TB_EVENT_SOURCES) $(TB_EVENT_BINDS) \
+	  > $(TB_EVENT_DIR)/event_case_$*/build.log 2>&1 || (tail -40 $(TB_EVENT_DIR)/event_case_$*/build.log; false)
+
+.PRECIOUS: $(TB_EVENT_DIR)/event_case_%/obj/Vpts_tb
+
 tb-clean:
-	rm -rf $(TB_DIR)/obj $(TB_DIR)/bank3 $(TB_DIR)/bank4 $(TB_DIR)/bank5 $(TB_DIR)/case_* $(TB_ECO_DIR)/eco_case_*
+	rm -rf $(TB_DIR)/obj $(TB_DIR)/bank3 $(TB_DIR)/bank4 $(TB_DIR)/bank5 $(TB_DIR)/case_* $(TB_ECO_DIR)/eco_case_* $(TB_EVENT_DIR)/event_case_*

@@ -394,6 +394,18 @@ package pts_ref_pkg;
       return index;
     endfunction
 
+    function void hide_cut_flits(int count);
+      for (int k = 0; k < count; k++) begin
+        int hidden_seq;
+        hidden_seq = (next_new_seq + k) & 12'hfff;
+        seq_index[hidden_seq] = -2;
+        sent_time[hidden_seq] = cut_time;
+        resent_time[hidden_seq] = 0;
+        ack_time[hidden_seq] = -1;
+      end
+      hidden_unmatched += count;
+    endfunction
+
     function void link_new_flit(int seq, logic [3:0] queue, logic [2047:0] data);
       int index;
       int gap;
@@ -402,17 +414,9 @@ package pts_ref_pkg;
       if (!link_enabled)
         fail($sformatf("new flit seq %0d sent while link_enable is 0", seq));
       gap = seq_distance(next_new_seq, seq);
-      if (gap != 0 && gap <= hidden_allowance) begin
-        for (int k = 0; k < gap; k++) begin
-          int hidden_seq;
-          hidden_seq = (next_new_seq + k) & 12'hfff;
-          seq_index[hidden_seq] = -2;
-          sent_time[hidden_seq] = cut_time;
-          resent_time[hidden_seq] = 0;
-          ack_time[hidden_seq] = -1;
-        end
-        hidden_unmatched += gap;
-      end else if (gap != 0)
+      if (gap != 0 && gap <= hidden_allowance)
+        hide_cut_flits(gap);
+      else if (gap != 0)
         fail($sformatf("new flit has seq %0d, expected %0d", seq, next_new_seq));
       hidden_allowance = 0;
       stream_skip_allowance = 0;
@@ -492,6 +496,15 @@ package pts_ref_pkg;
       int index;
       int distance;
       replayed_flits++;
+      // A replay that comes before any new flit after the cut is the first
+      // to show the seqs of the flits cut before their first word left
+      if (seq_distance(next_new_seq, seq) < hidden_allowance) begin
+        distance = seq_distance(next_new_seq, seq) + 1;
+        hide_cut_flits(distance);
+        hidden_allowance -= distance;
+        next_new_seq = (seq + 1) & 12'hfff;
+        newest_sent = seq;
+      end
       index = lookup_flit(data, queue, seq, "replayed flit");
       if (seq_index[seq] == -2 && index >= 0) begin
         // first sight of a hidden cut flit

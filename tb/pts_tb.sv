@@ -2409,9 +2409,12 @@ module pts_tb;
           window_reset[port] = -1;
       return;
     end
+    // A pin that rose in this time step may not have passed through here
+    // yet, and then its last rise is older than its last fall
     alone = 1;
     for (int other = 0; other < 4; other++)
-      if (other != index && (!reset_pin_high(other) || reset_high_from[other] > reset_low_from[index] - RESET_QUIET_NS))
+      if (other != index && (!reset_pin_high(other) || reset_high_from[other] < reset_low_from[other]
+                             || reset_high_from[other] > reset_low_from[index] - RESET_QUIET_NS))
         alone = 0;
     reset_high_from[index] = $realtime;
 

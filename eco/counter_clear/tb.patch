@@ -175,7 +175,7 @@
      endfunction
  
      //--------------------------------------------------------------
-@@ -533,6 +661,7 @@
+@@ -546,6 +674,7 @@
          stream_start = now;
          stream_newest = newest_sent;
          replay_streams++;
@@ -183,7 +183,7 @@
          // the first resent flits may have been cut by a PHY reset
          if (distance > 1 && distance <= in_flight()) begin
            if (distance - 1 <= stream_skip_allowance)
-@@ -623,6 +752,10 @@
+@@ -636,6 +765,10 @@
      //--------------------------------------------------------------
  
      function void take_event(logic [63:0] data, byte mode, logic [31:0] expected, bit in_reset);
@@ -194,7 +194,7 @@
        events_taken++;
        if (in_reset)
          counters_exact = 0;
-@@ -641,6 +774,8 @@
+@@ -654,6 +787,8 @@
          end
          default: event_drops++;
        endcase
@@ -203,7 +203,7 @@
      endfunction
  
      // An ack taken while its port was going into reset may have been lost
-@@ -672,6 +807,10 @@
+@@ -685,6 +820,10 @@
  
      function void take_write(logic [15:0] addr, logic [31:0] data);
        logic [31:0] mask;
@@ -214,7 +214,7 @@
        case (addr)
          ADDR_CTRL: mask = 32'h1;
          ADDR_SEQ_NEXT: mask = link_enabled ? 32'h0 : 32'hfff;
-@@ -726,6 +865,8 @@
+@@ -739,6 +878,8 @@
          if (check && reads[i].must_answer)
            fail($sformatf("configuration read of %04x (tag %02x) got no response", reads[i].addr, reads[i].tag));
          reads_dropped++;
@@ -268,7 +268,7 @@
      expect_register(ADDR_ID, ID_VALUE, "ID");
    endtask
  
-@@ -2878,6 +2894,286 @@
+@@ -2881,6 +2897,286 @@
      check_counters();
    endtask
  
@@ -555,7 +555,7 @@
    //----------------------------------------------------------------
    // Main
    //----------------------------------------------------------------
-@@ -2931,6 +3227,7 @@
+@@ -2934,6 +3230,7 @@
      join_none
  
      case (test_name)
@@ -563,7 +563,7 @@
        "workload": run_workload();
        "random": run_random();
        "replay": run_replay();
-@@ -2946,6 +3243,18 @@
+@@ -2949,6 +3246,18 @@
        "reset_min", "reset_overlap": run_reset_overlap();
        default: model.fail($sformatf("unknown test %s", test_name));
      endcase
