@@ -558,7 +558,7 @@ rst_rx_n leave disp_pkt_ready.
      - packets already in the display FIFO are kept, and they and the new
        ones wait for the scheduler to grant again after the release
 
-After rst_core_n, rxt_event_ready rises about 295 ns after the release
+After rst_core_n, rxt_event_ready rises 288 to 292 ns after the release
 (clk_core edge 266 or 267, then four or five clk_rx edges), and an owed ack
 taken at the first edge at which it is high goes to a clear table and is
 applied in order with the events that follow it. Events offered before then
@@ -567,7 +567,12 @@ from the first clk_rx cycle after the release, followed by a write of
 SEQ_NEXT and a second owed ack for hop 150. None is taken until ready rises
 after the clear, all three are then taken in order, and both owed acks
 leave in one coalesced ack with a count of 2 when the sweep reaches the
-hop.
+hop. In the 1.4 bench's table-clear trials the first event was taken at
+core cycle 274 or 275 after the release and a read of SEQ_NEXT answered at
+cycle 301 to 303. Across 304 releases of rst_core_n in every clk_rx phase
+that the bench sets, ready rose at clk_rx edge 4 after clk_core edge 266.
+The later edges of the window come from synchronizers that sample one
+edge late, which a simulation without delays does not show.
 
 Wording of releases 1.2 and 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

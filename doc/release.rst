@@ -1,12 +1,58 @@
 Release notes
 =============
 
-Release 1.3 adds spare cells to release 1.2, so that a fix found after
-tape-out can be made in the metal layers alone. It changes no function.
+Release 1.4 makes rxt_event_ready wait for the deferred-ack table clear
+after rst_core_n, as a metal-only change of release 1.3 on three of its
+spare cells. Release 1.3 added the spare cells to release 1.2, so that a
+fix found after tape-out can be made in the metal layers alone. It changed
+no function.
 Release 1.2 changed no function and no cell of release 1.1. It made the
 build repeat, corrected what the documents said about the ready outputs
-after a reset, and closed two test gaps of 1.1. Releases 1.2, 1.1 and 1.0
-stand as they were released (their sections follow).
+after a reset, and closed two test gaps of 1.1. Releases 1.3, 1.2, 1.1 and
+1.0 stand as they were released (their sections follow).
+
+Release 1.4
+-----------
+
+Release 1.4 of ``pts`` is commit RELEASE14, built and signed off with
+releases 1.0, 1.1 and 1.3 in run 17, one ``make signoff`` from a clean
+checkout with an empty build folder. Its database is release 1.3's
+(``50954949...``) with pin moves on three spare cells and one flop and the
+wires of the seven nets that they change, made by the stage ``make event``
+from ``eco/event_ready/connections.txt``. The plan is in the specification
+(Metal-only fix of release 1.4).
+
+What changed:
+
+* After rst_core_n, rxt_event_ready stays low until the deferred-ack table
+  clear has ended. The event FIFO's read side opens two clk_core edges
+  after the clear, at edge 266 or 267 after the release, and ready rises
+  at the fourth or fifth clk_rx edge after that, 288 to 292 ns after the
+  release. Every other port, every other reset and everything later than
+  that stay as in 1.3. The interface document's ready table and the
+  specification's Resets section give the new window, with the 1.2 and 1.3
+  wording kept as replaced.
+* The RTL change is ``eco/event_ready/rtl.patch`` on the 1.1 copy: the
+  FIFO's read-side run synchronizer takes the port reset AND
+  table_clear_done, the complement of ``u_deferred_ack.init_active_q``.
+  In the layout that is spare_50_inv (INVx2) and spare_50_buf (BUFx4)
+  beside the flop and spare_04_and2 (AND2x2) beside the synchronizer.
+* No cell was added, removed, moved or resized, fill and tie cells
+  included. The GDS differs from release 1.3 on M1, V1, M2, V2, M3, V3 and
+  M4 only (LAYERS14), so only those masks change. V4 and every layer above
+  it, and every base layer, are as in 1.3.
+* ``spares.txt`` in the package has a state column, with the three spares
+  marked ``used 1.4``. ``make event-check-spares`` runs the spare check on
+  the 1.4 database with those three listed as used.
+* The table clear reaches clk_rx through the existing crossing from the
+  read side's run flag into ``u_wr_peer_sync``. No crossing was added.
+* The signoff configuration ``signoff/pts_event_ready.toml`` has the same
+  locked limits, a [frozen] table against release 1.3 (ports, pins, pin
+  order, outline, placement, base layers and clock tree, with V4 to M9
+  under layers and no exception) and the goals that the specification set
+  before the run.
+
+RUN17RELEASE
 
 Release 1.3
 -----------

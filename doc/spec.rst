@@ -1161,7 +1161,7 @@ The timing after rst_core_n rises is as follows. The core leaves reset at
 clk_core edge 8 or 9 and the clear ends at edge 264 or 265. The FIFO's read
 side opens two edges later, at edge 266 or 267, and rxt_event_ready rises at
 the fourth clk_rx edge after that, or the fifth if a synchronizer samples
-the change one edge late. That is about 292 ns after the release. If
+the change one edge late. That is 288 to 292 ns after the release. If
 rst_rx_n is released later, ready follows the rst_rx_n rule instead and
 rises 4 to 7 clk_rx edges after it. :doc:`interface` gives the ready table.
 

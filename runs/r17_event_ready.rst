@@ -1,0 +1,76 @@
+Run 17: release 1.4, the event port after the table clear
+=========================================================
+
+Run 17 made the first metal-only fix on the spares of release 1.3: after
+rst_core_n, rxt_event_ready waits for the deferred-ack table clear. A
+trial of the stage ran first on run 15's release 1.3 database in a work
+folder. The release run then built and signed off all four releases with
+one ``make signoff`` from a clean checkout of 39292bc with an empty build
+folder.
+
+The trial
+---------
+
+The patch (``flow/event_patch.tcl``) moved eight pins and left seven nets
+without wires:
+
+.. code-block:: text
+
+   8 pin moves, 3 spare cells used: spare_50_inv, spare_50_buf, spare_04_and2
+   7 changed nets:
+     eco_rd_run_d: spare_04_and2/Y u_rx_events.u_fifo.u_rd_run_sync.stage1_q_reg/D
+     eco_table_clear_done: spare_04_and2/B spare_50_buf/Y
+     eco_table_clear_done_a: spare_50_buf/A spare_50_inv/Y
+     spare_50_lo1: ... (11 spare inputs and the tie)
+     _02325_: spare_50_inv/A u_deferred_ack.g_0/Y ... (9 loads)
+     spare_04_lo0: ... (12 spare inputs and the tie)
+     _34247_: spare_04_and2/A u_rx_events.u_fifo.u_rd_run_sync.g_2/Y
+
+The first plan took table_clear_done from the flop's own output net. Read
+from the 1.3 database before any run, that net has a wire on M5, and a
+changed net is routed again from scratch on M2 to M4, so M5 would have
+changed. The net of ``u_deferred_ack.g_0``, which inverts it and lies on
+M1 to M3, feeds a spare inverter instead, and the stage now stops on any
+changed net with a wire above M4.
+
+The scratch route held 49,756 nets as special wiring and routed the seven
+on M2 to M4 in 3.6 minutes at 7.6 GB, with no violation left. The wires
+of every other net came out of the splice byte for byte as in 1.3 (DEF
+compared). The first signoff run on that database, at 4 jobs, failed
+four groups:
+
+* routing and drc, on three corner-spacing markers on M3 between the new
+  nets and held wires (``_00797_ and eco_table_clear_done at 26.127
+  50.430 um``, one at 26.667 68.142 um, one at the synchronizer's D pin;
+  KLayout's M3.S.6 at 26.13 50.43). The router does not check corner
+  spacing against special wiring. The stage now runs the router's checker
+  over the changed nets after each round and turns each marker between a
+  changed net and another shape into a routing blockage for the next
+  round. Round 2 was clean.
+* crossings: the Gray pointer synchronizers of the event FIFO are cleared
+  from the peer flag, which now also carries the table clear, so the check
+  no longer took it as a reset level (``a clear or an enable goes under
+  gated_by``). The pointer crossing now lists its clears.
+* equiv and the gate-level runs, because the 1.4 folder's synthesized
+  netlist had been overwritten by a 1.0 synthesis started there by
+  mistake. The netlist was written again.
+* bench, coverage and mutants, on a testbench that was still being
+  written.
+
+The checker took 25 GB over one box around all of the wires, enough to
+push the detailed route of run 16 out of memory (run 16 record). It now
+checks boxes of 20 um along the wires, 25 of them, in 3.2 minutes at
+4.2 GB, and finds the same three markers.
+
+The second signoff run, on the round 2 database, passed 29 checks and
+failed only the record, which has no row for a new configuration until a
+``--record`` run: frozen 17 of 17, goals 8 of 8, equivalence against the
+1.4 netlist, routing and DRC clean, setup +23.2 ps and hold +6.3 ps. The
+new path, from ``init_active_q_reg`` through the three spares to the
+synchronizer, has +570 ps of setup slack with placement parasitics in the
+stage's own report.
+
+The release run
+---------------
+
+RUN17BODY

@@ -10,33 +10,36 @@ by a calendar and deficit round robin. It is SystemVerilog taken to ASAP7 at
 937.5 MHz by our own Yosys and OpenROAD flow, one flat level of about 51,000
 placed instances and 23 SRAM macros (BANK_COUNT 5).
 
-Four releases stand. Release 1.0 is commit 8916029 (run 12). Release 1.1
-is commit c25f62a (run 13): a configuration write now clears any of the five
-status counters, made as a functional ECO on the routed 1.0 database. The
-1.0 RTL and flow scripts are unchanged, the RTL and testbench change is a
-patch in `eco/counter_clear/` that make applies to a copy, and the ECO is
-the script `flow/eco_patch.tcl` followed by the 1.0 ECO stage's timing
-repair. Release 1.1 has its own sign-off configuration,
-`signoff/pts_counter_clear.toml`, with the same locked limits, a [frozen]
-table against the 1.0 database and the ECO's own goals. Release 1.2 is
-commit 48e5c9e (run 14). It changes no function and no cell: the build now
-repeats, the documents give the ready outputs after each reset as the RTL
-behaves, and the testbench covers what 1.1 left out. Release 1.3 (run 15)
-adds 832 spare cells in 64 clusters, with their tie cells, to the 1.2
-database as a placement ECO (`flow/spares.tcl`), so that a later fix can be
-made in metal alone. It changes no function and moves no cell, and it is
-signed off as `signoff/pts_spares.toml` against the 1.2 database.
+Five releases stand, each a commit built and signed off in a run:
 
-![Spare cells of release 1.3 marked in red, run 15](runs/pts_spares.png)
+| release | commit | run | what it is |
+|---|---|---|---|
+| 1.0 | 8916029 | 12 | the block |
+| 1.1 | c25f62a | 13 | a configuration write clears any of the five status counters, a functional ECO on the routed 1.0 database |
+| 1.2 | 48e5c9e | 14 | no new function or cell: the build repeats, and the documents give the ready outputs after each reset as the RTL behaves |
+| 1.3 | 0f96db4 | 15 | 832 spare cells in 64 clusters added to the 1.2 database as a placement ECO |
+| 1.4 | RELEASE14 | 17 | rxt_event_ready waits for the deferred-ack table clear after rst_core_n, a metal-only ECO on three spares of 1.3 |
+
+Each change after 1.0 leaves the RTL and flow of the releases before it as
+they are. An RTL and testbench change is a patch in `eco/` that make
+applies to a copy (`eco/counter_clear/` for 1.1, `eco/event_ready/` on top
+of it for 1.4), and each ECO is a scripted stage on the database before
+it, with a sign-off configuration of its own (`signoff/pts_counter_clear.toml`,
+`signoff/pts_spares.toml`, `signoff/pts_event_ready.toml`): the same
+locked limits, a [frozen] table against its start and the goals that the
+specification set before its run. Release 1.4 changes only the metal
+layers M1 to M4 and the vias V1 to V3 of release 1.3. Its stage moves
+pins of three spare cells and one flop, and routes the seven changed nets
+in a scratch copy of the design in which every other net is held.
+
+![Release 1.4: the used spares in red, their new wires in magenta, the free spares in blue, run 17](runs/pts_event_ready.png)
 
 On a clean checkout, `make signoff` builds 1.0 to its database, then the
-ECO, then the spares, and runs the signoff command on the three
-configurations and the project's own checks on the three databases.
-In run 15 all three ended in SIGNOFF PASS, the spares configuration again
-with `--release`, all own checks passed on all three, and `make
-spares-handoff` wrote the 1.3 package with its spare list. The release note
-([doc/release.rst](doc/release.rst)) gives the packages' manifests and the
-known limits, and the integration notes
+1.1 ECO, the spares and the 1.4 fix, and runs the signoff command and the
+project's own checks on each of the four databases, each beside the next
+one's build, so that no two routing stages run together. RUN17SUMMARY
+The release note ([doc/release.rst](doc/release.rst)) gives the packages'
+manifests and the known limits, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) tell chip integration how to
 use the block and its spares. SRAM timing, power and IR figures rest on
 the kit's typical-only macro views and are estimates.
@@ -106,6 +109,36 @@ run 13's 1.0 database the same classes were +24.1, +35.6, +300.5, +337.5,
 
 ## What is closed and what is open
 
+Closed in release 1.4:
+
+- rxt_event_ready after rst_core_n waits for the deferred-ack table
+  clear. The event FIFO's read side opens only once the clear has ended,
+  at clk_core edge 266 or 267 after the release, and ready rises at the
+  fourth or fifth clk_rx edge after that, 288 to 292 ns after the release.
+  No event is taken while the table clears, so an owed ack can no longer
+  be applied after an event taken later, which was open since release 1.2.
+  The 1.4 bench holds ready to that window in reset_each, reset_min and
+  the overlapping-reset trials, with an owed ack offered at the first high
+  edge, and `tb-selftest-event` shows the check failing on the 1.3 RTL and
+  on ready one clk_rx edge early or late.
+- The first metal-only fix on the spares: three of them (spare_50_inv,
+  spare_50_buf, spare_04_and2) and one moved flop input, with no cell
+  added, removed, moved or resized. The GDS differs from release 1.3 only
+  on M1, V1, M2, V2, M3, V3 and M4 (`make event-layers`), `make
+  event-check-spares` runs the spare check with the three marked used,
+  and the package's spare list marks them ``used 1.4``.
+- The table clear reaches clk_rx through the existing crossing from the
+  read side's run flag into `u_wr_peer_sync`, so the block has no new
+  crossing. The Gray pointer synchronizers' clears are now listed under
+  the crossing's gated_by, since that flag also carries the clear.
+- "replayed seq 2266 was never sent" in `bench_display_ready_late` came
+  from the reference model: a flit cut by a reset before its first word
+  left was hidden only when a new flit showed the gap, not when a replay
+  showed it first. The model now hides it in both cases.
+- `make signoff` builds each release and signs it off beside the next
+  one's build, so no two routing stages run together, and run 17 built and
+  signed off all four releases from a clean checkout in one run.
+
 Closed in release 1.3:
 
 - Spare cells for a metal-only fix: 64 clusters of a DFFHQNx2 flop and
@@ -170,12 +203,6 @@ Closed in release 1.1:
 
 Open, with their causes (details in the release note):
 
-- Owed acks taken after rst_core_n wait for the deferred-ack table clear,
-  while other events ahead of the second of them are decoded during the
-  clear. An owed ack can therefore be applied after a configuration write
-  or far-end ack taken later, by up to one clear. We judged this no fault,
-  since nothing is lost and no transfer enters logic in reset (run 14
-  record).
 - The clear-edge check of FLIT_DROP_COUNT, READ_DROP_COUNT and
   REPLAY_COUNT reaches inside the RTL, which the signoff command's bench
   may not do. It runs in our own RTL runs only, not on the netlists, and
@@ -192,7 +219,22 @@ Open, with their causes (details in the release note):
 - Stopping clk_rx alone while rst_rx_n is low cannot show mutant 7: the
   read side always sees its own reset flag at least one clk_core edge
   before the write side's, and the state at reopening is the same. The
-  mutant is caught only with clk_core stopped.
+  mutant is caught only with clk_core stopped. In 1.4 the read side stays
+  closed through the table clear, so `reset_fifo` also stops clk_core with
+  rst_rx_n released after the clear, which catches it.
+- In a simulation without delays the late ends of the 1.4 ready window
+  (clk_rx edge 5, clk_core edge 267) never occur, so only the bad input
+  `bench_event_ready_late` shows that end. In the bench clk_rx is exactly
+  twice the clk_core period, so its phases are the offsets that the trial
+  sets. The order of an owed ack against a configuration write is not
+  visible at the ports, so the bench checks the order of owed acks on one
+  hop only. While the bench holds an owed ack back for the first high
+  edge after a reset, it offers no other event for about two clk_rx
+  edges.
+- The 1.1 bench's counter_clear trial can reach its clears with only three
+  replays counted, which trips its own bench-fault check. It did so only
+  in 1.4 development runs; the 1.4 bench waits until every counter has
+  counted 8, and the 1.1 patch was left as released.
 - The scan shift simulation has no delays beyond 10 ps at each flop, so it
   shows chain order and connection only. Shift timing is the signoff
   command's shift mode.
@@ -200,13 +242,11 @@ Open, with their causes (details in the release note):
   observe, since the spare flops have no scan input. Hold at FF fell from
   +10.0 to +6.3 ps in 1.3, because the 58 clock nets that gained a spare
   flop were routed again.
-- No metal-only fix has been made with the spares yet, so the way the
-  spare list and `SPARES_USED` serve one is shown only by the check's bad
-  inputs.
-- Beside its own failure, the bad input `bench_display_ready_late` also
-  reports "replayed seq 2266 was never sent" twice in the overlapping-reset
-  trials. The unmodified bench passes reset_min with seeds 1 to 9, and the
-  cause in the planted copy was not traced.
+- The 1.4 stage routes the changed nets with every other net held as
+  special wiring, against which the router does not check corner
+  spacing. The stage's own round of the router's checker catches such
+  markers (three in the trial) and routes again around them, and the
+  signoff command's routing and DRC checks are the final word.
 - The scheduler's lines 183 and 184 (an ack already waiting at an empty
   replay decision) are still not reached, nor three branches that were not
   reached before, and a mutant that removed the replay-mode branch that
