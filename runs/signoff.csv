@@ -35,6 +35,24 @@ pts_counter_clear,setup_slack_ns,0.022675
 pts_counter_clear,synth_cells,40693
 pts_counter_clear,timed_endpoints,40098
 pts_counter_clear,wire_length_um,408042
+pts_event_ready,bench_cycles,5591
+pts_event_ready,bench_freed_room_cycles,1231
+pts_event_ready,bench_full_buffer_beats,1289
+pts_event_ready,bench_ingress_beats_per_kcycle,1000
+pts_event_ready,bench_tx_words_per_kcycle,1000
+pts_event_ready,cell_area_um2,7160.41
+pts_event_ready,core_area_um2,39375.8
+pts_event_ready,die_area_um2,42925.4
+pts_event_ready,excepted_endpoints,1840
+pts_event_ready,exceptions,28
+pts_event_ready,hold_slack_ns,0.006323
+pts_event_ready,max_delays_ns,11.0667
+pts_event_ready,period_ns,1.06667
+pts_event_ready,power_mw,140.661
+pts_event_ready,setup_slack_ns,0.023206
+pts_event_ready,synth_cells,42723
+pts_event_ready,timed_endpoints,40098
+pts_event_ready,wire_length_um,408933
 pts_spares,bench_cycles,5591
 pts_spares,bench_freed_room_cycles,1269
 pts_spares,bench_full_buffer_beats,1289
