@@ -249,7 +249,8 @@ finding and the run that showed it.
        at the first edge at which ready is high; it fails on the 1.3 RTL and
        on a bad input whose ready rises one clk_rx edge early
        (tb-selftest-event)
-     - open until the release 1.4 run
+     - closed: SIGNOFF PASS on pts_event_ready in run 17, with the 1.4
+       bench, and tb-selftest-event passes in CI
 
 The workload, random and banks runs cover no single finding. They check
 throughput, ordering and bank conflicts across the whole block.

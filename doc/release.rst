@@ -14,7 +14,7 @@ after a reset, and closed two test gaps of 1.1. Releases 1.3, 1.2, 1.1 and
 Release 1.4
 -----------
 
-Release 1.4 of ``pts`` is commit RELEASE14, built and signed off with
+Release 1.4 of ``pts`` is commit c0679dc, built and signed off with
 releases 1.0, 1.1 and 1.3 in run 17, one ``make signoff`` from a clean
 checkout with an empty build folder. Its database is release 1.3's
 (``50954949...``) with pin moves on three spare cells and one flop and the
@@ -39,7 +39,7 @@ What changed:
   beside the flop and spare_04_and2 (AND2x2) beside the synchronizer.
 * No cell was added, removed, moved or resized, fill and tie cells
   included. The GDS differs from release 1.3 on M1, V1, M2, V2, M3, V3 and
-  M4 only (LAYERS14), so only those masks change. V4 and every layer above
+  M4 only (table below), so only those masks change. V4 and every layer above
   it, and every base layer, are as in 1.3.
 * ``spares.txt`` in the package has a state column, with the three spares
   marked ``used 1.4``. ``make event-check-spares`` runs the spare check on
@@ -52,7 +52,140 @@ What changed:
   under layers and no exception) and the goals that the specification set
   before the run.
 
-RUN17RELEASE
+Run 17 took a clean checkout of 39292bc with an empty build folder and
+ran, in turn:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+   make event-signoff-command SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release   (at c0679dc)
+   make event-handoff HANDOFF_RUN="run 17"                             (at c0679dc)
+
+The first built and signed off all four releases in one run, each beside
+the next one's build: ``SIGNOFF PASS pts: 28 passed``, ``SIGNOFF PASS
+pts_counter_clear: 29 passed``, ``SIGNOFF PASS pts_spares: 29 passed`` and
+``SIGNOFF PASS pts_event_ready: 29 passed``, each with its record row
+written, and every own check passed on every database (10, 10, 12 and 13
+checks). The databases are those of the earlier runs: 1.0
+``9f5d1769...``, 1.1 ``30010cad...``, 1.3 ``50954949...``, and 1.4
+``32bd218c...``, the same as its trial's. The record commit c0679dc
+adds the 1.4 row to ``runs/signoff.csv``; RELEASEVERDICT
+
+.. list-table:: Main figures, release 1.3 and release 1.4 (both run 17)
+   :header-rows: 1
+
+   * - figure
+     - 1.3
+     - 1.4
+   * - setup slack, func, SS / TT / FF
+     - +23.3 / +237.9 / +293.3 ps
+     - +23.2 / +237.9 / +293.4 ps
+   * - hold slack, func, SS / TT / FF
+     - +28.2 / +16.3 / +6.3 ps
+     - +28.2 / +16.2 / +6.3 ps
+   * - shift mode at 100 MHz
+     - +5176.5 ps setup at SS, +6.3 ps hold at FF
+     - the same
+   * - insertion at SS, clk_core / clk_tx / clk_pcie / clk_rx
+     - 274.7 / 243.7 / 180.8 / 140.8 ps
+     - the same
+   * - skew at SS (clk_core), boundary at FF
+     - 55.7 ps, 40.5 ps
+     - the same
+   * - scheduled offsets, worst pin
+     - 14.5 ps off at SS
+     - the same
+   * - hold buffers, SLVT share
+     - 3.00% of cell area, 1.11% of cells
+     - the same
+   * - placed cells, cell area, utilization
+     - 48,805, 7,160.4 um2, 57.1%
+     - the same
+   * - signal wire, vias
+     - 408,727 um, 536,975
+     - 408,933 um (+39 on M2, +96 on M3, +71 on M4, M5 and up
+       unchanged), 537,189
+   * - static IR drop at SS, power at the workload
+     - 1.44%, 140.7 mW, estimates
+     - the same, estimates
+   * - DRC, LVS, routing, crossings
+     - pass, pass, no marker, 8 of 8
+     - the same
+   * - mutants, coverage
+     - 100% and 100% in control, 99.8% lines, 99.1% branches
+     - the same figures on the 1.4 bench
+   * - frozen against the start
+     - against 1.2: unchanged but the spares
+     - against 1.3: ports, pins, pin order, outline, placement, base
+       layers and clock tree unchanged, V4 to M9 unchanged, nothing
+       excepted
+   * - cells added, removed, resized, moved; nets rerouted
+     - 960, 0, 0, 0; 413
+     - 0, 0, 0, 0; 7 (goals 0, 0, 0, 0 and at most 7)
+
+The GDS layers of 1.4 against 1.3, from ``make event-layers``
+(``scripts/gds_layer_diff.py`` on the two GDS files, the top cell's
+shapes and its vias flattened):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer (GDS number)
+     - shapes in the XOR
+     - area of the XOR (um2)
+   * - M1 (19/0)
+     - 31
+     - 0.0123
+   * - V1 (21/0)
+     - 31
+     - 0.0100
+   * - M2 (20/0)
+     - 104
+     - 0.9101
+   * - V2 (25/0)
+     - 177
+     - 0.0573
+   * - M3 (30/0)
+     - 126
+     - 1.8978
+   * - V3 (35/0)
+     - 88
+     - 0.0380
+   * - M4 (40/0)
+     - 44
+     - 1.7486
+
+Every other layer of the GDS is the same in both, 37 of them: the base
+layers (well, fin, gate, gate cut, active, implants, LIG, LISD, V0 and the
+threshold layers), the pin and label layers of M1, M2, M4, M5 and M9, V4 to
+V8 and M5 to M9, and the boundary. So are the 154,188 cell instances of
+the top cell, placements included. The masks that change are M1, V1, M2,
+V2, M3, V3 and M4. The M1 and V1 changes are the via landings on the
+spares' and the flop's pins.
+
+Known limits and open items of 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The known limits of 1.0 to 1.3 hold for 1.4, but for the owed-ack order
+after rst_core_n, which 1.4 closes, and the two 1.3 items that it answers:
+a metal-only fix has now been made with the spares, and the cause of the
+"replayed seq 2266 was never sent" message of ``bench_display_ready_late``
+is known (the reference model learned of a flit cut before its first word
+only from a new flit, not from a replay, and now does from both). Open:
+
+* In a simulation without delays the late ends of the new ready window
+  (clk_rx edge 5, clk_core edge 267) never occur. Only the bad input
+  ``bench_event_ready_late`` shows that end of the check.
+* The order of an owed ack against a configuration write or a far-end ack
+  is not visible at the ports, so the bench checks the order of owed acks
+  on one hop.
+* The stage routes with every other net held as special wiring, against
+  which the router does not check corner spacing. Its own rounds of the
+  router's checker, and the signoff command's routing and DRC checks,
+  stand in for that.
+* The 1.1 bench's counter_clear trial can reach its clears with only three
+  replays counted and then trips its own bench-fault check; this happened
+  only in 1.4 development runs, and the 1.1 patch was left as released.
 
 Release 1.3
 -----------

@@ -1293,3 +1293,16 @@ check reaches inside the design, which the signoff command's bench may not
 do, so it is not a bench file of design.json. It is not part of the
 signoff command's bench, mutant, coverage or gate-level runs, and it could
 not bind to a flat netlist, which has none of those modules.
+
+The bench of release 1.4 keeps those items. Its reset_each item runs a new
+event_ready trial after the reset trial (``+test=reset_each
++then=event_ready``), which releases rst_core_n in 16 clk_rx phases and on
+both clk_core edges of a clk_rx cycle. In every trial, overlaps included, a
+tracker holds rxt_event_ready to the later of the rst_core_n window
+(clk_rx edge 4 or 5 after clk_core edge 266 or 267) and the rst_rx_n window
+(clk_rx edge 4 to 7), and after each reset the bench offers an owed ack at
+the first edge at which ready is high. The table-clear trial of reset_min
+checks that nothing is taken before the clear ends and that two owed acks
+for one hop, taken after it, leave in one coalesced ack with the second
+one's seq. ``tb-selftest-event`` shows these checks failing on the 1.3 RTL
+and on two bad inputs, with ready one clk_rx edge early and late.

@@ -73,4 +73,95 @@ stage's own report.
 The release run
 ---------------
 
-RUN17BODY
+The release run took a clean checkout of 39292bc with an empty build
+folder and ran ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record``, which built each release and signed it off
+beside the next one's build. Beside it, at first, ran the CI command on a
+clean clone of the same commit, which passed in 5,490 s.
+
+.. list-table:: Run 17 by release
+   :header-rows: 1
+
+   * - release
+     - build
+     - database
+     - signoff command
+     - own checks
+   * - 1.0
+     - 1 h 16 min to the ECO stage's database
+     - ``9f5d1769...``, run 13's and 14's
+     - SIGNOFF PASS pts: 28 passed
+     - 10 of 10
+   * - 1.1
+     - 28 min patch, 30 min repair
+     - ``30010cad...``, run 13's and 14's
+     - SIGNOFF PASS pts_counter_clear: 29 passed
+     - 10 of 10
+   * - 1.3
+     - 27 min
+     - ``50954949...``, run 15's
+     - SIGNOFF PASS pts_spares: 29 passed
+     - 12 of 12
+   * - 1.4
+     - 25 min, two rounds
+     - ``32bd218c...``, the trial's
+     - SIGNOFF PASS pts_event_ready: 29 passed
+     - 13 of 13
+
+The 1.4 stage went as in the trial: three corner-spacing markers after
+round 1, each turned into a blockage, and none after round 2. The first
+three releases wrote their record rows unchanged from run 15's.
+
+``make signoff`` ended at 15:27, 3 h 56 min after it started, with
+``make signoff exit 0``. The record commit c0679dc adds the 1.4 row to
+``runs/signoff.csv``. At that commit the same folder then ran ``make
+event-signoff-command SIGNOFF_FLAGS=--release`` and ``make event-handoff
+HANDOFF_RUN="run 17"``: RELEASEVERDICT
+
+.. list-table:: 1.3 and 1.4 in run 17
+   :header-rows: 1
+
+   * - figure
+     - 1.3
+     - 1.4
+   * - setup, func, SS / TT / FF
+     - +23.3 / +237.9 / +293.3 ps
+     - +23.2 / +237.9 / +293.4 ps
+   * - hold, func, SS / TT / FF
+     - +28.2 / +16.3 / +6.3 ps
+     - +28.2 / +16.2 / +6.3 ps
+   * - cells added, removed, resized, moved
+     - 960, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 413
+     - 7
+   * - signal wire, vias
+     - 408,727 um, 536,975
+     - 408,933 um, 537,189
+   * - wire on M2, M3, M4, M5
+     - 83,391, 180,797, 60,763, 55,111 um
+     - 83,430, 180,893, 60,834, 55,111 um
+   * - insertion, skew, hold buffers, SLVT
+     - 274.7 ps, 55.7 ps, 3.00%, 1.11%
+     - the same
+   * - IR drop, power
+     - 1.44%, 140.7 mW (estimates)
+     - the same
+
+``make event-layers`` compared the two GDS files:
+
+.. code-block:: text
+
+   differs        M1  19/0  31 shapes, 0.0123 um2 of XOR
+   differs        M2  20/0  104 shapes, 0.9101 um2 of XOR
+   differs        V1  21/0  31 shapes, 0.0100 um2 of XOR
+   differs        V2  25/0  177 shapes, 0.0573 um2 of XOR
+   differs        M3  30/0  126 shapes, 1.8978 um2 of XOR
+   differs        V3  35/0  88 shapes, 0.0380 um2 of XOR
+   differs        M4  40/0  44 shapes, 1.7486 um2 of XOR
+   7 layers or groups differ: M1 M2 V1 V2 M3 V3 M4
+
+Not checked: the late ends of the ready window in simulation with delays,
+and the new wires' effect on the neighbours' coupling beyond what the
+signoff command's extraction and timing show.

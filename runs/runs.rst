@@ -184,3 +184,25 @@ empty until the flow reaches clock tree and routing.
      - none; deck clean
      - 7,160.4 (1.3)
      - r15_spares.rst
+   * - 16
+     - 396bfc7
+     - 5
+     - a clean make signoff stopped for memory in the 1.0 ECO stage's detailed route; 1.0 databases through 10_final equal run 14's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r16_stopped.rst
+   * - 17
+     - 39292bc, then c0679dc
+     - 5
+     - release 1.4: three spares of 1.3 and seven nets rerouted on M1 to M4, every other net held; all four releases built and signed off by one clean make signoff, --release for 1.4, make event-handoff
+     - +23.2 (1.4) extracted
+     - 0
+     - +6.3 (1.4) at FF
+     - 0 for the 7 rerouted nets
+     - none; deck clean
+     - 7,160.4 (1.4)
+     - r17_event_ready.rst

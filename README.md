@@ -18,7 +18,7 @@ Five releases stand, each a commit built and signed off in a run:
 | 1.1 | c25f62a | 13 | a configuration write clears any of the five status counters, a functional ECO on the routed 1.0 database |
 | 1.2 | 48e5c9e | 14 | no new function or cell: the build repeats, and the documents give the ready outputs after each reset as the RTL behaves |
 | 1.3 | 0f96db4 | 15 | 832 spare cells in 64 clusters added to the 1.2 database as a placement ECO |
-| 1.4 | RELEASE14 | 17 | rxt_event_ready waits for the deferred-ack table clear after rst_core_n, a metal-only ECO on three spares of 1.3 |
+| 1.4 | c0679dc | 17 | rxt_event_ready waits for the deferred-ack table clear after rst_core_n, a metal-only ECO on three spares of 1.3 |
 
 Each change after 1.0 leaves the RTL and flow of the releases before it as
 they are. An RTL and testbench change is a patch in `eco/` that make
@@ -37,7 +37,12 @@ in a scratch copy of the design in which every other net is held.
 On a clean checkout, `make signoff` builds 1.0 to its database, then the
 1.1 ECO, the spares and the 1.4 fix, and runs the signoff command and the
 project's own checks on each of the four databases, each beside the next
-one's build, so that no two routing stages run together. RUN17SUMMARY
+one's build, so that no two routing stages run together. Run 17 did so from
+a clean checkout of 39292bc with an empty build folder, in one run: SIGNOFF
+PASS on all four configurations, with all own checks passed on all four,
+then 1.4 again with `--release` at its record commit, and `make
+event-handoff` wrote the 1.4 package with its spare list. Its four
+databases are byte for byte those of runs 13 to 15 and of the 1.4 trial.
 The release note ([doc/release.rst](doc/release.rst)) gives the packages'
 manifests and the known limits, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) tell chip integration how to
@@ -60,43 +65,45 @@ pinned at 4 threads, gave the same database twice in run 15.
 
 The 1.0 figures are from run 12, a clean checkout of 8916029, the 1.1
 figures from run 13, whose release run was at c25f62a, the 1.2 figures
-from run 14 at 48e5c9e, and the 1.3 figures from run 15. Release 1.2's
-database is release 1.1's, and run 14 measured every figure again: all but
-the testbench's came out the same. Release 1.3's database is release 1.2's
-with the spares, and every target was measured again on it. The source
+from run 14 at 48e5c9e, the 1.3 figures from run 15, and the 1.4 figures
+from run 17 at 39292bc. Release 1.2's database is release 1.1's, and run
+14 measured every figure again: all but the testbench's came out the same.
+Release 1.3's database is release 1.2's with the spares, and release 1.4's
+is release 1.3's with the fix's wires, and every target was measured again
+on each. The source
 column names the signoff command's report, the project's own checks or the
 flow.
 
-| target | specification | release 1.0 (run 12) | release 1.1 (run 13) | release 1.2 (run 14) | release 1.3 (run 15) | source |
-|---|---|---|---|---|---|---|
-| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +24.6 / +237.3 / +292.3 ps | +22.7 / +237.9 / +293.3 ps | +22.7 / +237.9 / +293.3 ps | +23.3 / +237.9 / +293.3 ps | signoff |
-| hold, func mode, SS / TT / FF | met | +27.8 / +16.9 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | +28.2 / +16.3 / +6.3 ps | signoff |
-| setup and hold, shift mode at 100 MHz | met | +5172 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | +5176 ps at SS, +6.3 ps at FF | signoff |
-| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | signoff |
-| PHY words per 1000 clk_tx cycles | 1000 | 1000 | 1000 | 1000 | 1000 | signoff |
-| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | 1000 | 1000 | 1000 | signoff |
-| testbench runs, RTL and gate level | all pass | 18 bench items, 24 of 24 gate level | 18 bench items (with overlapping resets and counter_clear), 24 of 24 gate level | 18 bench items (all 1.0 trials, counter_clear, table-clear trials), 24 of 24 gate level | 18 bench items (with the idle-link replays), 24 of 24 gate level | signoff |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | 100%, 100% in control | 100%, 100% in control | 100%, 100% in control | signoff |
-| line and branch coverage | 90% | 99.6% and 98.8% | 99.8% and 99.1% | 99.6% and 98.8% | 99.8% and 99.1% | signoff |
-| equivalence of the layout with the synthesized RTL | proved | proved | proved against the patched RTL's netlist | proved against the patched RTL's netlist | proved against the 1.1 netlist | signoff |
-| unchanged since 1.0: ports, pins, pin order, outline, clock tree, placement | frozen | \- | 7 of 7, 255 removed gates listed | 7 of 7, as 1.1 | 7 of 7 against 1.2, the netlist too, the spares excepted | signoff |
-| ECO goals: cells added, nets rerouted | at most 360, at most 1,500 | \- | 318, 1,339 | 318, 1,339 (the 1.1 database) | 960, 413 (goals at most 960 and 1,146); 0 moved, removed or resized | signoff |
-| spare cells, tied, open, out of scan, in their windows | the plan in the specification | \- | \- | \- | 832 spares and 128 ties in 64 clusters, 1.5% of logic area | own checks |
-| die area | at most 42,926 um2 | 42,925 um2 (242.352 x 177.120 um) | 42,925 um2 | 42,925 um2 | 42,925 um2 | signoff |
-| placed instances | about 50,000 | 51,122 (6,866 taps) at placement; 47,804 logic cells routed | 47,845 logic cells routed | 47,845 logic cells routed | 48,805 logic cells routed (960 new) | flow, signoff |
-| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.8% routed | 52.4%; 56.8% routed | 52.4%; 56.8% routed | 52.4%; 57.1% routed | own checks |
-| pins | 557 on the south edge in the frozen order | 557, order checked in the placed design and in every view | the same, and frozen | the same, and frozen | the same, and frozen | own checks, handoff |
-| SLVT share | at most 25% of cells | 1.13% | 1.13% | 1.13% | 1.11% | own checks |
-| insertion delay at SS | at most 350 ps | clk_core 280.4, clk_tx 243.4, clk_pcie 180.5, clk_rx 138.7 ps | 280.8, 243.8, 180.5, 138.8 ps | 280.8, 243.8, 180.5, 138.8 ps | 274.7, 243.7, 180.8, 140.8 ps | own checks |
-| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 63.2 ps worst domain at SS, 41.2 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | 55.7 ps at SS, 40.5 ps boundary at FF | own checks |
-| scheduled offsets, SS and FF | within 20 ps | SRAM mean -75.7 against -75 at SS, worst pin 14.8 ps off; -54.8 against -50.8 at FF | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | -76.1 against -75, worst pin 14.5 ps off; -54.9 against -50.8 at FF; merge, grant, deficit within 11.0 ps | own checks |
-| hold-buffer area | under 10% | 3.07% (2,964 buffers) | 3.04% (2,942 buffers) | 3.04% (2,942 buffers) | 3.00% (2,942 buffers) | own checks |
-| scan shift through all 16 chains | passes | 9,125 flops in order | 9,125 flops in order | 9,125 flops in order | 9,125 flops in order, spare flops in no chain | own checks |
-| no control output unknown after reset | passes | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | own checks |
-| static IR drop at SS | at most 3% per rail | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | signoff |
-| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass | signoff |
-| routing | no marker | no marker | no marker | no marker | no marker | signoff |
-| power at the workload | none set | 140.6 mW at SS, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | 140.7 mW, 125.6 mW in the macros | signoff |
+| target | specification | release 1.0 (run 12) | release 1.1 (run 13) | release 1.2 (run 14) | release 1.3 (run 15) | release 1.4 (run 17) | source |
+|---|---|---|---|---|---|---|---|
+| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +24.6 / +237.3 / +292.3 ps | +22.7 / +237.9 / +293.3 ps | +22.7 / +237.9 / +293.3 ps | +23.3 / +237.9 / +293.3 ps | +23.2 / +237.9 / +293.4 ps | signoff |
+| hold, func mode, SS / TT / FF | met | +27.8 / +16.9 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | +28.2 / +16.3 / +6.3 ps | +28.2 / +16.2 / +6.3 ps | signoff |
+| setup and hold, shift mode at 100 MHz | met | +5172 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | +5176 ps at SS, +6.3 ps at FF | +5176 ps at SS, +6.3 ps at FF | signoff |
+| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | met | signoff |
+| PHY words per 1000 clk_tx cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | signoff |
+| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | signoff |
+| testbench runs, RTL and gate level | all pass | 18 bench items, 24 of 24 gate level | 18 bench items (with overlapping resets and counter_clear), 24 of 24 gate level | 18 bench items (all 1.0 trials, counter_clear, table-clear trials), 24 of 24 gate level | 18 bench items (with the idle-link replays), 24 of 24 gate level | 18 bench items (the 1.4 ready window in reset_each, reset_min and reset_fifo), 24 of 24 gate level | signoff |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | 100%, 100% in control | 100%, 100% in control | 100%, 100% in control | 100%, 100% in control | signoff |
+| line and branch coverage | 90% | 99.6% and 98.8% | 99.8% and 99.1% | 99.6% and 98.8% | 99.8% and 99.1% | 99.8% and 99.1% | signoff |
+| equivalence of the layout with the synthesized RTL | proved | proved | proved against the patched RTL's netlist | proved against the patched RTL's netlist | proved against the 1.1 netlist | proved against the 1.4 netlist | signoff |
+| unchanged since 1.0: ports, pins, pin order, outline, clock tree, placement | frozen | \- | 7 of 7, 255 removed gates listed | 7 of 7, as 1.1 | 7 of 7 against 1.2, the netlist too, the spares excepted | 7 of 7 against 1.3, the base layers too and V4 to M9 unchanged, nothing excepted | signoff |
+| ECO goals: cells added, nets rerouted | at most 360, at most 1,500 | \- | 318, 1,339 | 318, 1,339 (the 1.1 database) | 960, 413 (goals at most 960 and 1,146); 0 moved, removed or resized | 0, 7 (goals 0 and at most 7); 0 moved, removed or resized | signoff |
+| spare cells, tied, open, out of scan, in their windows | the plan in the specification | \- | \- | \- | 832 spares and 128 ties in 64 clusters, 1.5% of logic area | 829 free, 3 used by the fix | own checks |
+| die area | at most 42,926 um2 | 42,925 um2 (242.352 x 177.120 um) | 42,925 um2 | 42,925 um2 | 42,925 um2 | 42,925 um2 | signoff |
+| placed instances | about 50,000 | 51,122 (6,866 taps) at placement; 47,804 logic cells routed | 47,845 logic cells routed | 47,845 logic cells routed | 48,805 logic cells routed (960 new) | 48,805 logic cells routed (none new) | flow, signoff |
+| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.8% routed | 52.4%; 56.8% routed | 52.4%; 56.8% routed | 52.4%; 57.1% routed | 52.4%; 57.1% routed | own checks |
+| pins | 557 on the south edge in the frozen order | 557, order checked in the placed design and in every view | the same, and frozen | the same, and frozen | the same, and frozen | the same, and frozen | own checks, handoff |
+| SLVT share | at most 25% of cells | 1.13% | 1.13% | 1.13% | 1.11% | 1.11% | own checks |
+| insertion delay at SS | at most 350 ps | clk_core 280.4, clk_tx 243.4, clk_pcie 180.5, clk_rx 138.7 ps | 280.8, 243.8, 180.5, 138.8 ps | 280.8, 243.8, 180.5, 138.8 ps | 274.7, 243.7, 180.8, 140.8 ps | 274.7, 243.7, 180.8, 140.8 ps | own checks |
+| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 63.2 ps worst domain at SS, 41.2 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | 55.7 ps at SS, 40.5 ps boundary at FF | 55.7 ps at SS, 40.5 ps boundary at FF | own checks |
+| scheduled offsets, SS and FF | within 20 ps | SRAM mean -75.7 against -75 at SS, worst pin 14.8 ps off; -54.8 against -50.8 at FF | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | -76.1 against -75, worst pin 14.5 ps off; -54.9 against -50.8 at FF; merge, grant, deficit within 11.0 ps | -76.1 against -75, worst pin 14.5 ps off; -54.9 against -50.8 at FF; merge, grant, deficit within 11.0 ps | own checks |
+| hold-buffer area | under 10% | 3.07% (2,964 buffers) | 3.04% (2,942 buffers) | 3.04% (2,942 buffers) | 3.00% (2,942 buffers) | 3.00% (2,942 buffers) | own checks |
+| scan shift through all 16 chains | passes | 9,125 flops in order | 9,125 flops in order | 9,125 flops in order | 9,125 flops in order, spare flops in no chain | 9,125 flops in order, spare flops in no chain | own checks |
+| no control output unknown after reset | passes | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | own checks |
+| static IR drop at SS | at most 3% per rail | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | signoff |
+| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | signoff |
+| routing | no marker | no marker | no marker | no marker | no marker | no marker | signoff |
+| power at the workload | none set | 140.6 mW at SS, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | 140.7 mW, 125.6 mW in the macros | 140.7 mW, 125.6 mW in the macros | signoff |
 
 Worst func-mode paths by class on the 1.1 database
 (`scripts/report_path_classes.tcl`), setup at SS: into the SRAMs +22.7 ps
@@ -254,9 +261,9 @@ Open, with their causes (details in the release note):
   and an ack is free at the ports.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst).
-`runs/signoff.csv` holds the main figures of the three configurations from
-run 15, written by its `--record` run, and the next whole run is compared
-against it.
+`runs/signoff.csv` holds the main figures of the four configurations from
+run 17, written by its `--record` run (the rows of 1.0, 1.1 and 1.3 came
+out as run 15 wrote them), and the next whole run is compared against it.
 
 ## RTL freeze
 
@@ -281,27 +288,29 @@ The test command, which `.ci/run` runs on a clean checkout:
     $ make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on
-`signoff/pts.toml` and on `signoff/pts_counter_clear.toml` (the patched
-copy of the RTL and testbench), and beside them the bench self-tests
-(`tb-selftest`, `tb-selftest-eco`) and our RTL runs of the 1.1 bench with
-its bound clear-edge check (`make ci-bench`), and the flow through
+`signoff/pts.toml`, `signoff/pts_counter_clear.toml` and
+`signoff/pts_event_ready.toml` (the patched copies of the RTL and
+testbench), and beside them the bench self-tests (`tb-selftest`,
+`tb-selftest-eco`, `tb-selftest-event`) and our RTL runs of the 1.1 bench
+with its bound clear-edge check (`make ci-bench`), and the flow through
 detailed placement, then the flow's own bad-input checks, `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl` with
-its bad inputs. It took 79 minutes on a clean checkout of 79ffc07 while
-the release run shared the machine, most of it in the bench builds of `ci-bench`,
-which run one after another on four cores. The spares checks need the
-routed database, so they run in `make signoff`, not in CI.
+its bad inputs. It took 92 minutes on a clean checkout of 39292bc while
+the release run shared the machine, most of it in the bench builds of
+`ci-bench`, which run one after another on four cores. The spares checks
+and the 1.4 stage need the routed databases, so they run in `make
+signoff`, not in CI.
 
-The release, outside CI, on a clean checkout:
+The release, outside CI, on a clean checkout with an empty build folder:
 
     make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
-    make spares-signoff-command SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
-    make spares-handoff HANDOFF_RUN="run 15"
+    make event-signoff-command SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release
+    make event-handoff HANDOFF_RUN="run 17"
 
-The first line writes the main figures of the three configurations to
+The first line writes the main figures of the four configurations to
 `runs/signoff.csv`, which is committed before the `--release` run, since
 the signoff command compares a release run with the record and does not
-record in one.
+record in one. It took 3 hours 56 minutes in run 17.
 
 `make signoff` builds every 1.0 stage through its ECO stage (one database
 a stage under `build/pts/`) and the 1.0 views, then runs the signoff
@@ -316,13 +325,21 @@ runs the signoff command and the own checks on 1.1 beside the spares stage
 (`flow/spares.tcl` on the 1.1 database, `build/pts_spares/12_spares.odb`,
 with `spares.txt` and the pictures), then writes the 1.3 views and runs the
 signoff command and the own checks, `check-spares` with its bad inputs
-among them, on 1.3. In run 14 the 1.0 build to its views took 1 hour 48
+among them, on 1.3, beside the 1.4 stage (`make event`: `flow/event_patch.tcl`
+on the 1.3 database, then rounds of `flow/event_hold.py`,
+`flow/event_route.tcl`, `flow/event_splice.py` and `flow/event_check.tcl`,
+and `flow/event_final.tcl`, giving `build/pts_event_ready/13_event.odb`,
+`spares.txt` with the used spares marked, and the picture). Last come
+the 1.4 views, signoff command and own checks, `event-check-spares` and
+`event-layers` among them. No two routing stages run at once, and only one
+signoff run runs beside a route. In run 14 the 1.0 build to its views took 1 hour 48
 minutes on a machine shared with a second build and testbench work (53
 minutes in detailed routing at 22.9 GB, 37 in the ECO stage at 26.5 GB),
 the 1.1 patch 36 minutes and its timing repair 30, beside the 1.0 sign-off
 run. The spares stage took 44 minutes at 4 threads and 23.7 GB in its run
 15 trial. `make handoff` (1.0), `make eco-handoff` (1.1) and
-`make spares-handoff` (1.3, with `spares.txt`) collect the views of the
+`make spares-handoff` (1.3, with `spares.txt`) and `make event-handoff`
+(1.4, with its `spares.txt`) collect the views of the
 database that the last sign-off run judged, with a manifest, and stop
 unless that run passed. `make spares-plan` writes the committed cluster
 table `eco/spares/clusters.txt` again from a start database.
@@ -334,10 +351,13 @@ Other targets: `make place`, `make cts`, `make route_global`,
 `make route_detail`, `make final`, `make eco`, `make gds`, `make eco-patch`,
 `make eco-repair`, `make eco-views`, `make spares`, `make spares-views`,
 `make check-spares` (`SPARES_USED` lists the spares that a fix took),
+`make event`, `make event-views`, `make event-check-spares`, `make
+event-layers` (the GDS layers that differ from 1.3),
 `make check-clocks` (`CLOCK_CHECK_ODB`
 and `CLOCK_CHECK_SPEF` pick the database), `make model` (the Murphi
 protocol models, outside CI), and `make -f tb/bench.mk tb-all` for quick
-bench runs (`TB_DESIGN=build/pts_counter_clear/src/design.json` for 1.1).
+bench runs (`TB_DESIGN=build/pts_counter_clear/src/design.json` for 1.1,
+`build/pts_event_ready/src/design.json` for 1.4, after `make event-source`).
 
 ## Tools
 
@@ -361,8 +381,8 @@ The project needs these installed tools and does not install them:
 | protocol/ | Murphi models of the link protocol and the deferred-ack pipeline |
 | sdc/ | constraints for the func and shift modes |
 | flow/, floorplan/, scripts/ | the flow, one script per stage, the hand-off package and the project's own checks |
-| signoff/ | sign-off configurations of both releases, their shared settings and the locked limits |
+| signoff/ | sign-off configurations of 1.0, 1.1, 1.3 and 1.4, their shared settings and the locked limits |
 | doc/ | specification, interface, units, protocol models, implementation, integration notes, design review, release note |
 | runs/ | run table and records |
-| eco/ | functional ECOs: the patches of release 1.1 and the registers that it changes |
+| eco/ | ECOs: the patches of release 1.1 and the registers that it changes, the spare cluster table of 1.3, the patches and pin moves of 1.4 |
 | tests/cases/ | bad inputs that the project's own checks must reject |
