@@ -69,7 +69,13 @@ written, and every own check passed on every database (10, 10, 12 and 13
 checks). The databases are those of the earlier runs: 1.0
 ``9f5d1769...``, 1.1 ``30010cad...``, 1.3 ``50954949...``, and 1.4
 ``32bd218c...``, the same as its trial's. The record commit c0679dc
-adds the 1.4 row to ``runs/signoff.csv``; RELEASEVERDICT
+adds the 1.4 row to ``runs/signoff.csv``. The ``--release`` run at that
+commit ended in ``SIGNOFF PASS pts_event_ready: 30 passed; not applicable:
+antenna, rebuilt, levels, faults`` (frozen 17 of 17, goals, equivalence and
+the record compared), and ``make event-handoff HANDOFF_RUN="run 17"`` wrote
+the package with ``spares.txt``. Its LEF, pin order, skew schedule and scan
+chains are byte for byte release 1.3's, and the package SDC read back with
+the SPEF gives the signoff command's slack within 0.2 ps at every corner.
 
 .. list-table:: Main figures, release 1.3 and release 1.4 (both run 17)
    :header-rows: 1

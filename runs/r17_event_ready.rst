@@ -116,7 +116,19 @@ three releases wrote their record rows unchanged from run 15's.
 ``make signoff exit 0``. The record commit c0679dc adds the 1.4 row to
 ``runs/signoff.csv``. At that commit the same folder then ran ``make
 event-signoff-command SIGNOFF_FLAGS=--release`` and ``make event-handoff
-HANDOFF_RUN="run 17"``: RELEASEVERDICT
+HANDOFF_RUN="run 17"``:
+
+.. code-block:: text
+
+   SIGNOFF PASS pts_event_ready: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   sources   5 of 5 checkout files that the run read are unchanged here
+     mode   corner      setup read   setup signoff       hold read    hold signoff
+     func   SS           +0.023206       +0.023206       +0.028202       +0.028202
+     func   FF           +0.293558       +0.293382       +0.006323       +0.006323
+
+The package's LEF, pin order, skew schedule and scan chains are byte for
+byte release 1.3's, and its ``spares.txt`` marks spare_04_and2,
+spare_50_inv and spare_50_buf ``used 1.4``.
 
 .. list-table:: 1.3 and 1.4 in run 17
    :header-rows: 1
