@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed instances; this is twice that, as a ceiling.
-cells = 100000
+# Planned size: about 50,000 placed instances.
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
