@@ -37,67 +37,29 @@ signoff-function-event: event-source
 	signoff run signoff/pts_event_ready.toml --only lock,design,bench,mutants,coverage -j 4 \
 	  --out $(SIGNOFF_OUT)/function_event_ready
 
-# The stage: pin moves on the 1.3 database, then the changed nets routed in
-# a scratch design where every other net is held as special wiring, so the
-# router can move nothing else, and their wires copied back
+# The stage (eco/metal.mk) on the 1.3 database
 EVENT_START ?= $(SPARES_ODB)
 EVENT_CONNECTIONS := eco/event_ready/connections.txt
 EVENT_ODB := $(EVENT_OUT)/13_event.odb
 EVENT_GDS := $(EVENT_OUT)/13_event.gds
-EVENT_THREADS ?= 4
-# The fix may use M1 to M4 and the vias between them. M5 and up, with V4
-# and up, keep the 1.3 masks.
-EVENT_BOTTOM_LAYER ?= M2
-EVENT_TOP_LAYER ?= M4
-# Rounds of route and check; each marker on a changed net becomes a routing
-# blockage for the next
-EVENT_ROUNDS := 1 2 3 4
-
-event_run = /usr/bin/time -f '$(1): %e s elapsed, %M KB peak' -o $(EVENT_LOG_DIR)/$(1).time \
-  $(2) > $(EVENT_LOG_DIR)/$(1).log 2>&1 || { tail -30 $(EVENT_LOG_DIR)/$(1).log; exit 1; }; \
-  cat $(EVENT_LOG_DIR)/$(1).time
-
-event_inputs := flow/common.tcl flow/event_patch.tcl flow/event_hold.py flow/event_route.tcl flow/event_splice.py \
-  flow/event_check.tcl flow/event_final.tcl flow/image_spares.tcl flow/mark_spares.py flow/mark_event.py $(EVENT_CONNECTIONS)
-event_settings := EVENT_THREADS EVENT_BOTTOM_LAYER EVENT_TOP_LAYER EVENT_ROUNDS FILL_CELLS
 
 .PHONY: event
+$(EVENT_STAMPS)/event.hash $(EVENT_ODB): METAL_OUT := $(EVENT_OUT)
+$(EVENT_STAMPS)/event.hash $(EVENT_ODB): METAL_START := $(EVENT_START)
+$(EVENT_STAMPS)/event.hash $(EVENT_ODB): METAL_CONNECTIONS := $(EVENT_CONNECTIONS)
+$(EVENT_STAMPS)/event.hash $(EVENT_ODB): METAL_STEP := 13
+$(EVENT_STAMPS)/event.hash $(EVENT_ODB): METAL_STAGE := 13_event
+$(EVENT_STAMPS)/event.hash $(EVENT_ODB): METAL_RELEASE := 1.4
+$(EVENT_STAMPS)/event.hash $(EVENT_ODB): METAL_SPARE_LIST := $(SPARES_LIST)
+$(EVENT_STAMPS)/event.hash $(EVENT_ODB): METAL_PATH_NETS := eco_table_clear_done
+$(EVENT_STAMPS)/event.hash $(EVENT_ODB): METAL_SCAN_CHAINS := $(SPARES_OUT)/scan_chains.txt
+
 $(EVENT_STAMPS)/event.hash: FORCE
-	@mkdir -p $(EVENT_STAMPS) $(EVENT_LOG_DIR) $(EVENT_OUT)/reports
-	@test -s $(EVENT_START) || { echo "no start database $(EVENT_START)"; exit 1; }
-	@{ sha256sum $(EVENT_START) $(event_inputs); \
-	   echo '$(foreach name,$(event_settings),$(name)=$($(name)))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(metal_hash)
 
 event: $(EVENT_ODB)
 $(EVENT_ODB): $(EVENT_STAMPS)/event.hash
-	$(call event_run,event_patch,env OUT_DIR=$(EVENT_OUT) EVENT_START_ODB=$(EVENT_START) \
-	  EVENT_CONNECTIONS=$(EVENT_CONNECTIONS) EVENT_TOP_LAYER=$(EVENT_TOP_LAYER) THREADS=$(EVENT_THREADS) openroad -no_init -no_splash -exit flow/event_patch.tcl)
-	rm -f $(EVENT_OUT)/blockages.txt $(EVENT_OUT)/check_*.txt; touch $(EVENT_OUT)/blockages.txt
-	for round in $(EVENT_ROUNDS); do \
-	  python3 flow/event_hold.py --def $(EVENT_OUT)/13_patch.def --lef $(TECH_LEF) --changed $(EVENT_OUT)/changed_nets.txt \
-	    --blockages $(EVENT_OUT)/blockages.txt --out $(EVENT_OUT)/13_hold.def || exit 1; \
-	  $(call event_run,event_route_$$round,env OUT_DIR=$(EVENT_OUT) THREADS=$(EVENT_THREADS) \
-	    EVENT_BOTTOM_LAYER=$(EVENT_BOTTOM_LAYER) EVENT_TOP_LAYER=$(EVENT_TOP_LAYER) \
-	    openroad -no_init -no_splash -exit flow/event_route.tcl); \
-	  $(call event_run,event_splice_$$round,openroad -python -no_init -no_splash -exit flow/event_splice.py \
-	    --patch $(EVENT_OUT)/13_patch.odb --routed-def $(EVENT_OUT)/13_route.def \
-	    --changed $(EVENT_OUT)/changed_nets.txt --out $(EVENT_OUT)/13_splice.odb); \
-	  $(call event_run,event_check_$$round,env OUT_DIR=$(EVENT_OUT) EVENT_ROUND=$$round THREADS=$(EVENT_THREADS) \
-	    openroad -no_init -no_splash -exit flow/event_check.tcl); \
-	  grep EVENT_CHECK $(EVENT_LOG_DIR)/event_check_$$round.log; \
-	  test "$$(cat $(EVENT_OUT)/check_$$round.txt)" = 0 && break; \
-	  test $$round = $(lastword $(EVENT_ROUNDS)) && { echo "markers left after round $$round"; exit 1; }; \
-	done
-	$(call event_run,event_final,env OUT_DIR=$(EVENT_OUT) EVENT_SPARE_LIST=$(SPARES_LIST) THREADS=$(EVENT_THREADS) \
-	  openroad -no_init -no_splash -exit flow/event_final.tcl)
-	$(call event_run,event_image,env IMAGE_ODB=$@ IMAGE_PNG=$(EVENT_OUT)/reports/13_event_plain.png \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image_spares.tcl)
-	python3 flow/mark_event.py --png $(EVENT_OUT)/reports/13_event_plain.png --out $(EVENT_OUT)/reports/13_event.png \
-	  --list $(EVENT_OUT)/spares.txt --routed-def $(EVENT_OUT)/13_route.def --changed $(EVENT_OUT)/changed_nets.txt \
-	  --area $$(cat $(EVENT_OUT)/reports/13_event_plain.png.area)
-	cp $(SPARES_OUT)/scan_chains.txt $(EVENT_OUT)/scan_chains.txt
-	rm -f $(EVENT_OUT)/13_patch.def $(EVENT_OUT)/13_hold.def $(EVENT_OUT)/13_splice.odb
+	$(metal_stage)
 
 # Views, sign-off and own checks of the 1.4 database, as for release 1.3.
 # The floorplan check compares with the 1.1 netlist, whose cells the

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Marks the release 1.4 fix on a placement picture: the free spares small,
-the used spares large, and the wires of the changed nets."""
+"""Marks a metal-only fix on a placement picture: the free spares small,
+the spares that the fix used large, those of earlier fixes in between, and
+the wires of the changed nets."""
 import argparse
 import os
 import re
@@ -11,6 +12,7 @@ from mark_spares import read_png, write_png  # noqa: E402
 
 FREE = (0, 160, 255, 255)
 USED = (255, 0, 0, 255)
+EARLIER = (255, 160, 0, 255)
 WIRE = (255, 0, 255, 255)
 
 
@@ -19,6 +21,7 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--list", required=True)
+    parser.add_argument("--release", required=True, help="the fix's release, as its state column gives it")
     parser.add_argument("--routed-def", required=True)
     parser.add_argument("--changed", required=True)
     parser.add_argument("--area", required=True, nargs=4, type=float, help="die x1 y1 x2 y2 in um")
@@ -43,10 +46,12 @@ def main():
             continue
         fields = line.rstrip("\n").split("\t")
         if len(fields) != 9:
-            sys.exit(f"mark_event: cannot read line: {line.rstrip()}")
+            sys.exit(f"mark_metal: cannot read line: {line.rstrip()}")
         column, row = pixel(float(fields[2]), float(fields[3]))
-        if fields[8].startswith("used"):
+        if fields[8] == f"used {args.release}":
             used += 1
+        elif fields[8].startswith("used"):
+            paint(column, row, 3, EARLIER)
         else:
             paint(column, row, 1, FREE)
 
@@ -76,15 +81,15 @@ def main():
                     paint(ac + (bc - ac) * step // steps, ar + (br - ar) * step // steps, 1, WIRE)
                 segments += 1
     if segments == 0:
-        sys.exit(f"mark_event: no wires of the changed nets in {args.routed_def}")
+        sys.exit(f"mark_metal: no wires of the changed nets in {args.routed_def}")
 
     # Used spares last, so that they stay visible over the wires
     for line in open(args.list):
         fields = line.rstrip("\n").split("\t")
-        if not line.startswith("#") and fields[8].startswith("used"):
+        if not line.startswith("#") and fields[8] == f"used {args.release}":
             paint(*pixel(float(fields[2]), float(fields[3])), 4, USED)
     if used == 0:
-        sys.exit(f"mark_event: {args.list} marks no spare as used")
+        sys.exit(f"mark_metal: {args.list} marks no spare as used {args.release}")
     write_png(args.out, width, height, rows)
     print(f"{used} used spares and {segments} wire segments marked on {args.out}")
 

@@ -1,13 +1,14 @@
-# Release 1.4: the router's checker over the changed nets of the spliced
+# Metal-only fix: the router's checker over the changed nets of the spliced
 # database. In the scratch route the held nets are special wiring, against
 # which the router does not check corner spacing, so a marker between a
 # changed net and another shape becomes a routing blockage for the next
 # round.
 source flow/common.tcl
-read_db $::env(OUT_DIR)/13_splice.odb
+set step $::env(METAL_STEP)
+read_db $::env(OUT_DIR)/${step}_splice.odb
 set block [ord::get_db_block]
 set reports $::env(OUT_DIR)/reports
-set round $::env(EVENT_ROUND)
+set round $::env(METAL_ROUND)
 
 set changed {}
 set stream [open $::env(OUT_DIR)/changed_nets.txt]
@@ -91,8 +92,8 @@ set text ""
 set index 0
 foreach box $pieces {
   incr index
-  set file $reports/13_check_${round}_$index.rpt
-  drt::check_drc -box $box -output_file $file -marker_name event_check_$index
+  set file $reports/${step}_check_${round}_$index.rpt
+  drt::check_drc -box $box -output_file $file -marker_name metal_check_$index
   set report [open $file]
   append text [read $report]
   close $report
@@ -120,10 +121,10 @@ foreach {- type sources x1 y1 x2 y2 layer_name} [regexp -all -inline \
 }
 set markers [regexp -all {violation type:} $text]
 if {[regexp -all {srcs:} $text] != $markers} {
-  utl::error FLW 162 "unreadable markers in $reports/13_check_${round}_*.rpt"
+  utl::error FLW 162 "unreadable markers in $reports/${step}_check_${round}_*.rpt"
 }
 close $stream
-puts "EVENT_CHECK round $round: $found markers on the changed nets"
+puts "METAL_CHECK round $round: $found markers on the changed nets"
 set stream [open $::env(OUT_DIR)/check_$round.txt w]
 puts $stream $found
 close $stream

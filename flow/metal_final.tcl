@@ -1,7 +1,10 @@
-# Release 1.4: checks of the spliced database, the spare list with the
+# Metal-only fix: checks of the spliced database, the spare list with the
 # used spares marked, and the stage's database
 source flow/common.tcl
-read_db $::env(OUT_DIR)/13_splice.odb
+set step $::env(METAL_STEP)
+set stage $::env(METAL_STAGE)
+set release $::env(METAL_RELEASE)
+read_db $::env(OUT_DIR)/${step}_splice.odb
 set block [ord::get_db_block]
 set reports $::env(OUT_DIR)/reports
 
@@ -19,7 +22,7 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
   utl::error FLW 152 "$unrouted nets have no wires after the splice"
 }
-check_antennas -report_file $reports/13_event_antennas.txt
+check_antennas -report_file $reports/${stage}_antennas.txt
 
 # The new path, with placement parasitics only, as a first look; the
 # signoff command times it from the extracted layout
@@ -27,13 +30,17 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_flow_rc
 estimate_parasitics -placement
-report_checks -through [get_nets eco_table_clear_done] -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/13_event_path.txt
-report_checks -through [get_nets eco_table_clear_done] -path_delay min -format full_clock_expanded \
-  -digits 1 >> $reports/13_event_path.txt
+set paths [open $reports/${stage}_path.txt w]
+close $paths
+foreach net $::env(METAL_PATH_NETS) {
+  report_checks -through [get_nets $net] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $reports/${stage}_path.txt
+  report_checks -through [get_nets $net] -path_delay min -format full_clock_expanded \
+    -digits 1 >> $reports/${stage}_path.txt
+}
 
-# Spare list of release 1.3 with a state column: free, or the release
-# whose fix took the cell
+# Spare list with a state column: free, or the release whose fix took the
+# cell. The release 1.3 list has no state yet; a later list keeps its own.
 set used {}
 set stream [open $::env(OUT_DIR)/spares_used.txt]
 while {[gets $stream line] >= 0} {
@@ -42,9 +49,9 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
-set input [open $::env(EVENT_SPARE_LIST)]
+set input [open $::env(METAL_SPARE_LIST)]
 set output [open $::env(OUT_DIR)/spares.txt w]
-puts $output "# Written by flow/event_final.tcl: spare cells of pts, release 1.4"
+puts $output "# Written by flow/metal_final.tcl: spare cells of pts, release $release"
 puts $output "# instance\tcell\tx_um\ty_um\tcluster\tunit\ttie_nets\tclock_net\tstate"
 set marked 0
 while {[gets $input line] >= 0} {
@@ -62,9 +69,12 @@ while {[gets $input line] >= 0} {
       }
     }
     lset fields 6 [expr {[llength $ties] > 0 ? [join [lsort -unique $ties] ,] : "-"}]
-    lappend fields "used 1.4"
+    if {[llength $fields] == 9 && [lindex $fields 8] ne "free"} {
+      utl::error FLW 154 "$name is [lindex $fields 8] already"
+    }
+    lset fields 8 "used $release"
     incr marked
-  } else {
+  } elseif {[llength $fields] == 8} {
     lappend fields free
   }
   puts $output [join $fields \t]
@@ -72,7 +82,7 @@ while {[gets $input line] >= 0} {
 close $input
 close $output
 if {$marked != [dict size $used]} {
-  utl::error FLW 153 "[dict size $used] spares used, $marked found in $::env(EVENT_SPARE_LIST)"
+  utl::error FLW 153 "[dict size $used] spares used, $marked found in $::env(METAL_SPARE_LIST)"
 }
 
-write_stage 13_event
+write_stage $stage

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scratch DEF for the release 1.4 route: every net but the changed ones
+"""Scratch DEF for a metal-only fix's route: every net but the changed ones
 moves to SPECIALNETS with its wiring as special wires, so the router takes
 it as fixed and can neither rip it up nor move it."""
 import argparse
@@ -16,7 +16,7 @@ args = parser.parse_args()
 
 
 def fail(message):
-    sys.exit(f"event_hold: {message}")
+    sys.exit(f"metal_hold: {message}")
 
 
 # Default wire widths in microns

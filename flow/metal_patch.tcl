@@ -1,8 +1,10 @@
-# Release 1.4: the pin moves of the fix on the release 1.3 database. No cell
-# is added, removed, moved or resized; the changed nets lose their wires
-# and are routed by flow/event_route.tcl.
+# Metal-only fix: pin moves on the database before it. No cell is added,
+# removed, moved or resized; the changed nets lose their wires and are
+# routed by flow/metal_route.tcl.
 source flow/common.tcl
-read_db $::env(EVENT_START_ODB)
+read_db $::env(METAL_START_ODB)
+set step $::env(METAL_STEP)
+set release $::env(METAL_RELEASE)
 set block [ord::get_db_block]
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
@@ -60,15 +62,17 @@ foreach inst [$block getInsts] {
   dict set before_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Moves, with every net taken from the start database before any change
+# Moves, with every net taken from the start database before any change. A
+# spare whose output becomes a source, such as a tie cell, counts as used.
 set moves {}
-set stream [open $::env(EVENT_CONNECTIONS)]
+set spares_used {}
+set stream [open $::env(METAL_CONNECTIONS)]
 while {[gets $stream line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
   }
   if {[llength $line] != 3} {
-    utl::error FLW 142 "unreadable line in $::env(EVENT_CONNECTIONS): $line"
+    utl::error FLW 142 "unreadable line in $::env(METAL_CONNECTIONS): $line"
   }
   lassign $line name pin target
   set iterm [find_iterm $name $pin]
@@ -80,12 +84,15 @@ while {[gets $stream line] >= 0} {
       utl::error FLW 143 "$target is on no net"
     }
     set net_name [[$source getNet] getName]
+    set source_name [lindex [split $target /] 0]
+    if {[string match spare_* $source_name] && $source_name ni $spares_used} {
+      lappend spares_used $source_name
+    }
   }
   lappend moves [list $iterm $net_name]
 }
 close $stream
 
-set spares_used {}
 foreach move $moves {
   lassign $move iterm net_name
   set net [$block findNet $net_name]
@@ -128,7 +135,7 @@ foreach net [$block getNets] {
 # A changed net is routed again from scratch on the fix's layers, so its
 # start wires must lie on them too, or a held layer would change
 set tech [ord::get_db_tech]
-set top_level [[$tech findLayer $::env(EVENT_TOP_LAYER)] getRoutingLevel]
+set top_level [[$tech findLayer $::env(METAL_TOP_LAYER)] getRoutingLevel]
 foreach net $changed {
   if {[$net getWire] eq "NULL"} {
     continue
@@ -136,13 +143,13 @@ foreach net $changed {
   foreach layer [wire_layers [$net getWire]] {
     set level [[$tech findLayer $layer] getRoutingLevel]
     if {$level > $top_level} {
-      utl::error FLW 147 "[$net getName] has wires on $layer, above $::env(EVENT_TOP_LAYER)"
+      utl::error FLW 147 "[$net getName] has wires on $layer, above $::env(METAL_TOP_LAYER)"
     }
   }
 }
 
 set stream [open $::env(OUT_DIR)/changed_nets.txt w]
-puts $stream "# Written by flow/event_patch.tcl: nets whose pins the release 1.4 fix changes"
+puts $stream "# Written by flow/metal_patch.tcl: nets whose pins the release $release fix changes"
 foreach net $changed {
   puts $stream [$net getName]
   if {[$net getWire] ne "NULL"} {
@@ -152,13 +159,13 @@ foreach net $changed {
 close $stream
 
 set stream [open $::env(OUT_DIR)/spares_used.txt w]
-puts $stream "# Written by flow/event_patch.tcl: spare cells that the release 1.4 fix uses"
+puts $stream "# Written by flow/metal_patch.tcl: spare cells that the release $release fix uses"
 foreach name $spares_used {
   puts $stream $name
 }
 close $stream
 
-set stream [open $reports/13_patch.txt w]
+set stream [open $reports/${step}_patch.txt w]
 puts $stream "[llength $moves] pin moves, [llength $spares_used] spare cells used: [join $spares_used {, }]"
 puts $stream "[llength $changed] changed nets:"
 foreach net $changed {
@@ -166,5 +173,5 @@ foreach net $changed {
 }
 close $stream
 
-write_db $::env(OUT_DIR)/13_patch.odb
-write_def $::env(OUT_DIR)/13_patch.def
+write_db $::env(OUT_DIR)/${step}_patch.odb
+write_def $::env(OUT_DIR)/${step}_patch.def

@@ -1,4 +1,4 @@
-"""Release 1.4: the wires of the changed nets, from the scratch route's DEF,
+"""Metal-only fix: the wires of the changed nets, from the scratch route's DEF,
 into the patched database. The encoder calls follow the DEF reader's."""
 import argparse
 import re
@@ -15,7 +15,7 @@ args = parser.parse_args()
 
 
 def fail(message):
-    print(f"event_splice: {message}")
+    print(f"metal_splice: {message}")
     sys.exit(1)
 
 

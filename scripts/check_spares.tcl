@@ -194,9 +194,10 @@ dict for {name inst} $found {
       fault "$name drives no net"
       continue
     }
+    # A tie that a fix took may hold its inputs low too
     foreach iterm [$net getITerms] {
       set load [[$iterm getInst] getName]
-      if {$iterm ne [$inst findITerm L] && ![string match "${cluster}_*" $load]} {
+      if {$iterm ne [$inst findITerm L] && ![string match "${cluster}_*" $load] && ![dict exists $used $name]} {
         fault "tie [$net getName] of $cluster reaches $load/[[$iterm getMTerm] getName]"
       }
     }
