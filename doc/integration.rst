@@ -312,20 +312,19 @@ Resets
 ------
 
 Each of the four reset pins is active low, may be asserted at any time and
-must stay low for at least 64 ns with all four clocks running. The block
-synchronizes both edges of each reset into every domain that it clears, and
-the specification sets no order between the resets. The testbench pulses
-each reset alone during traffic, in random order and phase, and several
-together with one common release (all four, rst_pcie_n with rst_rx_n, and
-rst_core_n with rst_tx_n). It also holds two, three or all four resets
-for exactly the minimum length and releases them in every order, with
-traffic running, and sweeps the last release across each core cycle of a
-clk_pcie beat and a clk_rx event crossing into clk_core. After every such
+must stay low for at least 64 ns with all four clocks running. A clock may
+stop while its reset is low, as when the PHY's PLL or the receive transport
+loses lock, and the 64 ns then count from the time every clock runs again.
+The block synchronizes both edges of each reset into every domain that it
+clears, and the specification sets no order between the resets. The
+testbench pulses each reset alone during traffic, in random order and phase,
+and several together with one common release (all four, rst_pcie_n with
+rst_rx_n, and rst_core_n with rst_tx_n). It also holds two, three or all
+four resets for exactly the minimum length and releases them in every order,
+with traffic running, and sweeps the last release across each core cycle of
+a clk_pcie beat and a clk_rx event crossing into clk_core. After every such
 trial each port's ready must return, and its first ready edge must carry a
-transfer. A reset that is asserted or released while one of the
-clocks is stopped is outside the specification, so chip reset control must
-start all four clocks before the first release and keep them running
-through every reset pulse.
+transfer.
 
 No port accepts a transfer while the logic behind it is in reset. Each ready
 output falls within three cycles of its own clock after the reset pin falls,
@@ -358,14 +357,11 @@ details, each in its section Resets.
      - everything in clk_core, the buffer contents and both FIFOs
      - clk_tx registers, which send idle words
 
-After rst_core_n every ready output returns within a few cycles of its own
-clock, long before the deferred-ack table has finished its clear of 256
-clk_core cycles. Owed acks, and the events behind the second of them, wait
-in the event FIFO until the clear ends, so rxt_event_ready can fall again
-while the table clears. :doc:`interface`, section Resets, gives the cycle
-counts. Releases 1.0 and 1.1 said instead that rxt_event_ready stays low
-until the table is clear and pcie_beat_ready until the free list is full,
-which the RTL never did.
+After rst_core_n, pcie_beat_ready and disp_pkt_ready return within a few
+cycles of their own clock. rxt_event_ready stays low until the deferred-ack
+table has finished its clear of 256 clk_core cycles, and rises 288 to
+292 ns after the release. Events offered before then wait at the port.
+:doc:`interface`, section Resets, gives the cycle counts.
 
 The link also starts disabled after rst_core_n. New flits are queued but not
 sent, and far-end acks are ignored. The far end must restart its receiver,

@@ -5,11 +5,8 @@ The block ``pts`` takes PCIe flits from the PCIe adapter, display packets
 from the display source and events from the receive transport, and sends
 128-bit words to the PHY. This document gives everything that is seen at
 the ports, and the control-packet register map. The specification gives the
-reasons behind the figures. It describes release 1.1, which differs from
-release 1.0 only in that a configuration write clears a status counter (see
-Configuration registers below). Section Resets gives the return of the ready
-outputs after a reset as corrected for release 1.2, and the earlier wording
-beside it.
+reasons behind the figures. It describes release 1.4. The register table
+and section Resets note where earlier releases differ.
 
 Ports
 -----
@@ -189,13 +186,16 @@ CTRL.link_enable is 0, is ignored and adds one to STALE_ACK_COUNT.
 
 An owed ack says that the far end sent a forward flit with sequence number
 seq on hop ``hop``, and that the block owes it an acknowledgment. Owed acks
-of one hop are coalesced: within each sweep window the block sends at most
-one coalesced ack for the hop, carrying the seq of the last owed ack that it
-took for that hop and the number of owed acks that it covers. Every owed ack
-is covered by exactly one coalesced ack. Two owed acks on one hop in
-back-to-back cycles are both counted, in order. The count saturates at
-0xFFFF. Owed acks are taken at most once every two core cycles, so the count
-is exact while SWEEP_INTERVAL is at most 511.
+of one hop are coalesced by the window sweep, which visits one hop per step.
+Its timer runs freely, and a step falls due every SWEEP_INTERVAL core
+cycles. A step that falls due while an earlier one still waits is dropped.
+A window is one pass of the sweep over the 256 hops, and within it the block
+sends at most one coalesced ack for each hop, carrying the seq of the last
+owed ack that it took for that hop and the number of owed acks that it
+covers. Every owed ack is covered by exactly one coalesced ack. Two owed
+acks on one hop in back-to-back cycles are both counted, in order. The count
+saturates at 0xFFFF. Owed acks are taken at most once every two core cycles,
+so the count is exact while SWEEP_INTERVAL is at most 511.
 
 rxt_event_ready is a register in clk_rx. Events are taken at full clk_rx rate
 while the event FIFO has room; the decoder never waits on a configuration
@@ -246,26 +246,31 @@ phy_tx_header.
      - word w carries flit bytes 16w to 16w+15, byte 16w in bits 7:0
    * - display
      - 1
-     - the display packet in bits 63:0, 0 above
+     - the display packet in bits 63:0, every other bit 0
    * - coalesced ack
      - 1
-     - hop in 7:0, count in 23:8 (saturating at 0xFFFF), seq in 47:32
+     - hop in 7:0, count in 23:8 (saturating at 0xFFFF), seq in 47:32,
+       every other bit 0
    * - configuration response
      - 1
-     - data in 31:0, address in 47:32, tag in 55:48
+     - data in 31:0, address in 47:32, tag in 55:48, every other bit 0
 
 Sequence numbers are 12 bits. The first flit after the link is enabled takes
-SEQ_NEXT, and each new flit takes the next number modulo 4096. At most 128
-flits are in flight (sent and not acknowledged).
+SEQ_NEXT, and each new flit takes the next number modulo 4096. Setting
+CTRL.link_enable again without a SEQ_NEXT write continues the numbering. At
+most 128 flits are in flight (sent and not acknowledged).
 
 Scheduling
 ----------
 
-Packets are chosen one at a time. The 64-entry calendar (CALENDAR_LO and
-CALENDAR_HI, entry e in bit e mod 32) advances one entry per link word; each
-entry whose bit is 1 grants a display credit, up to 16 credits. At each
-decision a waiting display packet with a credit is sent first. A decision
-that finds credits but no display packet waiting drops all credits.
+Packets are chosen one at a time, with a decision at every link word
+boundary that does not fall inside a PCIe flit, idle words included. The
+64-entry calendar (CALENDAR_LO and CALENDAR_HI, entry e in bit e mod 32)
+advances one entry per link word; each entry whose bit is 1 grants a display
+credit, up to 16 credits. The calendar stands still, and no credit builds,
+while rst_tx_n is low. A decision that finds credits but no display packet
+waiting drops all credits, so credits are dropped on an idle link too. At
+each decision a waiting display packet with a credit is sent first.
 
 Otherwise deficit round robin chooses among the 16 PCIe queues that hold a
 complete flit and the ack requester, which holds the coalesced acks and the
@@ -280,7 +285,8 @@ REPLAY_TIMEOUT core cycles since it was last sent, the block resends every
 flit in flight in sequence order, with the replay bit set and the same
 sequence numbers. The PCIe queues are held meanwhile and the ack requester
 keeps its share. A far-end ack that arrives during a replay acknowledges as
-usual, and acknowledged flits are not resent.
+usual, and acknowledged flits are not resent. No replay starts while
+CTRL.link_enable is 0, and a replay already under way runs to its end.
 
 From the decision to the first word of a packet at the PHY register is at
 most 12 clk_core cycles.
@@ -317,7 +323,9 @@ one to READ_DROP_COUNT.
      - RW
      - 0
      - 11:0, sequence number of the next new flit; written only while
-       link_enable is 0, ignored otherwise
+       link_enable is 0, ignored otherwise. A read returns the sequence
+       number of the next new flit, which is the value written until a new
+       flit takes it.
    * - 0x0003
      - REPLAY_TIMEOUT
      - RW
@@ -327,13 +335,13 @@ one to READ_DROP_COUNT.
      - SWEEP_INTERVAL
      - RW
      - 4
-     - 15:0, core cycles between two sweep steps (minimum 1); a window is
-       256 steps
+     - 15:0, a sweep step falls due every SWEEP_INTERVAL core cycles
+       (minimum 1)
    * - 0x0005
      - ACK_QUANTUM
      - RW
      - 4
-     - 7:0, words
+     - 7:0, words; 0 is not allowed
    * - 0x0010 to 0x001F
      - QUEUE_QUANTUM[q]
      - RW
@@ -373,16 +381,19 @@ one to READ_DROP_COUNT.
      - REPLAY_COUNT
      - RO in 1.0, write clears in 1.1
      - 0
-     - 15:0, go-back-N replays started
+     - 15:0, timeouts that started a go-back-N replay, including one whose
+       flits are all acknowledged before the first of them is resent
    * - 0x0035
      - STALE_ACK_COUNT
      - RO in 1.0, write clears in 1.1
      - 0
      - 15:0, far-end acks ignored
 
-Counters saturate. A value written below a register's minimum acts as the
-minimum, and a read returns the value written. A write takes effect at the next decision that uses the
-register; a packet already chosen keeps the values it was chosen with.
+Counters saturate. Bits outside a register's field are ignored on write and
+read as 0. A value written below a register's minimum acts as the minimum,
+and a read of a RW register other than SEQ_NEXT returns its field as
+written. A write takes effect at the next decision that uses the register;
+a packet already chosen keeps the values it was chosen with.
 
 The five status counters (0x0031 to 0x0035) are 0 after rst_core_n, count
 up by one and stop at 0xFFFF. In release 1.0 they are read-only, and only
@@ -452,7 +463,8 @@ Resets
 ------
 
 Each reset pin asserts asynchronously and must stay low for at least 64 ns
-with every clock running. No port accepts a transfer while the logic behind
+with every clock running. A clock may stop while its reset is low, and the
+64 ns then count from the time every clock runs again. No port accepts a transfer while the logic behind
 it is in reset. The ready output falls within three cycles of its own clock
 after the reset pin falls, before any logic behind it clears. Ready falls from
 a register that is clocked in the port's own clock, because a ready that
@@ -513,7 +525,11 @@ FIFO ports have two of them in series, one in clk_core and one in the port's
 own clock, and the display port has one. A reset that is not listed against
 a port does not reach it, so rst_tx_n and rst_rx_n leave pcie_beat_ready as
 it is, rst_tx_n and rst_pcie_n leave rxt_event_ready, and rst_pcie_n and
-rst_rx_n leave disp_pkt_ready.
+rst_rx_n leave disp_pkt_ready. When resets that reach one port overlap,
+ready rises in the latest of their windows, each counted from its own
+release. For example, rst_rx_n released during the deferred-ack table clear
+that follows rst_core_n leaves rxt_event_ready low until the clear has
+ended.
 
 .. list-table::
    :header-rows: 1

@@ -294,8 +294,9 @@ specification, and the RTL must follow them.
   added to the link restart section of the interface specification.
 * An owed ack is taken when it enters R. The coalesced ack of a sweep covers
   exactly the owed acks of its hop that entered R before the sweep did.
-* The sweep timer stops while a step is pending and restarts when the step
-  enters R, so sweep steps are at least SWEEP_INTERVAL cycles apart.
+* The sweep timer runs freely. A sweep step falls due every SWEEP_INTERVAL
+  cycles, and one that falls due while an earlier step still waits is
+  dropped, so at most one step is pending.
 * A sweep reserves its FIFO entry when it enters R and gives the
   reservation back in W, where the coalesced ack is pushed in the same cycle
   as the clear is written. A sweep of a record with nothing owed pushes
@@ -323,7 +324,10 @@ which grants, acks, replays and slot reuse collide, and they do not show
 aliasing of sequence numbers at 4096.
 
 The deferred-ack model has two records, so the 256-step window and its
-sweep order are reduced to two alternating steps. The event FIFO is a single
+sweep order are reduced to two alternating steps. Its sweep timer holds while
+a step is pending, where the RTL drops a step that falls due while another
+waits, so the model's steps are never closer than SWEEP_INTERVAL and it does
+not show a dropped step. The event FIFO is a single
 register fed by the testbench side. Writes of SWEEP_INTERVAL during a run,
 configuration read responses in the coalesced-ack FIFO, and resets of the
 pipeline are not modelled. With the count saturated the order check at the

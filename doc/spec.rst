@@ -36,11 +36,12 @@ clk_tx through a holding register. The replay unit records the
 flit's sequence number, slot and send time.
 
 The receive transport sends events on rxt_event_data. A far-end ack frees
-every flit in flight up to its sequence number, and the slots go back to
-the free list once no read of them is under way. An owed ack goes into the
-deferred-ack table, and the window sweep turns each hop's owed acks into one
-coalesced-ack word per window. Configuration reads and writes reach the
-register block, and a read answer is sent as a one-word packet.
+every flit in flight up to its sequence number. The slots go back to the
+free list in sequence order, each once no read of it is under way, so a slot
+behind one that is still being read waits for that read. An owed ack goes
+into the deferred-ack table, and the window sweep turns each hop's owed acks
+into one coalesced-ack word per window. Configuration reads and writes reach
+the register block, and a read answer is sent as a one-word packet.
 
 Units
 -----
@@ -339,7 +340,7 @@ The merges are:
 
 A SW enters R only if the coalesced-ack FIFO has room reserved for it, which
 counts the SWs already in flight, so its word is never refused. When an EV
-and a SW both wait, they alternate. The coalesced-ack FIFO is 4 entries.
+and a SW both wait, they alternate. The coalesced-ack FIFO is 8 entries.
 
 The port serves two operations in four cycles. Forward flits arrive at most
 once every 16 core cycles at 120 Gb/s (2,048 bits in 17.07 ns), so EVs need
@@ -468,28 +469,27 @@ period with set_false_path -hold beside it. No clock groups are used.
 Skew schedule
 ~~~~~~~~~~~~~
 
-Three kinds of path can't close on balanced clocks: the SRAM read through
-the bank mux, the deferred-ack read and merge, and the 17-way grant, which
-updates its own pointer. We build the trees to a schedule of register groups,
-each with an offset and its reason. The offsets are set from placed timing,
-so the numbers live in the committed schedule file and only the rules are
-given here.
+Three kinds of path were expected not to close on balanced clocks: the SRAM
+read through the bank mux, the deferred-ack read and merge, and the 17-way
+grant, which updates its own pointer. We build the trees to a schedule of
+register groups, each with an offset and its reason, kept in the committed
+schedule file. The offsets were set from placed timing, and only the SRAM
+clock pins needed one.
 
-* All 19 SRAM clock pins are early, about 75 ps at SS. Clock buffers at FF
-  are about 0.55 times as slow, which would shrink the offset to about 41 ps
-  there. The routed tree of run 9 kept more of it, 54.7 ps at FF, which
-  only adds to the hold margin. With roughly 35 ps of launch path, the
-  macros' 50 ps hold and 10 ps of uncertainty leave about +16 ps on the
+* The 23 SRAM clock pins at five banks are early by 75 ps at SS. Clock
+  buffers at FF are about 0.55 times as slow, which would shrink the offset
+  to about 41 ps there. The routed tree of run 9 kept more of it, 54.7 ps at
+  FF, which only adds to the hold margin. With roughly 35 ps of launch path,
+  the macros' 50 ps hold and 10 ps of uncertainty leave about +16 ps on the
   41 ps estimate, and +5 ps with the 20 ps tolerance against us. The read
   paths gain the same 75 ps.
-* The deferred-ack merge stage is late. Its read-merge path is long and its
-  write-back into the macros is short.
-* The scheduler grant register is late. Its request and deficit paths are
-  long.
-* The deficit registers are at zero or early, never at the grant's offset.
-  A path between two registers of one group gains nothing, and the
-  grant-to-deficit path loses what the deficit-to-grant path gains, so the
-  two are checked together. The round-robin pointer's own loop closes at
+* The deferred-ack merge stage, the scheduler grant registers and the
+  deficit registers are at zero offset, because placed timing closed their
+  paths without one.
+* The deficit registers must never share a late offset given to the grant
+  registers. A path between two registers of one group gains nothing, and
+  the grant-to-deficit path loses what the deficit-to-grant path gains, so
+  the two are checked together. The round-robin pointer's own loop closes at
   zero offset.
 * A late offset may not exceed 350 ps less 20 ps less the latest unscheduled
   latency of its clock. With an LVT tree near 300 ps that leaves about
@@ -1161,9 +1161,10 @@ The timing after rst_core_n rises is as follows. The core leaves reset at
 clk_core edge 8 or 9 and the clear ends at edge 264 or 265. The FIFO's read
 side opens two edges later, at edge 266 or 267, and rxt_event_ready rises at
 the fourth clk_rx edge after that, or the fifth if a synchronizer samples
-the change one edge late. That is 288 to 292 ns after the release. If
-rst_rx_n is released later, ready follows the rst_rx_n rule instead and
-rises 4 to 7 clk_rx edges after it. :doc:`interface` gives the ready table.
+the change one edge late. That is 288 to 292 ns after the release. When
+resets that reach one port overlap, ready rises in the latest of their
+windows, each counted from its own release. :doc:`interface` gives the ready
+table.
 
 Wording of releases 1.2 and 1.3. Release 1.4 replaces the following
 paragraph. "Ready does not wait for the table clear. Each ready output
@@ -1207,7 +1208,8 @@ Requests that meet
        only after beat 7 is written.
    * - far-end ack for a slot that is still being read
      - the flit leaves flight at once, but its slot returns to the free list
-       only after the last read of it
+       only after the last read of it. Slots return in sequence order, so
+       acknowledged slots behind it wait for that read too.
    * - two owed acks on one record in back-to-back cycles
      - both are counted in order, the second through the forwarding compare
    * - owed ack and sweep step on one record
