@@ -145,7 +145,9 @@ include flow/handoff.mk
 # Functional ECOs on the signed-off database
 include eco/eco.mk
 include eco/spares.mk
+include eco/metal.mk
 include eco/event_ready.mk
+include eco/flush_replay.mk
 
 # Protocol models, outside CI
 .PHONY: model
@@ -207,32 +209,37 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
 
-# The bench's bad inputs, and the ECO bench with its clear-edge checks bound
-# into the RTL, which the signoff command's bench runs leave out
-ci-bench: eco-source event-source
+# The bench's bad inputs, and the ECO benches with the checks bound into the
+# RTL, which the signoff command's bench runs leave out
+ci-bench: eco-source event-source flush-source
 	$(MAKE) tb-selftest
 	$(MAKE) tb-all TB_DESIGN=$(ECO_SRC)/design.json TB_DIR=$(ECO_OUT)/tb
 	$(MAKE) tb-selftest-eco
 	$(MAKE) tb-selftest-event
+	$(MAKE) tb-all TB_DESIGN=$(FLUSH_SRC)/design.json TB_DIR=$(FLUSH_OUT)/tb
+	$(MAKE) tb-selftest-flush
 
 ci:
 	@mkdir -p $(LOG_DIR)
 	$(MAKE) eco-source
 	$(MAKE) event-source
+	$(MAKE) flush-source
 	$(MAKE) signoff-function > $(LOG_DIR)/ci_function.log 2>&1 & function=$$!; \
 	$(MAKE) signoff-function-eco > $(LOG_DIR)/ci_function_eco.log 2>&1 & function_eco=$$!; \
 	$(MAKE) signoff-function-event > $(LOG_DIR)/ci_function_event.log 2>&1 & function_event=$$!; \
+	$(MAKE) signoff-function-flush > $(LOG_DIR)/ci_function_flush.log 2>&1 & function_flush=$$!; \
 	$(MAKE) ci-bench > $(LOG_DIR)/ci_bench.log 2>&1 & bench=$$!; \
 	$(MAKE) ci-flow > $(LOG_DIR)/ci_flow.log 2>&1; flow=$$?; \
 	wait $$function; function_status=$$?; \
 	wait $$function_eco; function_eco_status=$$?; \
 	wait $$function_event; function_event_status=$$?; \
+	wait $$function_flush; function_flush_status=$$?; \
 	wait $$bench; bench_status=$$?; \
 	tail -n 25 $(LOG_DIR)/ci_function.log; tail -n 25 $(LOG_DIR)/ci_function_eco.log; \
-	tail -n 25 $(LOG_DIR)/ci_function_event.log; \
+	tail -n 25 $(LOG_DIR)/ci_function_event.log; tail -n 25 $(LOG_DIR)/ci_function_flush.log; \
 	tail -n 25 $(LOG_DIR)/ci_bench.log; tail -n 40 $(LOG_DIR)/ci_flow.log; \
-	echo "function: $$function_status, function of $(ECO_NAME): $$function_eco_status, function of event_ready: $$function_event_status, bench checks: $$bench_status, flow: $$flow"; \
-	test $$function_status -eq 0 -a $$function_eco_status -eq 0 -a $$function_event_status -eq 0 -a $$bench_status -eq 0 -a $$flow -eq 0
+	echo "function: $$function_status, function of $(ECO_NAME): $$function_eco_status, function of event_ready: $$function_event_status, function of flush_replay: $$function_flush_status, bench checks: $$bench_status, flow: $$flow"; \
+	test $$function_status -eq 0 -a $$function_eco_status -eq 0 -a $$function_event_status -eq 0 -a $$function_flush_status -eq 0 -a $$bench_status -eq 0 -a $$flow -eq 0
 
 # Clock tree with the skew schedule, and global routing
 export SKEW_SCHEDULE CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLOCK_GATE CTS_SRAM_BUFFER CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
@@ -340,20 +347,23 @@ signoff:
 	$(MAKE) -j 2 signoff-base eco-build
 	$(MAKE) -j 2 eco-signoff-base spares-build
 	$(MAKE) -j 2 spares-signoff-base event-build
-	$(MAKE) event-signoff-base
+	$(MAKE) -j 2 event-signoff-base flush-build
+	$(MAKE) flush-signoff-base
 	@echo "1.0:"; cat $(LOG_DIR)/signoff_status.txt $(LOG_DIR)/own_status.txt
 	@echo "1.1 ($(ECO_NAME)):"; cat $(ECO_LOG_DIR)/signoff_status.txt $(ECO_LOG_DIR)/own_status.txt
 	@echo "1.3 (spares):"; cat $(SPARES_LOG_DIR)/signoff_status.txt $(SPARES_LOG_DIR)/own_status.txt
 	@echo "1.4 (event_ready):"; cat $(EVENT_LOG_DIR)/signoff_status.txt $(EVENT_LOG_DIR)/own_status.txt
+	@echo "1.5 (flush_replay):"; cat $(FLUSH_LOG_DIR)/signoff_status.txt $(FLUSH_LOG_DIR)/own_status.txt
 	@! grep -q -v '^ok' $(LOG_DIR)/own_status.txt $(ECO_LOG_DIR)/own_status.txt $(SPARES_LOG_DIR)/own_status.txt \
-	  $(EVENT_LOG_DIR)/own_status.txt
+	  $(EVENT_LOG_DIR)/own_status.txt $(FLUSH_LOG_DIR)/own_status.txt
 	@grep -q 'SIGNOFF PASS' $(LOG_DIR)/signoff_status.txt
 	@grep -q 'SIGNOFF PASS' $(ECO_LOG_DIR)/signoff_status.txt
 	@grep -q 'SIGNOFF PASS' $(SPARES_LOG_DIR)/signoff_status.txt
 	@grep -q 'SIGNOFF PASS' $(EVENT_LOG_DIR)/signoff_status.txt
+	@grep -q 'SIGNOFF PASS' $(FLUSH_LOG_DIR)/signoff_status.txt
 
 # A failing part does not stop the next one
-.PHONY: spares-signoff-base event-signoff-base
+.PHONY: spares-signoff-base event-signoff-base flush-signoff-base
 spares-signoff-base:
 	-$(MAKE) spares-signoff-command
 	-$(MAKE) spares-own
@@ -361,6 +371,10 @@ spares-signoff-base:
 event-signoff-base:
 	-$(MAKE) event-signoff-command
 	-$(MAKE) event-own
+
+flush-signoff-base:
+	-$(MAKE) flush-signoff-command
+	-$(MAKE) flush-own
 
 .PHONY: eco-signoff-base
 eco-signoff-base:
