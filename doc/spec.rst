@@ -1044,6 +1044,106 @@ The signoff command's [frozen] table keeps ports, pins, pin order, outline,
 placement, the base layers and the clock tree of release 1.3, and lists V4
 and every layer above under layers. Nothing is excepted.
 
+Metal-only fix of release 1.5
+-----------------------------
+
+Release 1.5 mends two faults of the delivered function with new wires on
+the release 1.4 database and no other change. A tx reset drops every packet
+that the framer holds, one-word packets included, and every go-back-N
+replay starts from ACK_QUANTUM as it stands. This section is the plan,
+written before the run. The RTL change is ``eco/flush_replay/rtl.patch``
+on top of the release 1.4 copy, and ``eco/flush_replay/connections.txt``
+lists the pin moves in the layout.
+
+Logic
+~~~~~
+
+In 1.4 the framer's descriptor stages dropped only flits on the tx flush.
+A display packet, coalesced ack or configuration response that had been
+granted, and so popped from its source, stayed in its stage and went out
+after the reset. A configuration read taken during the reset then found no
+response waiting and was answered too, so two responses came out. In 1.5
+the flush clears every stage, so each stage's valid takes its old next
+value AND NOT tx_flush. In the netlist each stage's hold term already has
+that form, gated by the stage's flit flag (an OA211 for stages 0 and 1,
+a NOR2 for stage 2). Tying the flit flag's input of those three gates low
+leaves the term to tx_flush alone, so no logic cell is needed.
+
+In 1.4 replay_turn and deficit_replay_ack kept their values from one replay
+to the next. A replay that began with replay_turn at 1 granted the ack
+requester first, until a count loaded from an earlier ACK_QUANTUM ran out.
+In 1.5 replay_turn is 0 outside replay mode, so each replay starts with a
+replayed flit or an ack visit, and both load deficit_replay_ack from the
+current ACK_QUANTUM before ack_first reads it. replay_turn's next value is
+the old one AND replay_mode. In the netlist the hold term of replay_turn is
+a NAND2 of the flop's QN and the no-update condition, and its QN input
+becomes QN OR NOT replay_mode, one spare OR2 of the flop's QN and
+replay_mode's QN.
+
+Spares used
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - connection
+     - why
+   * - spare_23_tie1 (TIELOx1), cluster spare_23 (u_framer)
+     - its tie net also holds A1 of ``u_framer.g_2289`` and
+       ``u_framer.g_2277`` low, in place of the QN nets of stage_flit[0]
+       and stage_flit[1]
+     - the cluster lies around the three stages' gates
+   * - spare_23_inv (INVx2), cluster spare_23 (u_framer)
+     - A from ``u_framer.g_280/Y`` (NOT tx_flush), Y to D of
+       ``u_framer.g_2240``, in place of the NOR2 ``g_2239`` (tx_flush AND
+       stage_flit[2])
+     - tying g_2239's flit input instead would route again the
+       stage_flit[2] net, which has 34 pins. The net of g_280's input
+       runs on M5, so tx_flush is taken from its complement.
+   * - spare_29_or2 (OR2x2), cluster spare_29 (u_scheduler)
+     - A from replay_turn's QN, B from replay_mode's QN, Y to A of
+       ``u_scheduler.g_1961``
+     - the nearest cluster to the replay_turn flop and g_1961
+
+The NOR2 ``g_2239`` keeps its inputs and drives nothing. Ten nets change
+pins: the two new nets, both flit QN nets, the net of g_280's output, the
+output of g_2239, replay_turn's and replay_mode's QN nets, spare_23_lo1,
+which gains the two flit inputs and loses the inverter's input, and
+spare_29_lo0, which loses the OR2's inputs.
+
+Layers
+~~~~~~
+
+The rules of release 1.4 apply: the fix may change M1 (via landings and tie
+wires taken off), V1, M2, V2, M3, V3 and M4, and must leave V4 and every
+layer above, every cell and the cells' own layers as in 1.4. The stage
+(``make flush``, the 1.4 stage's scripts with the 1.5 connections) routes
+only on M2 to M4 with every other net held, and stops if a changed net has
+wires above M4 in 1.4. Every net above was read from the routed database
+on M1 to M4.
+
+Goals of the fix's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - basis
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     - 0
+     - a metal-only change, fill and tie cells included
+   * - nets_rerouted
+     - at most 10
+     - the ten changed nets. Every other net is held during the route, so
+       no allowance is needed.
+
+The signoff command's [frozen] table keeps ports, pins, pin order, outline,
+placement, the base layers and the clock tree of release 1.4, and lists V4
+and every layer above under layers. Nothing is excepted.
+
 Resets
 ------
 
@@ -1245,6 +1345,14 @@ Requests that meet
    * - configuration read while a response waits
      - the read is discarded and counted in READ_DROP_COUNT. The event FIFO
        keeps moving.
+   * - configuration read during rst_tx_n, with a response granted before
+       the reset
+     - the granted response is lost with the reset, as are granted display
+       packets and coalesced acks, and the read is answered after the
+       release
+   * - timeout after a replay that ended with the ack requester's turn
+     - each replay starts with a replayed flit or an ack visit, and the ack
+       requester's share in it counts from ACK_QUANTUM as it stands
    * - configuration response and coalesced ack in the ack requester
      - the response goes first
    * - choice between PCIe queues

@@ -5,8 +5,8 @@
 
 # Descriptor stages 0 and 1: the hold term's flit input (the flag's QN)
 # tied low, so the term holds valid only while tx_flush is 0
-u_framer.g_2289	A1	spare_23_tie0/L
-u_framer.g_2277	A1	spare_23_tie0/L
+u_framer.g_2289	A1	spare_23_tie1/L
+u_framer.g_2277	A1	spare_23_tie1/L
 
 # Descriptor stage 2: the hold term's input tx_flush AND flit becomes
 # tx_flush, the complement of g_280's NOT tx_flush. The net of g_280's input
