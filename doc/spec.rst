@@ -1101,16 +1101,18 @@ Spares used
      - tying g_2239's flit input instead would route again the
        stage_flit[2] net, which has 34 pins. The net of g_280's input
        runs on M5, so tx_flush is taken from its complement.
-   * - spare_29_or2 (OR2x2), cluster spare_29 (u_scheduler)
+   * - spare_35_or2 (OR2x2), cluster spare_35 (u_scheduler)
      - A from replay_turn's QN, B from replay_mode's QN, Y to A of
        ``u_scheduler.g_1961``
-     - the nearest cluster to the replay_turn flop and g_1961
+     - the nearest cluster to the replay_turn flop and g_1961, 5 um from
+       g_1961. spare_29's OR2 lies closer to replay_mode, but its tie net
+       runs on M5.
 
 The NOR2 ``g_2239`` keeps its inputs and drives nothing. Ten nets change
 pins: the two new nets, both flit QN nets, the net of g_280's output, the
 output of g_2239, replay_turn's and replay_mode's QN nets, spare_23_lo1,
 which gains the two flit inputs and loses the inverter's input, and
-spare_29_lo0, which loses the OR2's inputs.
+spare_35_lo0, which loses the OR2's inputs.
 
 Layers
 ~~~~~~

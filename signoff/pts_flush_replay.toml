@@ -38,7 +38,7 @@ max = 0
 
 # Ten nets change pins: the two new nets, both flit QN nets, the net of
 # g_280's output and that of g_2239's, replay_turn's and replay_mode's QN
-# nets, and the tie nets spare_23_lo1 and spare_29_lo0. The scratch route
+# nets, and the tie nets spare_23_lo1 and spare_35_lo0. The scratch route
 # holds every other net, so the allowance is none.
 [[goal]]
 figure = "nets_rerouted"

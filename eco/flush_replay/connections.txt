@@ -17,7 +17,7 @@ u_framer.g_2240	D	+eco_tx_flush
 
 # replay_turn: the hold term's QN input becomes QN OR NOT replay_mode, so
 # the flop loads 0 outside replay mode
-spare_29_or2	A	u_scheduler.replay_turn_reg/QN
-spare_29_or2	B	u_scheduler.replay_mode_reg/QN
-spare_29_or2	Y	+eco_replay_turn_hold
+spare_35_or2	A	u_scheduler.replay_turn_reg/QN
+spare_35_or2	B	u_scheduler.replay_mode_reg/QN
+spare_35_or2	Y	+eco_replay_turn_hold
 u_scheduler.g_1961	A	+eco_replay_turn_hold
