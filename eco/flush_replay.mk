@@ -41,6 +41,7 @@ FLUSH_START ?= $(EVENT_ODB)
 FLUSH_CONNECTIONS := eco/flush_replay/connections.txt
 FLUSH_ODB := $(FLUSH_OUT)/14_flush.odb
 FLUSH_GDS := $(FLUSH_OUT)/14_flush.gds
+FLUSH_PATH_NETS := eco_tx_flush eco_replay_turn_hold
 
 .PHONY: flush
 $(FLUSH_STAMPS)/flush.hash $(FLUSH_ODB): METAL_OUT := $(FLUSH_OUT)

@@ -19,7 +19,7 @@ metal_inputs := flow/common.tcl flow/metal_patch.tcl flow/metal_hold.py flow/met
   flow/metal_check.tcl flow/metal_final.tcl flow/image_spares.tcl flow/mark_spares.py flow/mark_metal.py
 metal_settings := METAL_THREADS METAL_BOTTOM_LAYER METAL_TOP_LAYER METAL_ROUNDS FILL_CELLS
 
-metal_run = /usr/bin/time -f '$(1): %e s elapsed, %M KB peak' -o $(METAL_OUT)/logs/$(1).time \
+metal_run = /usr/bin/time -f "$(1): %e s elapsed, %M KB peak" -o $(METAL_OUT)/logs/$(1).time \
   $(2) > $(METAL_OUT)/logs/$(1).log 2>&1 || { tail -30 $(METAL_OUT)/logs/$(1).log; exit 1; }; \
   cat $(METAL_OUT)/logs/$(1).time
 

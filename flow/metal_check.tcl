@@ -79,12 +79,12 @@ while {$merged} {
 
 # Long straight runs make long boxes; each is checked in pieces of 20 um
 set pieces {}
-set step [microns 20.0]
+set piece [microns 20.0]
 foreach box $boxes {
   lassign $box x1 y1 x2 y2
-  for {set x $x1} {$x < $x2} {incr x $step} {
-    for {set y $y1} {$y < $y2} {incr y $step} {
-      lappend pieces [list $x $y [expr {min($x + $step + $margin, $x2)}] [expr {min($y + $step + $margin, $y2)}]]
+  for {set x $x1} {$x < $x2} {incr x $piece} {
+    for {set y $y1} {$y < $y2} {incr y $piece} {
+      lappend pieces [list $x $y [expr {min($x + $piece + $margin, $x2)}] [expr {min($y + $piece + $margin, $y2)}]]
     }
   }
 }
