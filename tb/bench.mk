@@ -31,7 +31,7 @@ TB_VERILATOR = verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps 
 
 TB_BINARY   := $(TB_DIR)/obj/Vpts_tb
 
-.PHONY: tb-build tb-run tb-all tb-selftest tb-selftest-eco tb-selftest-event tb-clean
+.PHONY: tb-build tb-run tb-all tb-selftest tb-selftest-eco tb-selftest-event tb-selftest-flush tb-clean
 
 tb-build: $(TB_BINARY)
 
@@ -202,5 +202,57 @@ $(TB_EVENT_DIR)/event_case_%/obj/Vpts_tb: tests/cases/%.patch $(TB_EVENT_RTL) $(
 
 .PRECIOUS: $(TB_EVENT_DIR)/event_case_%/obj/Vpts_tb
 
+# The 1.5 bench against bad designs: the 1.4 copy's RTL, whose framer keeps
+# one-word packets over a tx reset and whose replay can start behind an ack
+# share left from the one before, and the 1.5 copy with a case of
+# tests/cases on top. Commas in the expected lines are written as dots.
+# make eco-source event-source flush-source && make -f tb/bench.mk tb-selftest-flush
+TB_FLUSH_DESIGN  ?= build/pts_flush_replay/src/design.json
+TB_FLUSH_DIR     ?= build/pts_flush_replay/tb_selftest
+TB_FLUSH_SRC     := $(patsubst %/,%,$(dir $(TB_FLUSH_DESIGN)))
+TB_FLUSH_RTL      = $(call tb_design,$(TB_FLUSH_DESIGN),design["files"])
+TB_FLUSH_SOURCES  = $(call tb_design,$(TB_FLUSH_DESIGN),design["bench"]["files"])
+TB_FLUSH_BINDS   := $(TB_FLUSH_SRC)/tb/pts_clear_check.sv
+TB_FLUSH_CASES   := bench_flush_keeps_short bench_replay_visit_stale
+
+tb_flush_copy = $(TB_FLUSH_DIR)/flush_case_$(1)/$(notdir $(call tb_case_file,$(1)))
+
+define tb_flush_case_run
+	$(TB_FLUSH_DIR)/flush_case_$(1)/obj/Vpts_tb +test=$(2) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_FLUSH_DIR)/flush_case_$(1)/$(2).log 2>&1
+	grep -q '^BENCH FAIL' $(TB_FLUSH_DIR)/flush_case_$(1)/$(2).log
+	grep -m 1 '^BENCH ERROR .*$(3)' $(TB_FLUSH_DIR)/flush_case_$(1)/$(2).log
+endef
+
+tb-selftest-flush: $(TB_FLUSH_DESIGN) $(TB_EVENT_DESIGN) $(TB_FLUSH_DIR)/flush_case_unpatched/obj/Vpts_tb \
+                   $(foreach case,$(TB_FLUSH_CASES),$(TB_FLUSH_DIR)/flush_case_$(case)/obj/Vpts_tb)
+	$(call tb_flush_case_run,unpatched,tx_flush,read of CALENDAR_LO answered after rst_tx_n rose. and the read of ID taken during the reset answered too)
+	$(call tb_flush_case_run,unpatched,tx_flush,configuration read of 0000 (tag [0-9a-f]*) taken during rst_tx_n was answered. but the response to the read of 0020)
+	$(call tb_flush_case_run,unpatched,tx_flush,display packet granted ahead of the response to the read of CALENDAR_LO was sent after rst_tx_n rose)
+	$(call tb_flush_case_run,unpatched,tx_flush,coalesced ack sent after rst_tx_n rose ahead of the response that waited over the reset)
+	$(call tb_flush_case_run,unpatched,replay_share,first replayed flit reached the PHY [0-9]* core cycles after the timeout. the bound is 69)
+	$(call tb_flush_case_run,unpatched,replay_share,[0-9]* ack-requester words went between the timeout and the first replayed flit. ACK_QUANTUM is 2 and one decision may be under way)
+	$(call tb_flush_case_run,unpatched,replay_share,ack_first taken in replay mode on a deficit_replay_ack not loaded since the replay began)
+	$(call tb_flush_case_run,unpatched,replay_share,[0-9]* ack decisions in replay mode ahead of the first replayed flit. ACK_QUANTUM is 2)
+	$(call tb_flush_case_run,bench_flush_keeps_short,tx_flush,display packet granted ahead of the response to the read of CALENDAR_LO was sent after rst_tx_n rose)
+	$(call tb_flush_case_run,bench_flush_keeps_short,tx_flush,coalesced ack sent after rst_tx_n rose ahead of the response that waited over the reset)
+	$(call tb_flush_case_run,bench_replay_visit_stale,replay_share,ack_first taken in replay mode on a deficit_replay_ack not loaded since the replay began)
+	$(call tb_flush_case_run,bench_replay_visit_stale,replay_share,first replayed flit reached the PHY [0-9]* core cycles after the timeout. the bound is 69)
+
+$(TB_FLUSH_DIR)/flush_case_unpatched/obj/Vpts_tb: $(TB_EVENT_RTL) $(TB_FLUSH_SOURCES) $(TB_FLUSH_BINDS) $(TB_MODELS)
+	mkdir -p $(TB_FLUSH_DIR)/flush_case_unpatched
+	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_FLUSH_DIR)/flush_case_unpatched/obj \
+	  $(TB_MODELS) $(TB_EVENT_RTL) $(TB_FLUSH_SOURCES) $(TB_FLUSH_BINDS) \
+	  > $(TB_FLUSH_DIR)/flush_case_unpatched/build.log 2>&1 || (tail -40 $(TB_FLUSH_DIR)/flush_case_unpatched/build.log; false)
+
+$(TB_FLUSH_DIR)/flush_case_%/obj/Vpts_tb: tests/cases/%.patch $(TB_FLUSH_RTL) $(TB_FLUSH_SOURCES) $(TB_FLUSH_BINDS) $(TB_MODELS)
+	mkdir -p $(TB_FLUSH_DIR)/flush_case_$*
+	patch -s -o - $(TB_FLUSH_SRC)/$(call tb_case_file,$*) $< > $(call tb_flush_copy,$*)
+	taskset -c 0-$$(($(TB_THREADS) - 1)) $(TB_VERILATOR) -Mdir $(TB_FLUSH_DIR)/flush_case_$*/obj \
+	  $(TB_MODELS) $(patsubst $(TB_FLUSH_SRC)/$(call tb_case_file,$*),$(call tb_flush_copy,$*),$(TB_FLUSH_RTL)) $(TB_FLUSH_SOURCES) $(TB_FLUSH_BINDS) \
+	  > $(TB_FLUSH_DIR)/flush_case_$*/build.log 2>&1 || (tail -40 $(TB_FLUSH_DIR)/flush_case_$*/build.log; false)
+
+.PRECIOUS: $(TB_FLUSH_DIR)/flush_case_%/obj/Vpts_tb
+
 tb-clean:
-	rm -rf $(TB_DIR)/obj $(TB_DIR)/bank3 $(TB_DIR)/bank4 $(TB_DIR)/bank5 $(TB_DIR)/case_* $(TB_ECO_DIR)/eco_case_* $(TB_EVENT_DIR)/event_case_*
+	rm -rf $(TB_DIR)/obj $(TB_DIR)/bank3 $(TB_DIR)/bank4 $(TB_DIR)/bank5 $(TB_DIR)/case_* $(TB_ECO_DIR)/eco_case_* $(TB_EVENT_DIR)/event_case_* \
+	  $(TB_FLUSH_DIR)/flush_case_*
