@@ -53,6 +53,25 @@ pts_event_ready,setup_slack_ns,0.023206
 pts_event_ready,synth_cells,42723
 pts_event_ready,timed_endpoints,40098
 pts_event_ready,wire_length_um,408933
+pts_flush_replay,bench_cycles,5591
+pts_flush_replay,bench_freed_room_cycles,1276
+pts_flush_replay,bench_full_buffer_beats,1289
+pts_flush_replay,bench_ingress_beats_per_kcycle,1000
+pts_flush_replay,bench_replay_share_delay,11
+pts_flush_replay,bench_tx_words_per_kcycle,1000
+pts_flush_replay,cell_area_um2,7160.41
+pts_flush_replay,core_area_um2,39375.8
+pts_flush_replay,die_area_um2,42925.4
+pts_flush_replay,excepted_endpoints,1840
+pts_flush_replay,exceptions,28
+pts_flush_replay,hold_slack_ns,0.006323
+pts_flush_replay,max_delays_ns,11.0667
+pts_flush_replay,period_ns,1.06667
+pts_flush_replay,power_mw,140.661
+pts_flush_replay,setup_slack_ns,0.023206
+pts_flush_replay,synth_cells,42918
+pts_flush_replay,timed_endpoints,40098
+pts_flush_replay,wire_length_um,408983
 pts_spares,bench_cycles,5591
 pts_spares,bench_freed_room_cycles,1269
 pts_spares,bench_full_buffer_beats,1289
