@@ -87,16 +87,17 @@ Stages
      - release 1.3: the spare clusters of ``eco/spares/clusters.txt`` on
        free sites of the 1.1 database, ties, spare flop clocks, an
        incremental route of the changed nets, fill again; 4 threads
-   * - ``event``
-     - ``flow/event_patch.tcl``, ``flow/event_hold.py``,
-       ``flow/event_route.tcl``, ``flow/event_splice.py``,
-       ``flow/event_check.tcl``, ``flow/event_final.tcl``
-     - ``build/pts_event_ready/13_event.odb``, ``spares.txt``
-     - release 1.4: the pin moves of ``eco/event_ready/connections.txt`` on
-       the 1.3 database, then up to four rounds of a scratch route of the
-       changed nets on M2 to M4, with every other net held as special
-       wiring, the wires copied back, and the router's checker over them;
-       4 threads
+   * - ``event``, ``flush``
+     - ``eco/metal.mk``: ``flow/metal_patch.tcl``, ``flow/metal_hold.py``,
+       ``flow/metal_route.tcl``, ``flow/metal_splice.py``,
+       ``flow/metal_check.tcl``, ``flow/metal_final.tcl``
+     - ``build/pts_event_ready/13_event.odb`` and
+       ``build/pts_flush_replay/14_flush.odb``, each with ``spares.txt``
+     - releases 1.4 and 1.5: the pin moves of the fix's
+       ``connections.txt`` on the database before it, then up to four
+       rounds of a scratch route of the changed nets on M2 to M4, with every
+       other net held as special wiring, the wires copied back, and the
+       router's checker over them; 4 threads
 
 Clock trees
 -----------

@@ -543,8 +543,15 @@ the spares that the fix took, one instance a line.
 Release 1.4 took three spares: spare_50_inv and spare_50_buf in the
 deferred-ack unit and spare_04_and2 in the receive-event unit (Metal-only
 fix of release 1.4 in :doc:`spec`). Its package carries the spare list with
-those three marked ``used 1.4``, and 829 spares stay free. Its masks differ
-from release 1.3 only on M1, V1, M2, V2, M3, V3 and M4.
+those three marked ``used 1.4``. Its masks differ from release 1.3 only on
+M1, V1, M2, V2, M3, V3 and M4.
+
+Release 1.5 took spare_23_inv in the framer's cluster and spare_35_or2 in
+the scheduler's, and the tie cell spare_23_tie1, whose net now also holds
+two framer gate inputs low (Metal-only fix of release 1.5 in
+:doc:`spec`). Its spare list marks those three ``used 1.5``, and 827
+spares stay free. Its masks differ from release 1.4 only on M1, V1, M2,
+V2, M3, V3 and M4.
 
 Views and their limits
 ----------------------

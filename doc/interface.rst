@@ -5,7 +5,7 @@ The block ``pts`` takes PCIe flits from the PCIe adapter, display packets
 from the display source and events from the receive transport, and sends
 128-bit words to the PHY. This document gives everything that is seen at
 the ports, and the control-packet register map. The specification gives the
-reasons behind the figures. It describes release 1.4. The register table
+reasons behind the figures. It describes release 1.5. The register table
 and section Resets note where earlier releases differ.
 
 Ports

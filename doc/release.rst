@@ -1,15 +1,187 @@
 Release notes
 =============
 
-Release 1.4 makes rxt_event_ready wait for the deferred-ack table clear
-after rst_core_n, as a metal-only change of release 1.3 on three of its
-spare cells. Release 1.3 added the spare cells to release 1.2, so that a
-fix found after tape-out can be made in the metal layers alone. It changed
-no function.
-Release 1.2 changed no function and no cell of release 1.1. It made the
-build repeat, corrected what the documents said about the ready outputs
-after a reset, and closed two test gaps of 1.1. Releases 1.3, 1.2, 1.1 and
-1.0 stand as they were released (their sections follow).
+Release 1.5 mends two faults of the delivered function as a metal-only
+change of release 1.4: a tx reset now drops every packet that the framer
+holds, and every replay starts from ACK_QUANTUM as it stands. Release 1.4
+made rxt_event_ready wait for the deferred-ack table clear after
+rst_core_n, as a metal-only change of release 1.3 on three of its spare
+cells. Release 1.3 added the spare cells to release 1.2, so that a fix
+found after tape-out can be made in the metal layers alone. It changed no
+function. Release 1.2 changed no function and no cell of release 1.1. It
+made the build repeat, corrected what the documents said about the ready
+outputs after a reset, and closed two test gaps of 1.1. Releases 1.4, 1.3,
+1.2, 1.1 and 1.0 stand as they were released (their sections follow).
+
+Release 1.5
+-----------
+
+Release 1.5 of ``pts`` is commit 6f9076c, built and signed off in
+run 18. Its database is release 1.4's (``32bd218c...``) with nine pin
+moves on two spare cells, a spare tie cell and four framer and scheduler
+gates, and the wires of the ten nets that they change, made by the stage
+``make flush`` from ``eco/flush_replay/connections.txt``. The plan is in
+the specification (Metal-only fix of release 1.5).
+
+What changed:
+
+* A tx reset drops every packet that the framer holds. In 1.4 and earlier
+  the descriptor stages dropped only flits on the tx flush, so a display
+  packet, coalesced ack or configuration response granted shortly before
+  rst_tx_n went out after the release, although its source had been
+  popped. A configuration read taken during the reset was then answered
+  as well, so two responses came out. The interface and the specification
+  always said that such packets are lost, and 1.5 does that.
+* Every go-back-N replay starts from ACK_QUANTUM as it stands. In 1.4 and
+  earlier the scheduler's replay_turn and deficit_replay_ack kept their
+  values from one replay to the next, so a replay could start behind the
+  ack requester until a share counted from an earlier ACK_QUANTUM ran out,
+  several hundred core cycles late. In 1.5 replay_turn is 0 outside replay
+  mode.
+* The RTL change is ``eco/flush_replay/rtl.patch`` on the 1.4 copy. In the
+  layout, A1 of ``u_framer.g_2289`` and ``u_framer.g_2277`` moves to the
+  tie net of spare_23_tie1, spare_23_inv gives tx_flush to D of
+  ``u_framer.g_2240``, and spare_35_or2 gives replay_turn's QN OR
+  replay_mode's QN to A of ``u_scheduler.g_1961``. No cell was added,
+  removed, moved or resized.
+* The GDS differs from release 1.4 on M1, V1, M2, V2, M3, V3 and M4 only
+  (table below). ``spares.txt`` marks spare_23_tie1, spare_23_inv and
+  spare_35_or2 ``used 1.5``.
+* The bench has two new trials, ``tx_flush`` (after ``reset_fifo``) and
+  ``replay_share`` (after ``replay``), and a bound check that ack_first
+  reads only a deficit loaded in the same replay. ``tb-selftest-flush``
+  shows them failing on the 1.4 RTL and on two bad inputs.
+* The 1.4 stage's scripts became the shared metal-only stage
+  (``eco/metal.mk``, ``flow/metal_*``), which both fixes run with their own
+  settings. Run 18 rebuilt the 1.4 database with them, byte for byte.
+* The locked size limit is the planned 50,000 placed instances, so a
+  synthesized netlist may hold at most 75,000 cells. The 1.5 netlist holds
+  42,918.
+
+Run 18 took a clean checkout with an empty build folder and ran, in turn:
+
+.. code-block:: text
+
+   make eco; make eco-build; make spares-build; make event-build    (THREADS=8)
+   make flush-build                                                 (THREADS=8)
+   make signoff-base, eco-signoff-base, spares-signoff-base          (SIGNOFF_FLAGS=--record)
+   make flush-signoff-base SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record
+   make flush-signoff-command SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release  (at 6f9076c)
+   make flush-handoff HANDOFF_RUN="run 18"                          (at 6f9076c)
+
+The checkout started at 0b48bf8 and was moved to the 1.5 commits before the
+1.4 stage. The four earlier databases are byte for byte those of run 17
+(``9f5d1769...``, ``30010cad...``, ``50954949...``, ``32bd218c...``), the
+1.4 one made by the shared stage's scripts, and the 1.5 database is
+``ad95290e...``. The ``--release`` run at 6f9076c ended in ``SIGNOFF PASS pts_flush_replay:
+30 passed; not applicable: antenna, rebuilt, levels, faults`` (frozen 17 of
+17, goals 8 of 8, record 21 of 21), and ``make flush-handoff
+HANDOFF_RUN="run 18"`` wrote the package with ``spares.txt``.
+
+.. list-table:: Main figures, release 1.4 (run 17) and release 1.5 (run 18)
+   :header-rows: 1
+
+   * - figure
+     - 1.4
+     - 1.5
+   * - setup slack, func, SS / TT / FF
+     - +23.2 / +237.9 / +293.4 ps
+     - +23.2 / +237.7 / +293.4 ps
+   * - hold slack, func, SS / TT / FF
+     - +28.2 / +16.2 / +6.3 ps
+     - the same
+   * - shift mode at 100 MHz
+     - +5176.5 ps setup at SS, +6.3 ps hold at FF
+     - the same
+   * - placed cells, cell area, utilization
+     - 48,805, 7,160.4 um2, 57.1%
+     - the same
+   * - synthesized cells (the size check's count)
+     - 42,723
+     - 42,918
+   * - signal wire, vias
+     - 408,933 um, 537,189
+     - 408,983 um, 537,275
+   * - static IR drop at SS, power at the workload
+     - 1.44%, 140.7 mW, estimates
+     - the same, estimates
+   * - DRC, LVS, routing, crossings
+     - pass, pass, no marker, 8 of 8
+     - the same
+   * - mutants, coverage
+     - 100% and 100% in control, 99.8% lines, 99.1% branches
+     - 100% and 100% in control, 100% lines, 99.3% branches
+   * - frozen against the start
+     - against 1.3, nothing excepted
+     - against 1.4: ports, pins, pin order, outline, placement, base
+       layers and clock tree unchanged, V4 to M9 unchanged, nothing
+       excepted
+   * - cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 7
+     - 0, 0, 0, 0; 10 (goals 0, 0, 0, 0 and at most 10)
+
+The GDS layers of 1.5 against 1.4, from ``make flush-layers``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer (GDS number)
+     - shapes in the XOR
+     - area of the XOR (um2)
+   * - M1 (19/0)
+     - 29
+     - 0.0115
+   * - V1 (21/0)
+     - 29
+     - 0.0094
+   * - M2 (20/0)
+     - 76
+     - 0.4859
+   * - V2 (25/0)
+     - 130
+     - 0.0421
+   * - M3 (30/0)
+     - 87
+     - 0.7482
+   * - V3 (35/0)
+     - 57
+     - 0.0246
+   * - M4 (40/0)
+     - 27
+     - 0.6238
+
+Every other layer and the 154,188 cell instances of the top cell are the
+same in both. The stage routed the ten nets in one round, with no marker
+from the router's checker.
+
+Known limits and open items of 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The known limits of 1.0 to 1.4 hold for 1.5. Open:
+
+* At REPLAY_TIMEOUT 2089 three ack-requester words reach the PHY ahead of
+  the first replayed flit with ACK_QUANTUM 2. The third comes from the
+  normal-mode decision already under way when the timeout fires, so the
+  bench allows ACK_QUANTUM + 1 words at the port, and only our bound
+  check, which the signoff command's bench does not run, holds the replay
+  decisions to ACK_QUANTUM.
+* The bench's bound on the first replayed flit (69 core cycles) is loose
+  against the 6 to 11 cycles measured. A start that is late but inside it
+  is caught only by the word count.
+* tx_flush lowers rst_tx_n at one sub-cycle position against clk_tx in
+  every run, so other positions are not explored. The display-packet
+  check of its first pass bites at five reset delays only.
+* The reference model does not count, in REPLAY_COUNT, a timeout whose
+  flits are all acknowledged before any resend, which the interface now
+  documents. No run has shown the case.
+* ``deficit_replay_ack`` still keeps its value outside replay mode, and
+  its decrement has no floor, so a normal-mode ack grant that lands in a
+  replay's first cycle can take a stale 0 to 255. replay_turn is 0 then,
+  and the first replayed grant or ack visit loads the register before
+  ack_first reads it, which the bound check holds in every run. The bench
+  never drove such a landing on a stale 0.
+* The NOR2 ``u_framer.g_2239`` stays placed and powered with its output
+  open.
 
 Release 1.4
 -----------

@@ -1418,3 +1418,21 @@ checks that nothing is taken before the clear ends and that two owed acks
 for one hop, taken after it, leave in one coalesced ack with the second
 one's seq. ``tb-selftest-event`` shows these checks failing on the 1.3 RTL
 and on two bad inputs, with ready one clk_rx edge early and late.
+
+The bench of release 1.5 chains two more trials. tx_flush (after
+reset_fifo) takes a configuration read on an idle link, lowers rst_tx_n 0
+to 24 core cycles after it, and takes a second read during the reset. The
+first response must either wait over the reset, with the second read
+discarded and counted, or be lost with the reset, with only the second
+read answered, or leave before the reset, and a display packet or a
+coalesced ack granted before the reset must never be sent after it.
+replay_share (after replay) runs a replay at ACK_QUANTUM 237, then one at
+ACK_QUANTUM 2 with a coalesced ack always waiting, at three values of
+REPLAY_TIMEOUT, one for each decision phase. The first replayed flit must
+reach the PHY within 69 core cycles of the timeout, that is a flit already
+on the lane, a display packet with a credit and the ack share, at three
+core cycles a word, and the 12-cycle bound, and at most ACK_QUANTUM + 1
+ack-requester words may go ahead of it (one decision may be under way when
+the timeout fires). Our RTL runs also bind a check that ack_first reads only
+a deficit loaded in the same replay. ``tb-selftest-flush`` shows these
+checks failing on the 1.4 RTL and on two bad inputs.

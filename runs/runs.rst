@@ -206,3 +206,14 @@ empty until the flow reaches clock tree and routing.
      - none; deck clean
      - 7,160.4 (1.4)
      - r17_event_ready.rst
+   * - 18
+     - 0b48bf8, then 280f077 and 6f9076c
+     - 5
+     - release 1.5: two spares and a tie of 1.4 and ten nets rerouted on M1 to M4, every other net held; 1.0 to 1.4 built again from a clean checkout, 1.0, 1.1, 1.3 and 1.5 signed off with --record, 1.4 signed off again, --release for 1.5, make flush-handoff
+     - +23.2 (1.5) extracted
+     - 0
+     - +6.3 (1.5) at FF
+     - 0 for the 10 rerouted nets
+     - none; deck clean
+     - 7,160.4 (1.5)
+     - r18_flush_replay.rst

@@ -10,7 +10,7 @@ by a calendar and deficit round robin. It is SystemVerilog taken to ASAP7 at
 937.5 MHz by our own Yosys and OpenROAD flow, one flat level of about 51,000
 placed instances and 23 SRAM macros (BANK_COUNT 5).
 
-Five releases stand, each a commit built and signed off in a run:
+Six releases stand, each a commit built and signed off in a run:
 
 | release | commit | run | what it is |
 |---|---|---|---|
@@ -19,30 +19,41 @@ Five releases stand, each a commit built and signed off in a run:
 | 1.2 | 48e5c9e | 14 | no new function or cell: the build repeats, and the documents give the ready outputs after each reset as the RTL behaves |
 | 1.3 | 0f96db4 | 15 | 832 spare cells in 64 clusters added to the 1.2 database as a placement ECO |
 | 1.4 | c0679dc | 17 | rxt_event_ready waits for the deferred-ack table clear after rst_core_n, a metal-only ECO on three spares of 1.3 |
+| 1.5 | 6f9076c | 18 | a tx reset drops every packet that the framer holds, and every replay starts from ACK_QUANTUM as it stands, a metal-only ECO on two spares and a tie cell of 1.4 |
 
 Each change after 1.0 leaves the RTL and flow of the releases before it as
 they are. An RTL and testbench change is a patch in `eco/` that make
 applies to a copy (`eco/counter_clear/` for 1.1, `eco/event_ready/` on top
-of it for 1.4), and each ECO is a scripted stage on the database before
-it, with a sign-off configuration of its own (`signoff/pts_counter_clear.toml`,
-`signoff/pts_spares.toml`, `signoff/pts_event_ready.toml`): the same
+of it for 1.4, `eco/flush_replay/` on top of that for 1.5), and each ECO is
+a scripted stage on the database before it, with a sign-off configuration
+of its own (`signoff/pts_counter_clear.toml`, `signoff/pts_spares.toml`,
+`signoff/pts_event_ready.toml`, `signoff/pts_flush_replay.toml`): the same
 locked limits, a [frozen] table against its start and the goals that the
-specification set before its run. Release 1.4 changes only the metal
-layers M1 to M4 and the vias V1 to V3 of release 1.3. Its stage moves
-pins of three spare cells and one flop, and routes the seven changed nets
-in a scratch copy of the design in which every other net is held.
+specification set before its run. Releases 1.4 and 1.5 change only the
+metal layers M1 to M4 and the vias V1 to V3 of the release before. Their
+stage (`eco/metal.mk`) moves the pins listed in the fix's
+`connections.txt` and routes the changed nets in a scratch copy of the
+design in which every other net is held. In 1.5 two flit inputs of the
+framer go to a spare tie cell, a spare inverter gives tx_flush to the third
+descriptor stage, and a spare OR2 holds the scheduler's replay_turn at 0
+outside replay mode: ten nets, no cell added, moved or resized.
 
-![Release 1.4: the used spares in red, their new wires in magenta, the free spares in blue, run 17](runs/pts_event_ready.png)
+![Release 1.5: the spares that it used in red, their new wires in magenta, the spares of 1.4 in orange, the free spares in blue, run 18](runs/pts_flush_replay.png)
 
 On a clean checkout, `make signoff` builds 1.0 to its database, then the
-1.1 ECO, the spares and the 1.4 fix, and runs the signoff command and the
-project's own checks on each of the four databases, each beside the next
-one's build, so that no two routing stages run together. Run 17 did so from
-a clean checkout of 39292bc with an empty build folder, in one run: SIGNOFF
-PASS on all four configurations, with all own checks passed on all four,
-then 1.4 again with `--release` at its record commit, and `make
-event-handoff` wrote the 1.4 package with its spare list. Its four
-databases are byte for byte those of runs 13 to 15 and of the 1.4 trial.
+1.1 ECO, the spares, the 1.4 fix and the 1.5 fix, and runs the signoff
+command and the project's own checks on each of the five databases, each
+beside the next one's build, so that no two routing stages run together.
+Run 18 did the same steps from a clean checkout with an empty build folder,
+by hand and in the same order, starting at 0b48bf8 and pulling the 1.5
+commits before the 1.4 stage, whose scripts had become the shared
+metal-only stage. The 1.0, 1.1, 1.3 and 1.4 databases came out byte for
+byte as in run 17 (the 1.4 one from the shared scripts), and SIGNOFF PASS
+came on all five configurations with the locked limits as they now stand,
+with all own checks passed on 1.0, 1.1, 1.3 and 1.5 (those of 1.4 were
+not run again; they passed on the same database in run 17). Release 1.5 then
+passed its `--release` run at its record commit 6f9076c, and `make
+flush-handoff` wrote its package with the spare list.
 The release note ([doc/release.rst](doc/release.rst)) gives the packages'
 manifests and the known limits, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) tell chip integration how to
@@ -65,45 +76,45 @@ pinned at 4 threads, gave the same database twice in run 15.
 
 The 1.0 figures are from run 12, a clean checkout of 8916029, the 1.1
 figures from run 13, whose release run was at c25f62a, the 1.2 figures
-from run 14 at 48e5c9e, the 1.3 figures from run 15, and the 1.4 figures
-from run 17 at 39292bc. Release 1.2's database is release 1.1's, and run
+from run 14 at 48e5c9e, the 1.3 figures from run 15, the 1.4 figures
+from run 17 at 39292bc, and the 1.5 figures from run 18. Release 1.2's database is release 1.1's, and run
 14 measured every figure again: all but the testbench's came out the same.
-Release 1.3's database is release 1.2's with the spares, and release 1.4's
-is release 1.3's with the fix's wires, and every target was measured again
-on each. The source
+Release 1.3's database is release 1.2's with the spares, release 1.4's
+is release 1.3's with its fix's wires, and release 1.5's is release 1.4's
+with its fix's wires, and every target was measured again on each. The source
 column names the signoff command's report, the project's own checks or the
 flow.
 
-| target | specification | release 1.0 (run 12) | release 1.1 (run 13) | release 1.2 (run 14) | release 1.3 (run 15) | release 1.4 (run 17) | source |
-|---|---|---|---|---|---|---|---|
-| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +24.6 / +237.3 / +292.3 ps | +22.7 / +237.9 / +293.3 ps | +22.7 / +237.9 / +293.3 ps | +23.3 / +237.9 / +293.3 ps | +23.2 / +237.9 / +293.4 ps | signoff |
-| hold, func mode, SS / TT / FF | met | +27.8 / +16.9 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | +28.2 / +16.3 / +6.3 ps | +28.2 / +16.2 / +6.3 ps | signoff |
-| setup and hold, shift mode at 100 MHz | met | +5172 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | +5176 ps at SS, +6.3 ps at FF | +5176 ps at SS, +6.3 ps at FF | signoff |
-| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | met | signoff |
-| PHY words per 1000 clk_tx cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | signoff |
-| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | signoff |
-| testbench runs, RTL and gate level | all pass | 18 bench items, 24 of 24 gate level | 18 bench items (with overlapping resets and counter_clear), 24 of 24 gate level | 18 bench items (all 1.0 trials, counter_clear, table-clear trials), 24 of 24 gate level | 18 bench items (with the idle-link replays), 24 of 24 gate level | 18 bench items (the 1.4 ready window in reset_each, reset_min and reset_fifo), 24 of 24 gate level | signoff |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | 100%, 100% in control | 100%, 100% in control | 100%, 100% in control | 100%, 100% in control | signoff |
-| line and branch coverage | 90% | 99.6% and 98.8% | 99.8% and 99.1% | 99.6% and 98.8% | 99.8% and 99.1% | 99.8% and 99.1% | signoff |
-| equivalence of the layout with the synthesized RTL | proved | proved | proved against the patched RTL's netlist | proved against the patched RTL's netlist | proved against the 1.1 netlist | proved against the 1.4 netlist | signoff |
-| unchanged since 1.0: ports, pins, pin order, outline, clock tree, placement | frozen | \- | 7 of 7, 255 removed gates listed | 7 of 7, as 1.1 | 7 of 7 against 1.2, the netlist too, the spares excepted | 7 of 7 against 1.3, the base layers too and V4 to M9 unchanged, nothing excepted | signoff |
-| ECO goals: cells added, nets rerouted | at most 360, at most 1,500 | \- | 318, 1,339 | 318, 1,339 (the 1.1 database) | 960, 413 (goals at most 960 and 1,146); 0 moved, removed or resized | 0, 7 (goals 0 and at most 7); 0 moved, removed or resized | signoff |
-| spare cells, tied, open, out of scan, in their windows | the plan in the specification | \- | \- | \- | 832 spares and 128 ties in 64 clusters, 1.5% of logic area | 829 free, 3 used by the fix | own checks |
-| die area | at most 42,926 um2 | 42,925 um2 (242.352 x 177.120 um) | 42,925 um2 | 42,925 um2 | 42,925 um2 | 42,925 um2 | signoff |
-| placed instances | about 50,000 | 51,122 (6,866 taps) at placement; 47,804 logic cells routed | 47,845 logic cells routed | 47,845 logic cells routed | 48,805 logic cells routed (960 new) | 48,805 logic cells routed (none new) | flow, signoff |
-| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.8% routed | 52.4%; 56.8% routed | 52.4%; 56.8% routed | 52.4%; 57.1% routed | 52.4%; 57.1% routed | own checks |
-| pins | 557 on the south edge in the frozen order | 557, order checked in the placed design and in every view | the same, and frozen | the same, and frozen | the same, and frozen | the same, and frozen | own checks, handoff |
-| SLVT share | at most 25% of cells | 1.13% | 1.13% | 1.13% | 1.11% | 1.11% | own checks |
-| insertion delay at SS | at most 350 ps | clk_core 280.4, clk_tx 243.4, clk_pcie 180.5, clk_rx 138.7 ps | 280.8, 243.8, 180.5, 138.8 ps | 280.8, 243.8, 180.5, 138.8 ps | 274.7, 243.7, 180.8, 140.8 ps | 274.7, 243.7, 180.8, 140.8 ps | own checks |
-| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 63.2 ps worst domain at SS, 41.2 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | 55.7 ps at SS, 40.5 ps boundary at FF | 55.7 ps at SS, 40.5 ps boundary at FF | own checks |
-| scheduled offsets, SS and FF | within 20 ps | SRAM mean -75.7 against -75 at SS, worst pin 14.8 ps off; -54.8 against -50.8 at FF | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | -76.1 against -75, worst pin 14.5 ps off; -54.9 against -50.8 at FF; merge, grant, deficit within 11.0 ps | -76.1 against -75, worst pin 14.5 ps off; -54.9 against -50.8 at FF; merge, grant, deficit within 11.0 ps | own checks |
-| hold-buffer area | under 10% | 3.07% (2,964 buffers) | 3.04% (2,942 buffers) | 3.04% (2,942 buffers) | 3.00% (2,942 buffers) | 3.00% (2,942 buffers) | own checks |
-| scan shift through all 16 chains | passes | 9,125 flops in order | 9,125 flops in order | 9,125 flops in order | 9,125 flops in order, spare flops in no chain | 9,125 flops in order, spare flops in no chain | own checks |
-| no control output unknown after reset | passes | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | own checks |
-| static IR drop at SS | at most 3% per rail | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | signoff |
-| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | signoff |
-| routing | no marker | no marker | no marker | no marker | no marker | no marker | signoff |
-| power at the workload | none set | 140.6 mW at SS, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | 140.7 mW, 125.6 mW in the macros | 140.7 mW, 125.6 mW in the macros | signoff |
+| target | specification | release 1.0 (run 12) | release 1.1 (run 13) | release 1.2 (run 14) | release 1.3 (run 15) | release 1.4 (run 17) | release 1.5 (run 18) | source |
+|---|---|---|---|---|---|---|---|---|
+| setup, func mode, SS / TT / FF, 5% OCV, extracted | met | +24.6 / +237.3 / +292.3 ps | +22.7 / +237.9 / +293.3 ps | +22.7 / +237.9 / +293.3 ps | +23.3 / +237.9 / +293.3 ps | +23.2 / +237.9 / +293.4 ps | +23.2 / +237.7 / +293.4 ps | signoff |
+| hold, func mode, SS / TT / FF | met | +27.8 / +16.9 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | +28.1 / +17.0 / +10.0 ps | +28.2 / +16.3 / +6.3 ps | +28.2 / +16.2 / +6.3 ps | +28.2 / +16.2 / +6.3 ps | signoff |
+| setup and hold, shift mode at 100 MHz | met | +5172 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | +5177 ps at SS, +10.0 ps at FF | +5176 ps at SS, +6.3 ps at FF | +5176 ps at SS, +6.3 ps at FF | +5176 ps at SS, +6.3 ps at FF | signoff |
+| slew, capacitance, port buffers | Liberty and SDC limits | met | met | met | met | met | met | signoff |
+| PHY words per 1000 clk_tx cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | signoff |
+| ingress beats per 1000 clk_pcie cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | signoff |
+| testbench runs, RTL and gate level | all pass | 18 bench items, 24 of 24 gate level | 18 bench items (with overlapping resets and counter_clear), 24 of 24 gate level | 18 bench items (all 1.0 trials, counter_clear, table-clear trials), 24 of 24 gate level | 18 bench items (with the idle-link replays), 24 of 24 gate level | 18 bench items (the 1.4 ready window in reset_each, reset_min and reset_fifo), 24 of 24 gate level | 18 bench items (tx_flush and replay_share chained in), 24 of 24 gate level | signoff |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | 100%, 100% in control | 100%, 100% in control | 100%, 100% in control | 100%, 100% in control | 100%, 100% in control | signoff |
+| line and branch coverage | 90% | 99.6% and 98.8% | 99.8% and 99.1% | 99.6% and 98.8% | 99.8% and 99.1% | 99.8% and 99.1% | 100% and 99.3% | signoff |
+| equivalence of the layout with the synthesized RTL | proved | proved | proved against the patched RTL's netlist | proved against the patched RTL's netlist | proved against the 1.1 netlist | proved against the 1.4 netlist | proved against the 1.5 netlist | signoff |
+| unchanged since 1.0: ports, pins, pin order, outline, clock tree, placement | frozen | \- | 7 of 7, 255 removed gates listed | 7 of 7, as 1.1 | 7 of 7 against 1.2, the netlist too, the spares excepted | 7 of 7 against 1.3, the base layers too and V4 to M9 unchanged, nothing excepted | 7 of 7 against 1.4, the base layers too and V4 to M9 unchanged, nothing excepted | signoff |
+| ECO goals: cells added, nets rerouted | at most 360, at most 1,500 | \- | 318, 1,339 | 318, 1,339 (the 1.1 database) | 960, 413 (goals at most 960 and 1,146); 0 moved, removed or resized | 0, 7 (goals 0 and at most 7); 0 moved, removed or resized | 0, 10 (goals 0 and at most 10); 0 moved, removed or resized | signoff |
+| spare cells, tied, open, out of scan, in their windows | the plan in the specification | \- | \- | \- | 832 spares and 128 ties in 64 clusters, 1.5% of logic area | 829 free, 3 used by the fix | 827 free, 5 used by the two fixes, and one tie cell | own checks |
+| die area | at most 42,926 um2 | 42,925 um2 (242.352 x 177.120 um) | 42,925 um2 | 42,925 um2 | 42,925 um2 | 42,925 um2 | 42,925 um2 | signoff |
+| placed instances | about 50,000 | 51,122 (6,866 taps) at placement; 47,804 logic cells routed | 47,845 logic cells routed | 47,845 logic cells routed | 48,805 logic cells routed (960 new) | 48,805 logic cells routed (none new) | 48,805 logic cells routed (none new) | flow, signoff |
+| starting utilization, outline | 53% at 1.4:1 | 52.4%, core 233.7 x 168.5 um (1.387:1); 56.8% routed | 52.4%; 56.8% routed | 52.4%; 56.8% routed | 52.4%; 57.1% routed | 52.4%; 57.1% routed | 52.4%; 57.1% routed | own checks |
+| pins | 557 on the south edge in the frozen order | 557, order checked in the placed design and in every view | the same, and frozen | the same, and frozen | the same, and frozen | the same, and frozen | the same, and frozen | own checks, handoff |
+| SLVT share | at most 25% of cells | 1.13% | 1.13% | 1.13% | 1.11% | 1.11% | 1.11% | own checks |
+| insertion delay at SS | at most 350 ps | clk_core 280.4, clk_tx 243.4, clk_pcie 180.5, clk_rx 138.7 ps | 280.8, 243.8, 180.5, 138.8 ps | 280.8, 243.8, 180.5, 138.8 ps | 274.7, 243.7, 180.8, 140.8 ps | 274.7, 243.7, 180.8, 140.8 ps | 274.7, 243.7, 180.8, 140.9 ps | own checks |
+| skew, unscheduled flops and clk_core/clk_tx boundary | at most 80 ps | 63.2 ps worst domain at SS, 41.2 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | 61.8 ps at SS, 41.1 ps boundary at FF | 55.7 ps at SS, 40.5 ps boundary at FF | 55.7 ps at SS, 40.5 ps boundary at FF | 55.7 ps at SS, 40.5 ps boundary at FF | own checks |
+| scheduled offsets, SS and FF | within 20 ps | SRAM mean -75.7 against -75 at SS, worst pin 14.8 ps off; -54.8 against -50.8 at FF | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | -76.8 against -75, worst pin 13.8 ps off; -55.7 against -50.8 at FF; merge, grant, deficit within 10.9 ps | -76.1 against -75, worst pin 14.5 ps off; -54.9 against -50.8 at FF; merge, grant, deficit within 11.0 ps | -76.1 against -75, worst pin 14.5 ps off; -54.9 against -50.8 at FF; merge, grant, deficit within 11.0 ps | -76.1 against -75, worst pin 14.5 ps off; -54.9 against -50.8 at FF; merge, grant, deficit within 11.0 ps | own checks |
+| hold-buffer area | under 10% | 3.07% (2,964 buffers) | 3.04% (2,942 buffers) | 3.04% (2,942 buffers) | 3.00% (2,942 buffers) | 3.00% (2,942 buffers) | 3.00% (2,942 buffers) | own checks |
+| scan shift through all 16 chains | passes | 9,125 flops in order | 9,125 flops in order | 9,125 flops in order | 9,125 flops in order, spare flops in no chain | 9,125 flops in order, spare flops in no chain | 9,125 flops in order, spare flops in no chain | own checks |
+| no control output unknown after reset | passes | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | RTL and routed netlist | own checks |
+| static IR drop at SS | at most 3% per rail | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | 1.44% (9.1 mV) | signoff |
+| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | signoff |
+| routing | no marker | no marker | no marker | no marker | no marker | no marker | no marker | signoff |
+| power at the workload | none set | 140.6 mW at SS, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | 140.6 mW, 125.6 mW in the macros | 140.7 mW, 125.6 mW in the macros | 140.7 mW, 125.6 mW in the macros | 140.7 mW, 125.6 mW in the macros | signoff |
 
 Worst func-mode paths by class on the 1.1 database
 (`scripts/report_path_classes.tcl`), setup at SS: into the SRAMs +22.7 ps
@@ -115,6 +126,39 @@ run 13's 1.0 database the same classes were +24.1, +35.6, +300.5, +337.5,
 +78.9, +365.6 and +438.7 ps, and +9.9 ps worst hold (run 13 record).
 
 ## What is closed and what is open
+
+Closed in release 1.5:
+
+- A tx reset drops every packet that the framer holds. Display packets,
+  coalesced acks and configuration responses granted before rst_tx_n are
+  lost, as the interface has always said, so a configuration read taken
+  during the reset is answered once, and never beside a response that was
+  granted before it. The framer clears every descriptor stage on the tx
+  flush, not only those that hold a flit.
+- Every go-back-N replay starts from ACK_QUANTUM as it stands. The
+  scheduler holds replay_turn at 0 outside replay mode, so a replay no
+  longer waits behind an ack-requester share counted from an earlier
+  ACK_QUANTUM (645 core cycles in the worst case measured on 1.4, 6 to 11
+  on 1.5).
+- The bench's trials tx_flush and replay_share, with a bound check on the
+  replay deficit in our RTL runs, fail on the 1.4 RTL and on two bad
+  inputs (`tb-selftest-flush`).
+- The second metal-only fix on the spares: spare_23_inv, spare_35_or2 and
+  the tie cell spare_23_tie1, ten nets, no cell added, removed, moved or
+  resized. The GDS differs from 1.4 only on M1, V1, M2, V2, M3, V3 and M4
+  (`make flush-layers`). The 1.4 stage's scripts became the shared
+  metal-only stage (`eco/metal.mk`, `flow/metal_*`), which rebuilt the
+  1.4 database byte for byte in run 18.
+- The locked size limit is the planned 50,000 placed instances, and every
+  configuration signed off in run 18 passed it (the synthesized netlists
+  hold 40,583 to 42,918 cells, against a bar of 75,000).
+- The documents' gaps and statements that were not true of release 1.4:
+  decisions at every word boundary, the calendar in rst_tx_n, SEQ_NEXT
+  reads, numbering after a link re-enable, ACK_QUANTUM 0, REPLAY_COUNT,
+  replays and link_enable, field bits, the zero bits of one-word packets,
+  overlapping reset windows, the free-running sweep timer, in-order slot
+  release, the 1.4 event ready in the integration notes, clocks stopped in
+  reset, the skew schedule as built, and the coalesced-ack FIFO depth.
 
 Closed in release 1.4:
 
@@ -259,11 +303,25 @@ Open, with their causes (details in the release note):
   reached before, and a mutant that removed the replay-mode branch that
   the idle-link replays reach would survive, since the order of a replay
   and an ack is free at the ports.
+- With ACK_QUANTUM 2 and REPLAY_TIMEOUT 2089, three ack-requester words
+  reach the PHY ahead of the first replayed flit, the third from the
+  normal-mode decision already under way at the timeout, so the bench
+  allows ACK_QUANTUM + 1 at the port. Its bound on the first replayed flit
+  (69 core cycles) is loose against the 6 to 11 measured. tx_flush lowers
+  rst_tx_n at one sub-cycle position against clk_tx only.
+- deficit_replay_ack keeps its value outside replay mode and its decrement
+  has no floor. It is read only after a load in the same replay, which the
+  bound check holds in our RTL runs. The NOR2 that the 1.5 fix bypassed
+  (`u_framer.g_2239`) stays placed with its output open.
+- The deferred-ack protocol model holds its sweep timer while a step
+  waits, where the RTL drops the step, so the model never shows a dropped
+  step.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst).
-`runs/signoff.csv` holds the main figures of the four configurations from
-run 17, written by its `--record` run (the rows of 1.0, 1.1 and 1.3 came
-out as run 15 wrote them), and the next whole run is compared against it.
+`runs/signoff.csv` holds the main figures of the five configurations,
+written by `--record` runs: 1.0, 1.1, 1.3 and 1.5 in run 18 (the first
+three came out as run 17 wrote them) and 1.4 in run 17, and the next whole
+run is compared against it.
 
 ## RTL freeze
 
@@ -279,7 +337,10 @@ Release 1.1's change leaves `rtl/` as it is. It stands in
 `eco/counter_clear/rtl.patch` (a write to FLIT_DROP_COUNT,
 EVENT_DROP_COUNT, READ_DROP_COUNT, REPLAY_COUNT or STALE_ACK_COUNT clears
 that counter), because firmware that polls the counters could not measure
-a rate once one had saturated, and only rst_core_n cleared them.
+a rate once one had saturated, and only rst_core_n cleared them. Releases
+1.4 and 1.5 are patches on top of it in the same way
+(`eco/event_ready/rtl.patch`, `eco/flush_replay/rtl.patch`), each for a
+fault that a failing bench trial shows on the release before.
 
 ## Building and testing
 
@@ -288,29 +349,33 @@ The test command, which `.ci/run` runs on a clean checkout:
     $ make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on
-`signoff/pts.toml`, `signoff/pts_counter_clear.toml` and
-`signoff/pts_event_ready.toml` (the patched copies of the RTL and
-testbench), and beside them the bench self-tests (`tb-selftest`,
-`tb-selftest-eco`, `tb-selftest-event`) and our RTL runs of the 1.1 bench
-with its bound clear-edge check (`make ci-bench`), and the flow through
+`signoff/pts.toml`, `signoff/pts_counter_clear.toml`,
+`signoff/pts_event_ready.toml` and `signoff/pts_flush_replay.toml` (the
+patched copies of the RTL and testbench), and beside them the bench
+self-tests (`tb-selftest`, `tb-selftest-eco`, `tb-selftest-event`,
+`tb-selftest-flush`) and our RTL runs of the 1.1 and 1.5 benches with
+their bound checks (`make ci-bench`), and the flow through
 detailed placement, then the flow's own bad-input checks, `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl` with
-its bad inputs. It took 92 minutes on a clean checkout of 39292bc while
-the release run shared the machine, most of it in the bench builds of
-`ci-bench`, which run one after another on four cores. The spares checks
-and the 1.4 stage need the routed databases, so they run in `make
+its bad inputs. It took 92 minutes on a clean checkout of 39292bc in run
+17, before the 1.5 targets added one function run and four bench builds to
+it. Most of it is in the bench builds of `ci-bench`,
+which run one after another on four cores. The spares checks and the
+metal-only stages need the routed databases, so they run in `make
 signoff`, not in CI.
 
 The release, outside CI, on a clean checkout with an empty build folder:
 
     make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
-    make event-signoff-command SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release
-    make event-handoff HANDOFF_RUN="run 17"
+    make flush-signoff-command SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release
+    make flush-handoff HANDOFF_RUN="run 18"
 
-The first line writes the main figures of the four configurations to
+The first line writes the main figures of the five configurations to
 `runs/signoff.csv`, which is committed before the `--release` run, since
 the signoff command compares a release run with the record and does not
-record in one. It took 3 hours 56 minutes in run 17.
+record in one. It took 3 hours 56 minutes for four configurations in run
+17. Run 18 ran its steps by hand in the same order (release note, Release
+1.5): 3 hours 35 minutes from the clean checkout to the 1.5 database.
 
 `make signoff` builds every 1.0 stage through its ECO stage (one database
 a stage under `build/pts/`) and the 1.0 views, then runs the signoff
@@ -325,21 +390,27 @@ runs the signoff command and the own checks on 1.1 beside the spares stage
 (`flow/spares.tcl` on the 1.1 database, `build/pts_spares/12_spares.odb`,
 with `spares.txt` and the pictures), then writes the 1.3 views and runs the
 signoff command and the own checks, `check-spares` with its bad inputs
-among them, on 1.3, beside the 1.4 stage (`make event`: `flow/event_patch.tcl`
-on the 1.3 database, then rounds of `flow/event_hold.py`,
-`flow/event_route.tcl`, `flow/event_splice.py` and `flow/event_check.tcl`,
-and `flow/event_final.tcl`, giving `build/pts_event_ready/13_event.odb`,
-`spares.txt` with the used spares marked, and the picture). Last come
-the 1.4 views, signoff command and own checks, `event-check-spares` and
-`event-layers` among them. No two routing stages run at once, and only one
+among them, on 1.3, beside the 1.4 stage (`make event`, the metal-only
+stage of `eco/metal.mk`: `flow/metal_patch.tcl` on the 1.3 database with
+`eco/event_ready/connections.txt`, then rounds of `flow/metal_hold.py`,
+`flow/metal_route.tcl`, `flow/metal_splice.py` and `flow/metal_check.tcl`,
+and `flow/metal_final.tcl`, giving `build/pts_event_ready/13_event.odb`,
+`spares.txt` with the used spares marked, and the picture). The 1.4 views,
+signoff command and own checks, `event-check-spares` and `event-layers`
+among them, run beside the 1.5 stage (`make flush`, the same stage with
+`eco/flush_replay/connections.txt` on the 1.4 database, giving
+`build/pts_flush_replay/14_flush.odb`). Last come the 1.5 views, signoff
+command and own checks, `flush-check-spares` and `flush-layers` among
+them. No two routing stages run at once, and only one
 signoff run runs beside a route. In run 14 the 1.0 build to its views took 1 hour 48
 minutes on a machine shared with a second build and testbench work (53
 minutes in detailed routing at 22.9 GB, 37 in the ECO stage at 26.5 GB),
 the 1.1 patch 36 minutes and its timing repair 30, beside the 1.0 sign-off
 run. The spares stage took 44 minutes at 4 threads and 23.7 GB in its run
 15 trial. `make handoff` (1.0), `make eco-handoff` (1.1) and
-`make spares-handoff` (1.3, with `spares.txt`) and `make event-handoff`
-(1.4, with its `spares.txt`) collect the views of the
+`make spares-handoff` (1.3, with `spares.txt`), `make event-handoff`
+(1.4, with its `spares.txt`) and `make flush-handoff` (1.5, with its
+`spares.txt`) collect the views of the
 database that the last sign-off run judged, with a manifest, and stop
 unless that run passed. `make spares-plan` writes the committed cluster
 table `eco/spares/clusters.txt` again from a start database.
@@ -352,12 +423,16 @@ Other targets: `make place`, `make cts`, `make route_global`,
 `make eco-repair`, `make eco-views`, `make spares`, `make spares-views`,
 `make check-spares` (`SPARES_USED` lists the spares that a fix took),
 `make event`, `make event-views`, `make event-check-spares`, `make
-event-layers` (the GDS layers that differ from 1.3),
+event-layers` (the GDS layers that differ from 1.3), `make flush`, `make
+flush-views`, `make flush-check-spares`, `make flush-layers` (against
+1.4),
 `make check-clocks` (`CLOCK_CHECK_ODB`
 and `CLOCK_CHECK_SPEF` pick the database), `make model` (the Murphi
 protocol models, outside CI), and `make -f tb/bench.mk tb-all` for quick
 bench runs (`TB_DESIGN=build/pts_counter_clear/src/design.json` for 1.1,
-`build/pts_event_ready/src/design.json` for 1.4, after `make event-source`).
+`build/pts_event_ready/src/design.json` for 1.4, after `make event-source`,
+`build/pts_flush_replay/src/design.json` for 1.5, after `make
+flush-source`).
 
 ## Tools
 
@@ -381,8 +456,8 @@ The project needs these installed tools and does not install them:
 | protocol/ | Murphi models of the link protocol and the deferred-ack pipeline |
 | sdc/ | constraints for the func and shift modes |
 | flow/, floorplan/, scripts/ | the flow, one script per stage, the hand-off package and the project's own checks |
-| signoff/ | sign-off configurations of 1.0, 1.1, 1.3 and 1.4, their shared settings and the locked limits |
+| signoff/ | sign-off configurations of 1.0, 1.1, 1.3, 1.4 and 1.5, their shared settings and the locked limits |
 | doc/ | specification, interface, units, protocol models, implementation, integration notes, design review, release note |
 | runs/ | run table and records |
-| eco/ | ECOs: the patches of release 1.1 and the registers that it changes, the spare cluster table of 1.3, the patches and pin moves of 1.4 |
+| eco/ | ECOs: the patches of release 1.1 and the registers that it changes, the spare cluster table of 1.3, the patches and pin moves of 1.4 and 1.5, and the metal-only stage |
 | tests/cases/ | bad inputs that the project's own checks must reject |
