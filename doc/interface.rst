@@ -6,7 +6,8 @@ from the display source and events from the receive transport, and sends
 128-bit words to the PHY. This document gives everything that is seen at
 the ports, and the control-packet register map. The specification gives the
 reasons behind the figures. It describes release 1.5. The register table
-and section Resets note where earlier releases differ.
+and section Resets note where earlier releases differ, and the release note
+gives the two faults of release 1.4 that release 1.5 mends.
 
 Ports
 -----
