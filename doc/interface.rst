@@ -196,7 +196,8 @@ owed ack that it took for that hop and the number of owed acks that it
 covers. Every owed ack is covered by exactly one coalesced ack. Two owed
 acks on one hop in back-to-back cycles are both counted, in order. The count
 saturates at 0xFFFF. Owed acks are taken at most once every two core cycles,
-so the count is exact while SWEEP_INTERVAL is at most 511.
+so the count is exact while SWEEP_INTERVAL is at most 511 and no sweep step
+waits for room in the coalesced-ack FIFO.
 
 rxt_event_ready is a register in clk_rx. Events are taken at full clk_rx rate
 while the event FIFO has room; the decoder never waits on a configuration
@@ -279,7 +280,8 @@ configuration response. Each requester's quantum is in link words
 (QUEUE_QUANTUM, ACK_QUANTUM); a PCIe flit costs 16 and every other packet 1.
 Within the ack requester a configuration response goes first. A PCIe queue is
 eligible only while CTRL.link_enable is 1 and fewer than 128 flits are in
-flight or granted.
+flight, granted, or acknowledged with their slots not yet back on the free
+list, and not while a SEQ_NEXT write is being applied.
 
 A flit is resent by go-back-N. When the oldest flit in flight has waited
 REPLAY_TIMEOUT core cycles since it was last sent, the block resends every
