@@ -138,7 +138,7 @@ Closed in release 1.5:
 - Every go-back-N replay starts from ACK_QUANTUM as it stands. The
   scheduler holds replay_turn at 0 outside replay mode, so a replay no
   longer waits behind an ack-requester share counted from an earlier
-  ACK_QUANTUM (645 core cycles in the worst case measured on 1.4, 6 to 11
+  ACK_QUANTUM (646 to 648 core cycles late on 1.4 in the bench, 6 to 11
   on 1.5).
 - The bench's trials tx_flush and replay_share, with a bound check on the
   replay deficit in our RTL runs, fail on the 1.4 RTL and on two bad
