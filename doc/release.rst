@@ -154,6 +154,35 @@ Every other layer and the 154,188 cell instances of the top cell are the
 same in both. The stage routed the ten nets in one round, with no marker
 from the router's checker.
 
+The 1.5 package
+~~~~~~~~~~~~~~~
+
+``make flush-handoff HANDOFF_RUN="run 18"`` wrote
+``build/handoff/pts_flush_replay/pts/`` from the database that the release
+run judged:
+
+.. code-block:: text
+
+   commit    6f9076cbf0f991ef1fa31bcf01ab296d6b34975c, tree clean
+   database  build/pts_flush_replay/14_flush.odb, sha256 ad95290e1ff52bd9a62dff73bf80e6cbeb76ef04926655c849603965a7b6c71a
+
+   pts.gds                         76502598  1ef7bd8e4aa57cf66e67df8d92dc5ed21e80b10fc63244700e50b5708eeda4cd
+   pts.lef                            97956  fe7afef11315ffe480eab47164e4d5a8680609ed2dadc7dfedc187cbd3064338
+   pts_ss.lib                        431021  ec2526665bdea3bf01a4ac3cbeb633e5b2899c6bfb2550407246f4ec848f034c
+   pts_tt.lib                        430993  099d60fe66d5f3bc2971290824836edd487bc0f35aff4880a2bbad6e9dc88b3a
+   pts_ff.lib                        431019  1b9619a58d523b4d01f458b4600981cbd7d65a84c9913a0f4720fea074dfdb7b
+   pts.v                            6825307  41ba32d471d0bf7e12fc29ddebdc67fe71ba5c228c6d57ed9049b62a5cf9f060
+   pts_pg.v                        15226634  54b345c82f25a3438351adac8b206ecf94d79c755d2c41bddbedc1d5d7fe40af
+   pts.spef                        86295053  c47b25aa7641d82c076d75452074b60cbea5ff2ebdfae1367d6ecd6f512d02a2
+   pts_func.sdc                      270466  a6394716eef03ed744173c3fd5bf918388512768d97b92625e1e32bfd73a1a49
+   pts_shift.sdc                     275101  9c450ef574350cfaccbd2cd5af253d4557f24988dd2960c52c00b73145534ff4
+   pin_order.txt                        328  872a60838229bfc688b1a975bb44aa80f48d5bcd2ecf68f838e1407b759c64ac
+   skew_schedule.txt                    917  da4758f98acf2ba1f5e73966fb8fda2c7250dc31790612aa90d087c2eab7ab77
+   check_clock_SS_schedule.log         1718  f7c2132c7996f1b54ad7e661f0668dd7a3c3a6d04f5c110f090e4b5f04e3bbd2
+   check_clock_FF_schedule.log         1715  5f76de1aa0f6fac5ce54c90bc130e3668e1b9ace479d7c0a901702d34039ce55
+   scan_chains.txt                   357089  2b8d70176aecd22cd04425f4a0802636a3ccb17b80d5b60f00040fd71cf183f5
+   spares.txt                         88677  4b9762f0e5d42fe14720c7a27ce2e7f89e8d1bc31d2591facc19d1430dab2234
+
 Known limits and open items of 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
