@@ -5,8 +5,8 @@ The block ``pts`` takes PCIe flits from the PCIe adapter, display packets
 from the display source and events from the receive transport, and sends
 128-bit words to the PHY. This document gives everything that is seen at
 the ports, and the control-packet register map. The specification gives the
-reasons behind the figures. It describes release 1.5. The register table
-and section Resets note where earlier releases differ, and the release note
+reasons behind the figures. It describes release 1.5. The register table's
+access column notes where releases 1.0 and 1.1 differ, and the release note
 gives the two faults of release 1.4 that release 1.5 mends.
 
 Ports
@@ -367,28 +367,28 @@ one to READ_DROP_COUNT.
      - 7:0, flits in flight
    * - 0x0031
      - FLIT_DROP_COUNT
-     - RO in 1.0, write clears in 1.1
+     - RO in 1.0, write clears from 1.1
      - 0
      - 15:0, malformed flits and beats dropped
    * - 0x0032
      - EVENT_DROP_COUNT
-     - RO in 1.0, write clears in 1.1
+     - RO in 1.0, write clears from 1.1
      - 0
      - 15:0, malformed events dropped
    * - 0x0033
      - READ_DROP_COUNT
-     - RO in 1.0, write clears in 1.1
+     - RO in 1.0, write clears from 1.1
      - 0
      - 15:0, configuration reads discarded
    * - 0x0034
      - REPLAY_COUNT
-     - RO in 1.0, write clears in 1.1
+     - RO in 1.0, write clears from 1.1
      - 0
      - 15:0, timeouts that started a go-back-N replay, including one whose
        flits are all acknowledged before the first of them is resent
    * - 0x0035
      - STALE_ACK_COUNT
-     - RO in 1.0, write clears in 1.1
+     - RO in 1.0, write clears from 1.1
      - 0
      - 15:0, far-end acks ignored
 
@@ -402,8 +402,8 @@ The five status counters (0x0031 to 0x0035) are 0 after rst_core_n, count
 up by one and stop at 0xFFFF. In release 1.0 they are read-only, and only
 rst_core_n clears them. From release 1.1 a configuration write of any value
 to one of them clears that counter, and the data is not used. ID and
-IN_FLIGHT stay read-only in 1.1, and writes to them are still ignored.
-Reset values, saturation and reads are the same in both releases.
+IN_FLIGHT stay read-only, and writes to them are still ignored. Reset
+values, saturation and reads are the same in every release.
 
 A clear takes effect at the clk_core edge at which every other register
 write is loaded. If we call edge 0 the edge at which the event decoder takes
@@ -443,13 +443,6 @@ owed ack has held it. A malformed event taken at edge 1, right behind the
 write, is counted before the clear and is not in the new count. A far-end
 ack taken at edge -1, right ahead of the write, is counted after the clear,
 so STALE_ACK_COUNT reads 1 if that ack was ignored.
-
-The testbench lines up a clear with an event from the ports only for
-EVENT_DROP_COUNT and STALE_ACK_COUNT. Flit drops and replays have no fixed
-timing against the event FIFO, so for FLIT_DROP_COUNT and REPLAY_COUNT the
-bench writes clears in most clk_rx cycles while those events are frequent,
-and a check bound into the RTL finds the edges where both meet (see
-:doc:`spec`, section Verification).
 
 Link start and restart
 ----------------------
@@ -514,18 +507,15 @@ Ready after a reset
 
 After the release, ready rises as soon as the FIFO directly behind the port
 is out of reset. The one exception is rxt_event_ready after rst_core_n,
-which from release 1.4 waits until the deferred-ack table clear has ended,
+which waits until the deferred-ack table clear has ended,
 so that no event is taken while the table is clearing.
 
 The table gives, for each port and each reset released alone, the rising
 edge of the port's own clock at which ready rises. Edge 1 is the first
 rising edge after the reset pin rises, and ready is 1 from that edge on.
-With the release in every phase of the clocks, simulation gives edges 4 and
-5 for pcie_beat_ready and rxt_event_ready, 10 for disp_pkt_ready after
-rst_core_n and 4 after rst_tx_n (reset_min in run 14). The rest of each
-range allows for synchronizers that sample the release one edge late. The
-FIFO ports have two of them in series, one in clk_core and one in the port's
-own clock, and the display port has one. A reset that is not listed against
+Each range allows for synchronizers that sample the release one edge late.
+The FIFO ports have two of them in series, one in clk_core and one in the
+port's own clock, and the display port has one. A reset that is not listed against
 a port does not reach it, so rst_tx_n and rst_rx_n leave pcie_beat_ready as
 it is, rst_tx_n and rst_pcie_n leave rxt_event_ready, and rst_pcie_n and
 rst_rx_n leave disp_pkt_ready. When resets that reach one port overlap,
@@ -586,49 +576,4 @@ from the first clk_rx cycle after the release, followed by a write of
 SEQ_NEXT and a second owed ack for hop 150. None is taken until ready rises
 after the clear, all three are then taken in order, and both owed acks
 leave in one coalesced ack with a count of 2 when the sweep reaches the
-hop. In the 1.4 bench's table-clear trials the first event was taken at
-core cycle 274 or 275 after the release and a read of SEQ_NEXT answered at
-cycle 301 to 303. Across 304 releases of rst_core_n in every clk_rx phase
-that the bench sets, ready rose at clk_rx edge 4 after clk_core edge 266.
-The later edges of the window come from synchronizers that sample one
-edge late, which a simulation without delays does not show.
-
-Wording of releases 1.2 and 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.4 replaces the following. The row for rxt_event_ready after
-rst_core_n gave "clk_rx edge 4 to 7", with "an owed ack waits until the
-deferred-ack table clear ends at clk_core edge 264 or 265 [...], and so does
-every event behind the second owed ack". The text below the table said:
-"After rst_core_n the event decoder hands the first owed ack to the table
-and holds it in its output register until the clear ends. Events behind it
-that are not owed acks are decoded as they arrive, during the clear, as in
-normal operation. The next owed ack waits at the head of the event FIFO and
-holds every event behind it until the clear ends, and those are then decoded
-in order. Once 8 events wait in the FIFO it is full and rxt_event_ready
-falls. It rises again about 10 clk_core cycles after the clear ends." Those
-releases took events while the table was still clearing, so an owed ack
-could be applied after an event that was taken later. Release 1.4 takes
-nothing before the clear has ended.
-
-Wording of releases 1.0 and 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 replaces the following. This document said that no port accepts
-a transfer "while the logic behind it is in reset or is clearing its
-tables", and that ready "rises again only when that logic is ready". The
-specification added that "rxt_event_ready stays low until the table is
-clear, and pcie_beat_ready until the free list is full", and the integration
-notes gave the clear as 256 clk_core cycles.
-
-That wording described ready as held until the clears ended. The RTL has
-always raised ready when the FIFO behind the port is out of reset, 6 to
-15 ns after the release, while the deferred-ack table clear ends about
-282 ns after it, and what was taken waits in the FIFO meanwhile. The free
-list takes no time to clear, because every slot is marked free in the first
-cycle of the core reset. The RTL is unchanged. No port accepts a transfer
-while the logic behind it is in reset, because the FIFO that takes the
-transfer is out of reset when ready rises, and the core reads the FIFO only
-once the core itself is out of reset. Release 1.4 changes the RTL so that rxt_event_ready
-after rst_core_n does stay low until the table is clear, as the first
-wording said.
+hop.

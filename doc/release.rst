@@ -231,8 +231,10 @@ What changed:
   at the fourth or fifth clk_rx edge after that, 288 to 292 ns after the
   release. Every other port, every other reset and everything later than
   that stay as in 1.3. The interface document's ready table and the
-  specification's Resets section give the new window, with the 1.2 and 1.3
-  wording kept as replaced.
+  specification's Resets section give the new window. In 1.2 and 1.3 ready
+  rose at clk_rx edge 4 to 7 and events were taken during the clear, with
+  owed acks held to its end, so an owed ack could be applied after an event
+  taken later.
 * The RTL change is ``eco/event_ready/rtl.patch`` on the 1.1 copy: the
   FIFO's read-side run synchronizer takes the port reset AND
   table_clear_done, the complement of ``u_deferred_ack.init_active_q``.
@@ -583,9 +585,10 @@ What changed:
   The run 14 record gives the cause and the experiments.
 * :doc:`interface` and :doc:`spec` give, for every port and every reset,
   the cycles from the release to ready rising and what a transfer taken
-  before the logic behind the port has cleared waits for. The wording of
-  1.0 and 1.1 stands beside it, marked as replaced in 1.2. The RTL is
-  unchanged.
+  before the logic behind the port has cleared waits for. The documents of
+  1.0 and 1.1 said that ready stays low until the logic behind the port has
+  cleared, while the RTL raised it once the FIFO behind the port was out of
+  reset. The RTL is unchanged.
 * ``reset_min`` runs rst_core_n alone at its minimum length in mid-traffic
   with events offered from the first clk_rx cycle after the release and
   through the deferred-ack table clear, and holds every ready to its window

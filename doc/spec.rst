@@ -459,8 +459,7 @@ period with set_false_path -hold beside it. No clock groups are used.
      - clk_pcie, clk_rx
      - ``u_wr_peer_sync``
      - the read side runs. For the event FIFO it also carries the end of
-       the deferred-ack table clear from release 1.4, which the read side
-       waits for.
+       the deferred-ack table clear, which the read side waits for.
    * - FIFO words (``mem_q``)
      - clk_core
      - none, qualified by the synchronized write pointer
@@ -1250,14 +1249,13 @@ ever read.
 
 Each ready output rises a few cycles of its own clock after the release, as
 soon as the FIFO directly behind its port is out of reset, with one
-exception. After rst_core_n, rxt_event_ready waits for the deferred-ack table
-clear (release 1.4). The read side of the event FIFO opens only once the
-clear has ended, and the write side, which drives ready, opens two clk_rx
-edges after the read side, as it always does. No event is therefore taken
-while the table is clearing, and an owed ack taken at the first edge at
-which ready is high finds the table clear. PCIe beats do not wait, because
-the free list is full and a slot is reserved before the first beat reaches
-clk_core.
+exception. After rst_core_n, rxt_event_ready waits for the deferred-ack
+table clear. The read side of the event FIFO opens only once the clear has
+ended, and the write side, which drives ready, opens two clk_rx edges after
+the read side, as it always does. No event is therefore taken while the
+table is clearing, and an owed ack taken at the first edge at which ready is
+high finds the table clear. PCIe beats do not wait, because the free list is
+full and a slot is reserved before the first beat reaches clk_core.
 
 The timing after rst_core_n rises is as follows. The core leaves reset at
 clk_core edge 8 or 9 and the clear ends at edge 264 or 265. The FIFO's read
@@ -1267,23 +1265,6 @@ the change one edge late. That is 288 to 292 ns after the release. When
 resets that reach one port overlap, ready rises in the latest of their
 windows, each counted from its own release. :doc:`interface` gives the ready
 table.
-
-Wording of releases 1.2 and 1.3. Release 1.4 replaces the following
-paragraph. "Ready does not wait for the table clear. Each ready output
-rises a few cycles of its own clock after the release, as soon as the FIFO
-directly behind its port is out of reset, and a transfer taken while the
-logic behind the FIFO is still clearing waits in the FIFO. [...] An owed ack
-waits for the end of the table clear, the first in the event decoder and the
-next at the head of the event FIFO, and every event behind that second one
-waits with it. Events that are not owed acks and arrive ahead of it are
-decoded during the clear, as in normal operation. When the event FIFO fills,
-rxt_event_ready falls until the clear has ended and the FIFO drains." Those
-releases took events during the clear, against the requirement that no port
-accepts a transfer while the logic behind it is in reset, and an owed ack
-taken then could be applied after a later event. Releases 1.0 and 1.1 said
-that rxt_event_ready stays low until the table is clear, which release 1.4
-now does, and that pcie_beat_ready stays low until the free list is full,
-which holds because the free list is full from the first cycle of the reset.
 
 Link start and restart
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1418,6 +1399,19 @@ checks that nothing is taken before the clear ends and that two owed acks
 for one hop, taken after it, leave in one coalesced ack with the second
 one's seq. ``tb-selftest-event`` shows these checks failing on the 1.3 RTL
 and on two bad inputs, with ready one clk_rx edge early and late.
+
+The ready windows come from reading the RTL. A simulation without delays has
+no synchronizer that samples the release one edge late, so it does not reach
+their late edges. In run 18's signoff bench of release 1.5, reset_min raised
+pcie_beat_ready at edge 4 or 5 after rst_core_n and 5 after rst_pcie_n,
+rxt_event_ready at 5 after rst_rx_n, and disp_pkt_ready at 10 after
+rst_core_n and 4 after rst_tx_n. In the twelve items, 306 releases of
+rst_core_n, in every clk_rx phase that the bench sets, raised
+rxt_event_ready at clk_rx edge 4 after clk_core edge 266, and in 65 more an
+rst_rx_n release that came later raised it at edge 4 or 5 of its own window.
+In the table-clear trials of reset_min the first event was taken at core
+cycle 274 or 275 after the release and the first read, of SEQ_NEXT, was
+answered at cycle 301 to 303.
 
 The bench of release 1.5 chains two more trials. tx_flush (after
 reset_fifo) takes a configuration read on an idle link, lowers rst_tx_n 0

@@ -218,9 +218,9 @@ Closed in release 1.2:
 - The ready outputs after each reset: the interface document and the
   specification give, for every port and every reset, the clock edge at
   which ready rises and what a transfer taken before the logic behind the
-  port has cleared waits for. The earlier wording, that rxt_event_ready
-  stays low until the deferred-ack table is clear, stands beside it as
-  replaced in 1.2; the RTL never did that. `reset_min` runs rst_core_n
+  port has cleared waits for. The documents of 1.0 and 1.1 said that
+  rxt_event_ready stays low until the deferred-ack table is clear, which
+  the RTL did not do before 1.4. `reset_min` runs rst_core_n
   alone in mid-traffic with events through the table clear and holds every
   ready to its window, with three bad inputs in `tb-selftest`.
 - The 1.1 bench runs every 1.0 trial: its config item runs counter_clear
