@@ -25,9 +25,15 @@ TB_BINDS    := $(wildcard $(dir $(TB_DESIGN))tb/pts_clear_check.sv)
 
 # The kit's sequential cell file is read as a library, so only the cells
 # that the RTL instantiates (the clock gate) are taken from it.
+# The bench's main process becomes one C++ function of over half a million
+# lines, which the C++ compiler takes about 8 minutes to build at Verilator's
+# default -Os and under 2 minutes at -O0. The trials run in under a minute
+# either way and print the same lines (only Verilator's own speed lines
+# differ), so these builds, 22 of them in make ci, use -O0.
+TB_OPT      ?= -O0
 TB_VERILATOR = verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps \
                -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module pts_tb \
-               -v $(TB_STDCELL)
+               -MAKEFLAGS OPT_FAST=$(TB_OPT) -v $(TB_STDCELL)
 
 TB_BINARY   := $(TB_DIR)/obj/Vpts_tb
 
