@@ -357,10 +357,11 @@ self-tests (`tb-selftest`, `tb-selftest-eco`, `tb-selftest-event`,
 their bound checks (`make ci-bench`), and the flow through
 detailed placement, then the flow's own bad-input checks, `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl` with
-its bad inputs. It took 92 minutes on a clean checkout of 39292bc in run
-17, before the 1.5 targets added one function run and four bench builds to
-it. Most of it is in the bench builds of `ci-bench`,
-which run one after another on four cores. The spares checks and the
+its bad inputs. It took 34 minutes (2049 s) on a clean checkout of
+08e2284 with an empty HOME on an idle machine. The four function runs and
+the flow ended within the first 15 minutes, and the rest is the 22 bench
+builds of `ci-bench`, one after another on four cores, at about 2 minutes
+each since they compile at -O0 (`TB_OPT` in `tb/bench.mk`). The spares checks and the
 metal-only stages need the routed databases, so they run in `make
 signoff`, not in CI.
 
