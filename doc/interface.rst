@@ -507,22 +507,22 @@ Ready after a reset
 
 After the release, ready rises as soon as the FIFO directly behind the port
 is out of reset. The one exception is rxt_event_ready after rst_core_n,
-which waits until the deferred-ack table clear has ended,
-so that no event is taken while the table is clearing.
+which waits until the deferred-ack table clear has ended, so that no event
+is taken while the table is clearing.
 
 The table gives, for each port and each reset released alone, the rising
 edge of the port's own clock at which ready rises. Edge 1 is the first
 rising edge after the reset pin rises, and ready is 1 from that edge on.
 Each range allows for synchronizers that sample the release one edge late.
 The FIFO ports have two of them in series, one in clk_core and one in the
-port's own clock, and the display port has one. A reset that is not listed against
-a port does not reach it, so rst_tx_n and rst_rx_n leave pcie_beat_ready as
-it is, rst_tx_n and rst_pcie_n leave rxt_event_ready, and rst_pcie_n and
-rst_rx_n leave disp_pkt_ready. When resets that reach one port overlap,
-ready rises in the latest of their windows, each counted from its own
-release. For example, rst_rx_n released during the deferred-ack table clear
-that follows rst_core_n leaves rxt_event_ready low until the clear has
-ended.
+port's own clock, and the display port has one. A reset that is not listed
+against a port does not reach it, so rst_tx_n and rst_rx_n leave
+pcie_beat_ready as it is, rst_tx_n and rst_pcie_n leave rxt_event_ready, and
+rst_pcie_n and rst_rx_n leave disp_pkt_ready. When resets that reach one
+port overlap, ready rises in the latest of their windows, each counted from
+its own release. For example, rst_rx_n released during the deferred-ack
+table clear that follows rst_core_n leaves rxt_event_ready low until the
+clear has ended.
 
 .. list-table::
    :header-rows: 1
