@@ -211,6 +211,9 @@ The known limits of 1.0 to 1.4 hold for 1.5. Open:
   never drove such a landing on a stale 0.
 * The NOR2 ``u_framer.g_2239`` stays placed and powered with its output
   open.
+* The bench checks the configuration response word's data, address and
+  tag, but not that bits 127:56 are 0, so a fault that set one of them
+  would pass every test.
 
 Release 1.4
 -----------

@@ -89,7 +89,8 @@ $(TB_DIR)/bank%/obj/Vpts_tb: $(TB_RTL) $(TB_SOURCES) $(TB_MODELS)
 # make -f tb/bench.mk tb-selftest
 TB_CASES := bench_quantum_unclamped bench_calendar_lo_clock bench_fifo_read_clear \
             bench_table_early_pop bench_table_drops_owed bench_display_ready_early \
-            bench_display_ready_late bench_pcie_ready_late bench_replay_timeout_coarse
+            bench_display_ready_late bench_pcie_ready_late bench_replay_timeout_coarse \
+            bench_cack_zero_bits
 
 tb_case_file = $(shell sed -n 's|^+++ b/||p' tests/cases/$(1).patch)
 tb_case_copy = $(TB_DIR)/case_$(1)/$(notdir $(call tb_case_file,$(1)))
@@ -111,6 +112,7 @@ tb-selftest: $(foreach case,$(TB_CASES),$(TB_DIR)/case_$(case)/obj/Vpts_tb)
 	$(call tb_case_run,bench_pcie_ready_late,reset_min,pcie_beat_ready still low at edge 7 after rst_[a-z]*_n was released alone)
 	$(call tb_case_run,bench_replay_timeout_coarse,replay,flit resent [0-9]* core cycles after its last send)
 	$(call tb_case_run,bench_replay_timeout_coarse,replay,idle-link replay interval grew by 0 core cycles)
+	$(call tb_case_run,bench_cack_zero_bits,owed,coalesced ack word [0-9a-f]*01[0-9a-f]\{6\} has bits set outside hop 7:0. count 23:8 and seq 47:32)
 
 $(TB_DIR)/case_%/obj/Vpts_tb: tests/cases/%.patch $(TB_RTL) $(TB_SOURCES) $(TB_MODELS)
 	mkdir -p $(TB_DIR)/case_$*
@@ -219,7 +221,7 @@ TB_FLUSH_SRC     := $(patsubst %/,%,$(dir $(TB_FLUSH_DESIGN)))
 TB_FLUSH_RTL      = $(call tb_design,$(TB_FLUSH_DESIGN),design["files"])
 TB_FLUSH_SOURCES  = $(call tb_design,$(TB_FLUSH_DESIGN),design["bench"]["files"])
 TB_FLUSH_BINDS   := $(TB_FLUSH_SRC)/tb/pts_clear_check.sv
-TB_FLUSH_CASES   := bench_flush_keeps_short bench_replay_visit_stale
+TB_FLUSH_CASES   := bench_flush_keeps_short bench_replay_visit_stale bench_cack_zero_bits
 
 tb_flush_copy = $(TB_FLUSH_DIR)/flush_case_$(1)/$(notdir $(call tb_case_file,$(1)))
 
@@ -243,6 +245,7 @@ tb-selftest-flush: $(TB_FLUSH_DESIGN) $(TB_EVENT_DESIGN) $(TB_FLUSH_DIR)/flush_c
 	$(call tb_flush_case_run,bench_flush_keeps_short,tx_flush,coalesced ack sent after rst_tx_n rose ahead of the response that waited over the reset)
 	$(call tb_flush_case_run,bench_replay_visit_stale,replay_share,ack_first taken in replay mode on a deficit_replay_ack not loaded since the replay began)
 	$(call tb_flush_case_run,bench_replay_visit_stale,replay_share,first replayed flit reached the PHY [0-9]* core cycles after the timeout. the bound is 69)
+	$(call tb_flush_case_run,bench_cack_zero_bits,owed,coalesced ack word [0-9a-f]*01[0-9a-f]\{6\} has bits set outside hop 7:0. count 23:8 and seq 47:32)
 
 $(TB_FLUSH_DIR)/flush_case_unpatched/obj/Vpts_tb: $(TB_EVENT_RTL) $(TB_FLUSH_SOURCES) $(TB_FLUSH_BINDS) $(TB_MODELS)
 	mkdir -p $(TB_FLUSH_DIR)/flush_case_unpatched

@@ -804,6 +804,8 @@ module pts_tb;
       end
       4'h3: begin
         ack_words++;
+        if (word[127:48] != 0 || word[31:24] != 0)
+          model.fail($sformatf("coalesced ack word %032x has bits set outside hop 7:0, count 23:8 and seq 47:32", word));
         model.check_cack(word[7:0], int'(word[23:8]), word[47:32]);
       end
       4'h4: begin

@@ -225,7 +225,7 @@
          read_next = stop;
 --- a/tb/pts_tb.sv
 +++ b/tb/pts_tb.sv
-@@ -1170,6 +1170,20 @@
+@@ -1172,6 +1172,20 @@
      wait_core(200);
    endtask
  
@@ -246,7 +246,7 @@
    task automatic check_counters();
      logic [31:0] value;
      if (!model.counters_exact) begin
-@@ -1182,13 +1196,15 @@
+@@ -1184,13 +1198,15 @@
      read_register(ADDR_FLIT_DROP_COUNT, value);
      if (model.drops_whole != model.drops_split)
        $display("NOTE FLIT_DROP_COUNT %0d: a flit with a wrong queue counts as %s", value,
@@ -268,7 +268,7 @@
      expect_register(ADDR_ID, ID_VALUE, "ID");
    endtask
  
-@@ -2881,6 +2897,286 @@
+@@ -2883,6 +2899,286 @@
      check_counters();
    endtask
  
@@ -555,7 +555,7 @@
    //----------------------------------------------------------------
    // Main
    //----------------------------------------------------------------
-@@ -2934,6 +3230,7 @@
+@@ -2936,6 +3232,7 @@
      join_none
  
      case (test_name)
@@ -563,7 +563,7 @@
        "workload": run_workload();
        "random": run_random();
        "replay": run_replay();
-@@ -2949,6 +3246,18 @@
+@@ -2951,6 +3248,18 @@
        "reset_min", "reset_overlap": run_reset_overlap();
        default: model.fail($sformatf("unknown test %s", test_name));
      endcase

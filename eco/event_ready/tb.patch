@@ -47,7 +47,7 @@
        if (ack_pending.size() > 0 && ack_pending[0].due <= core_cycle) begin
          event_shown.data = filler64();
          event_shown.data[63:60] = 4'h1;
-@@ -986,6 +1003,8 @@
+@@ -988,6 +1005,8 @@
        model.rx_reset();
        model.counters_exact = 0;
      end
@@ -56,7 +56,7 @@
    endfunction
  
    function automatic void reset_rise(int which);
-@@ -1216,6 +1235,7 @@
+@@ -1218,6 +1237,7 @@
      $display("SUMMARY reads=%0d reads_dropped=%0d stale_acks=%0d event_drops=%0d flit_drops=%0d/%0d far_accepted=%0d far_discarded=%0d words=%0d tx_cycles=%0d",
               model.reads.size(), model.reads_dropped, model.stale_acks, model.event_drops, model.drops_whole,
               model.drops_split, far_accepted, far_discarded, words_sent, tx_cycle);
@@ -64,7 +64,7 @@
      $display("FIGURE cycles %0d", tx_cycle);
      if (model.errors == 0)
        $display("BENCH PASS");
-@@ -2326,10 +2346,16 @@
+@@ -2328,10 +2348,16 @@
      // through the event FIFO are malformed and its pointers stand 1 to 8
      // past a multiple of 16, so a read pointer left uncleared would decode
      // them again and show in EVENT_DROP_COUNT.
@@ -83,7 +83,7 @@
        owed_auto = 0;
        far_hold_acks = 1;
        wait_transport_idle();
-@@ -2349,11 +2375,25 @@
+@@ -2351,11 +2377,25 @@
        core_clock_stop = 0;
        #(64.0 + random_range(0, 20));
        load_every_port();
@@ -110,7 +110,7 @@
        expect_register(ADDR_EVENT_DROP_COUNT, model.event_drops, "EVENT_DROP_COUNT after clk_core stopped");
        wait_tx(200);
      end
-@@ -2435,10 +2475,11 @@
+@@ -2437,10 +2477,11 @@
      reset_high_from[index] = $realtime;
  
      // A port edge in the same time step as the release may have sampled it
@@ -124,7 +124,7 @@
            window_reset[port] = index;
            window_edges[port] = port_edge_at[port] == $realtime ? 1 : 0;
          end
-@@ -2503,61 +2544,207 @@
+@@ -2505,61 +2546,207 @@
    endfunction
  
    //----------------------------------------------------------------
@@ -366,7 +366,7 @@
      logic [31:0] quantum;
      logic [7:0]  early_tag;
      logic [7:0]  held_tag;
-@@ -2566,7 +2753,6 @@
+@@ -2568,7 +2755,6 @@
      longint      held_answer;
      longint      held_cack;
      longint      accepted_before;
@@ -374,7 +374,7 @@
      int          waited;
  
      // traffic on every port; events are offered only by the trial
-@@ -2586,6 +2772,11 @@
+@@ -2588,6 +2774,11 @@
      wait_events_sent();
      #(trial * 0.29 + random_range(0, 999) / 1000.0);
  
@@ -386,7 +386,7 @@
      reset_fall(RESET_CORE);
      start_seq = random_range(0, 4095);
      far_start(start_seq);
-@@ -2593,15 +2784,11 @@
+@@ -2595,15 +2786,11 @@
      if (display_pending.size() == 0)
        push_display();
  
@@ -403,7 +403,7 @@
      cfg_write(ADDR_REPLAY_TIMEOUT, 32'(replay_timeout));
      cfg_write(ADDR_SEQ_NEXT, 32'(start_seq));
      early_tag = read_tag + 1;
-@@ -2611,15 +2798,12 @@
+@@ -2613,15 +2800,12 @@
      push_owed(hop_held);
      cfg_write(ADDR_ACK_QUANTUM, quantum);
      push_owed(random_range(100, 127));
@@ -421,7 +421,7 @@
      release_cycle = core_cycle;
      clear_end = release_cycle + TABLE_CLEAR_EDGES;
      clear_watch = 1;
-@@ -2629,16 +2813,22 @@
+@@ -2631,16 +2815,22 @@
      held_answer = -1;
      held_cack = -1;
  
@@ -447,7 +447,7 @@
      held_tag = read_tag + 1;
      response_seen[held_tag] = 0;
      void'(cfg_read(ADDR_IN_FLIGHT, READ_EXPLICIT, 1));
-@@ -2647,8 +2837,7 @@
+@@ -2649,8 +2839,7 @@
  
      // until the held events have come out
      waited = 0;
@@ -457,7 +457,7 @@
        @(posedge clk_core);
        waited++;
        if (early_answer < 0 && response_seen[early_tag])
-@@ -2660,39 +2849,29 @@
+@@ -2662,39 +2851,29 @@
      end
      clear_watch = 0;
  
@@ -509,7 +509,7 @@
      far_hold_acks = 0;
      if (far_held_ack >= 0)
        push_far_ack(far_held_ack, 0);
-@@ -2897,6 +3076,59 @@
+@@ -2899,6 +3078,59 @@
      check_counters();
    endtask
  
@@ -569,7 +569,7 @@
    // Status counters cleared by a write
    // The decoder takes events that arrive back to back on clk_rx two core
    // cycles apart, the write's clear lands two cycles after it is taken, and
-@@ -2940,12 +3172,20 @@
+@@ -2942,12 +3174,20 @@
        model.fail($sformatf("%s reads %0d %s, expected %0d", status_names[addr - ADDR_FLIT_DROP_COUNT], value, message, expected));
    endtask
  
@@ -590,7 +590,7 @@
  
      replay_timeout = 1500;
      sweep_interval = 1;
-@@ -3036,6 +3276,14 @@
+@@ -3038,6 +3278,14 @@
      config_reads_only = 1;
      config_auto_percent = 3;
      wait_tx(2000);
@@ -605,7 +605,7 @@
      foreach (order[i])
        order[i] = i;
      for (int i = 4; i > 0; i--) begin
-@@ -3231,6 +3479,7 @@
+@@ -3233,6 +3481,7 @@
  
      case (test_name)
        "counter_clear": run_counter_clear();
@@ -613,7 +613,7 @@
        "workload": run_workload();
        "random": run_random();
        "replay": run_replay();
-@@ -3255,6 +3504,7 @@
+@@ -3257,6 +3506,7 @@
        test_name = next_test;
        case (test_name)
          "counter_clear": run_counter_clear();

@@ -185,7 +185,7 @@
      case (kind)
        4'h1: begin
          seq = int'(packet_header[23:12]);
-@@ -1014,8 +1030,10 @@
+@@ -1016,8 +1032,10 @@
        rst_core_n = 1;
        model.core_reset_release();
      end
@@ -197,7 +197,7 @@
      if (which & RESET_PCIE)
        rst_pcie_n = 1;
      if (which & RESET_RX)
-@@ -3129,6 +3147,478 @@
+@@ -3131,6 +3149,478 @@
      expect_register(ADDR_ID, ID_VALUE, "ID");
    endtask
  
@@ -676,7 +676,7 @@
    // Status counters cleared by a write
    // The decoder takes events that arrive back to back on clk_rx two core
    // cycles apart, the write's clear lands two cycles after it is taken, and
-@@ -3399,6 +3889,15 @@
+@@ -3401,6 +3891,15 @@
    bit          clear_checks_bound[3] = '{0, 0, 0};
    int unsigned clear_edge_hits[3] = '{0, 0, 0};
  
@@ -692,7 +692,7 @@
    task automatic check_clear_edges();
      if (!clear_checks_bound.and()) begin
        $display("NOTE clear-edge checks not bound, as in the signoff command's runs and on netlists");
-@@ -3442,6 +3941,7 @@
+@@ -3444,6 +3943,7 @@
        response_seen[t] = 0;
        response_data[t] = 0;
        acks_at_read[t] = 0;
@@ -700,7 +700,7 @@
      end
  
      void'($value$plusargs("test=%s", test_name));
-@@ -3480,6 +3980,8 @@
+@@ -3482,6 +3982,8 @@
      case (test_name)
        "counter_clear": run_counter_clear();
        "event_ready": run_event_ready();
@@ -709,7 +709,7 @@
        "workload": run_workload();
        "random": run_random();
        "replay": run_replay();
-@@ -3505,6 +4007,8 @@
+@@ -3507,6 +4009,8 @@
        case (test_name)
          "counter_clear": run_counter_clear();
          "event_ready": run_event_ready();

@@ -127,6 +127,17 @@ run 13's 1.0 database the same classes were +24.1, +35.6, +300.5, +337.5,
 
 ## What is closed and what is open
 
+Closed after release 1.5, in the testbench only (no RTL, layout or release
+changed):
+
+- Every coalesced-ack word that reaches the PHY must have bits 127:48 and
+  31:24 at 0, the bits outside hop, count and seq. The check is in the
+  bench that the bench patches of 1.1, 1.4 and 1.5 build on, so the
+  signoff command's bench and mutant runs of all four function
+  configurations carry it. The bad input `bench_cack_zero_bits` (bit 24
+  set by the deferred-ack unit) fails the owed trial on the 1.0 RTL in
+  `tb-selftest` and on the 1.5 RTL in `tb-selftest-flush`.
+
 Closed in release 1.5:
 
 - A tx reset drops every packet that the framer holds. Display packets,
@@ -316,6 +327,9 @@ Open, with their causes (details in the release note):
 - The deferred-ack protocol model holds its sweep timer while a step
   waits, where the RTL drops the step, so the model never shows a dropped
   step.
+- The bench checks the configuration response word's data, address and
+  tag, but not that bits 127:56 are 0, so a fault that set one of them
+  would pass every test.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst).
 `runs/signoff.csv` holds the main figures of the five configurations,
