@@ -371,9 +371,9 @@ self-tests (`tb-selftest`, `tb-selftest-eco`, `tb-selftest-event`,
 their bound checks (`make ci-bench`), and the flow through
 detailed placement, then the flow's own bad-input checks, `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl` with
-its bad inputs. It took 34 minutes (2049 s) on a clean checkout of
-08e2284 with an empty HOME on an idle machine. The four function runs and
-the flow ended within the first 15 minutes, and the rest is the 22 bench
+its bad inputs. It took 38 minutes (2264 s) on a clean checkout of
+99bc9fe with an empty HOME on an idle machine. The four function runs and
+the flow ended within the first 11 minutes, and the rest is the 24 bench
 builds of `ci-bench`, one after another on four cores, at about 2 minutes
 each since they compile at -O0 (`TB_OPT` in `tb/bench.mk`). The spares checks and the
 metal-only stages need the routed databases, so they run in `make
